@@ -1,0 +1,14 @@
+include = "signoff/icb_engine.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/icb_engine/base/1_synth.v"
+odb = "build/flow/results/ihp-sg13g2/icb_engine/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/icb_engine/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
