@@ -1,0 +1,162 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete
+cases through it. Each row below gives a case that failed, its
+severity, the fix now in the plan or the reason for none, and the test
+or run that covers it. Rows R1 to R9 come from the first review of the
+plan, R10 to R13 from a second reading of the plan, and R14 and R15
+from the detailed design of the units. The last column names what is
+meant to cover the case; the README says which of those runs have
+passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - Registering the selected read word after the bank mux pushed the
+       first multiply and the tap select to a fourth cycle, so every
+       record ended two cycles late against the reference latency.
+     - high
+     - The bank mux sits ahead of one capture register per buffer,
+       inside cycle 2. Everything after the capture register is the
+       pre-release pipeline.
+     - Latency of every patch against the model (all runs); a directed
+       count of exactly three cycles from address register to consumer
+       register; slow-corner timing of the macro to capture path after
+       placement.
+   * - R2
+     - A capture register on the map output and five map reads for
+       each visited cell made the fill slower than the reference, with
+       a wait at every one-cell corridor.
+     - high
+     - One neighbor is examined each cycle, with the map read
+       unregistered into the queue write. The 2P macros stand pins to
+       pins with the fill logic between them and the read port's
+       clock may lead by up to 0.5 ns. See R14 for the read of the
+       processed cell's own word.
+     - ``corridor`` run (fill cycles in trailer word 6 and latency
+       against the model); placed timing of the map read to queue
+       write path.
+   * - R3
+     - Two-stage synchronizers on ``hresetn`` and ``pass_rst_n`` lost
+       the first two transfers after release.
+     - high
+     - ``hresetn`` and ``pass_rst_n`` are released on their clock
+       edges by their sources and timed as inputs. Only ``core_rst_n``
+       has a synchronizer, and the streams hold ``ready`` and
+       ``valid`` low until it releases.
+     - ``reset_core``, ``reset_ahb`` and ``reset_pass`` runs, each
+       with a transfer in the first cycle after release.
+   * - R4
+     - ``hresetn`` alone changed configuration bits that the core read
+       directly, at a random phase of ``core_clk``.
+     - high
+     - The core copies the configuration at each patch start and
+       commits the copy only if the synchronized enable stays high for
+       three more edges. ``hresetn`` reaches the core only as a
+       disable.
+     - ``reset_ahb`` run, ``hresetn`` during loading, correlation,
+       stage R and the fill, records against the model.
+   * - R5
+     - With registered responses, a configuration write right after an
+       enable write was accepted, and a read right after a write
+       returned the old value.
+     - medium
+     - The ERROR and read-data decisions forward the write that is in
+       its data phase.
+     - ``ahb`` run, back-to-back transfers with no idle cycle.
+   * - R6
+     - After a reset of one side the status toggles could agree by
+       chance, so hclk showed busy for good and every configuration
+       write got ERROR.
+     - medium
+     - The core repeats its status transfer whenever the previous one
+       is acknowledged, and ``STATUS.BUSY`` reads 1 from ``hresetn``
+       until a new transfer arrives.
+     - ``reset_min`` run, each reset in each cycle of a status
+       transfer, then disable, poll and write.
+   * - R7
+     - The map address ``row x 32 + column`` needed ten bits for 32
+       rows of 16 cells, so rows 16 to 31 overwrote rows 0 to 15.
+     - medium
+     - Cell index ``row x 16 + column``, vertical neighbors at plus or
+       minus 16.
+     - ``ramp`` run, azimuth ramp, every index exactly once.
+   * - R8
+     - The interpolator read B outside the patch at every nonzero
+       offset, and an edge peak had no neighbor for the fit.
+     - medium
+     - B taps are clamped to the patch, cells whose weighted taps leave
+       it are masked and kept out of residues, cuts and the fill, and
+       an edge peak reports the integer lag with a flag.
+     - ``offsets`` run: 0, +1/16, plus and minus 1.8 and 2.5 pixels on
+       both axes, cell by cell.
+   * - R9
+     - The trial cell area of 0.70 mm2 could not hold the planned scan
+       flops and logic, and the pass-through was undercounted.
+     - medium
+     - The estimate is 0.78 mm2 and about 34,000 cells. The outline is
+       fixed from the measured area at RTL freeze.
+     - Synthesis report of flops and cell area against the estimate at
+       the first synthesis and at RTL freeze.
+   * - R10
+     - Patches and records are framed only by counting. A core reset
+       after A had sent 500 beats and B 480 left both streams and the
+       result receiver shifted for good, with nothing to flag it.
+     - high
+     - The interface now requires both image sources to restart at
+       beat 0 and the receiver at word 0 after every core reset. The
+       core abandons partial patches and records.
+     - ``reset_core`` run with A and B at different beats.
+   * - R11
+     - One copy register, loaded at each patch start while the previous
+       patch was still in the unwrapper: a discarded copy taken during
+       ``hresetn`` overwrote the settings of the patch in flight.
+     - high
+     - The copy is staged and committed only after the enable check,
+       and each stage keeps its own copy, handed on with the patch.
+     - ``config`` run (disable within three cycles of staging);
+       ``reset_ahb`` run.
+   * - R12
+     - One tile in acoustic shadow had all magnitudes zero, picked
+       (-2, -2) and pulled the mean offset half a pixel off.
+     - medium
+     - Only tiles with a nonzero peak enter the mean, with (0, 0) and a
+       flag when none does. The tie rule is the first maximum in
+       scan order. Edge tiles stay in the mean (see R15).
+     - ``corridor`` run, patch with a silent tile.
+   * - R13
+     - Just after a disable the hclk status copy could still read idle
+       for a patch that had started, so a configuration write was
+       accepted.
+     - medium
+     - After every change of ``ENABLE``, ``STATUS.BUSY`` is held until
+       the second status transfer after the change.
+     - ``config`` and ``ahb`` runs, status read right after an enable
+       change.
+   * - R14
+     - A queue entry holds the cell and ``k`` but not the wrapped
+       phase, so with visited marks written through map port B the
+       processed cell's own word needed a fifth map read.
+     - medium
+     - The visited flags are held in a 512-bit register array. Map port
+       B then reads the next cell's word while port A reads
+       neighbors, and no map write happens during the fill, so no
+       forwarding is needed.
+     - ``corridor`` and ``workload`` runs, fill cycles against the
+       model.
+   * - R15
+     - Dropping edge-flagged tiles from the mean, as first proposed for
+       R12, would set the offset of every patch with a true offset of
+       two pixels or more to (0, 0).
+     - medium
+     - Edge tiles keep their integer lag in the mean. Only tiles with a
+       zero peak are dropped.
+     - ``offsets`` run at plus and minus 2.5 pixels.
