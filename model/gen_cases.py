@@ -3,11 +3,13 @@
 
 import argparse
 import cmath
+import filecmp
 import math
 import os
 import random
 import shutil
 import sys
+import tempfile
 import time
 from collections import deque
 
@@ -473,7 +475,12 @@ def main():
     parser = argparse.ArgumentParser(prog="gen_cases.py")
     parser.add_argument("--lanes", type=int, help="override LANES of rtl/icb_engine.sv")
     parser.add_argument("--out", default=model.CASES, help="case folder root")
+    parser.add_argument("--check", action="store_true",
+                        help="write into a scratch folder and compare with the committed cases")
     args = parser.parse_args()
+    if args.check:
+        committed = args.out
+        args.out = tempfile.mkdtemp(prefix="icb_cases_")
     lanes = args.lanes or model.rtl_lanes()
     started = time.time()
     print("LANES %d, T_C %d, T_R %d" % (lanes, model.corr_cycles(lanes), model.T_R))
@@ -514,6 +521,22 @@ def main():
         size += sum(os.path.getsize(os.path.join(folder, f)) for f in files)
     print()
     print("cases written to %s: %.2f MB in %.1f s" % (args.out, size / 1e6, time.time() - started))
+
+    # Compare with the committed cases
+    if args.check:
+        compared = filecmp.dircmp(committed, args.out)
+        stale = []
+        pending = [compared]
+        while pending:
+            entry = pending.pop()
+            stale += [os.path.join(entry.left, name) for name in
+                      entry.diff_files + entry.left_only + entry.right_only + entry.funny_files]
+            pending += list(entry.subdirs.values())
+        shutil.rmtree(args.out)
+        if stale:
+            print("cases differ from the generator: %s" % ", ".join(sorted(stale)))
+            raise SystemExit(1)
+        print("committed cases equal the generator's output")
 
 
 if __name__ == "__main__":
