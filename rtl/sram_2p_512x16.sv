@@ -1,0 +1,60 @@
+// Two-port SRAM, 512 x 16
+
+module sram_2p_512x16 (
+  input  logic        a_clk,
+  input  logic        a_en,
+  input  logic        a_write,
+  input  logic        a_read,
+  input  logic [8:0]  a_addr,
+  input  logic [15:0] a_wdata,
+  input  logic [15:0] a_mask,
+  output logic [15:0] a_rdata,
+  input  logic        b_clk,
+  input  logic        b_en,
+  input  logic        b_write,
+  input  logic        b_read,
+  input  logic [8:0]  b_addr,
+  input  logic [15:0] b_wdata,
+  input  logic [15:0] b_mask,
+  output logic [15:0] b_rdata
+);
+
+  // tie the BIST ports inactive and both delay pins to 1
+  RM_IHPSG13_2P_512x16_c2_bm_bist macro (
+    .A_CLK(a_clk),
+    .A_MEN(a_en),
+    .A_WEN(a_write),
+    .A_REN(a_read),
+    .A_ADDR(a_addr),
+    .A_DIN(a_wdata),
+    .A_DLY(1'b1),
+    .A_DOUT(a_rdata),
+    .A_BM(a_mask),
+    .A_BIST_CLK(1'b0),
+    .A_BIST_EN(1'b0),
+    .A_BIST_MEN(1'b0),
+    .A_BIST_WEN(1'b0),
+    .A_BIST_REN(1'b0),
+    .A_BIST_ADDR(9'd0),
+    .A_BIST_DIN(16'd0),
+    .A_BIST_BM(16'd0),
+    .B_CLK(b_clk),
+    .B_MEN(b_en),
+    .B_WEN(b_write),
+    .B_REN(b_read),
+    .B_ADDR(b_addr),
+    .B_DIN(b_wdata),
+    .B_DLY(1'b1),
+    .B_DOUT(b_rdata),
+    .B_BM(b_mask),
+    .B_BIST_CLK(1'b0),
+    .B_BIST_EN(1'b0),
+    .B_BIST_MEN(1'b0),
+    .B_BIST_WEN(1'b0),
+    .B_BIST_REN(1'b0),
+    .B_BIST_ADDR(9'd0),
+    .B_BIST_DIN(16'd0),
+    .B_BIST_BM(16'd0)
+  );
+
+endmodule
