@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/icb_engine/base/1_synth.v"
+synth = "build/flow/results/ihp-sg13g2/icb_engine/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/icb_engine/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/icb_engine/base/6_final.gds"
 
@@ -12,3 +12,71 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+# Functional and shift modes
+[[mode]]
+name = "func"
+sdc = ["flow/icb_engine.sdc"]
+vars = { SCAN_EN = "0", TEST_MODE = "0" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/icb_engine.sdc"]
+vars = { SCAN_EN = "1", TEST_MODE = "1" }
+
+# Electrical limits set in the SDC
+[timing]
+max_slew_ns = 1.0
+max_fanout = 8
+
+# Enable and status handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["regs.enable$*"]
+to = ["regs.enable_sync.meta*"]
+reason = "CTRL.ENABLE is a level, taken into core_clk by a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["regs.core_request*"]
+to = ["regs.request_sync.meta*"]
+reason = "the status request toggles once per transfer and is synchronized into hclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["regs.acknowledge$*"]
+to = ["regs.acknowledge_sync.meta*"]
+reason = "the acknowledge toggle returns to core_clk through a two-stage synchronizer"
+
+# Held data
+[[crossing]]
+scheme = "qualified"
+from = ["regs.held_*"]
+gated_by = ["regs.request_sync.out*"]
+reason = "busy and the record count stay held from the request toggle until the acknowledge returns, and hclk captures them only when the synchronized request differs from the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["regs.cfg_*"]
+gated_by = ["regs.enable_sync.out*"]
+reason = "configuration is written only while the engine is disabled and idle, and the loader copies it only at a staging edge that needs the synchronized enable"
+
+# Core reset
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizer so that the tester drives every core register's reset, and the tester releases it with the clocks stopped"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the two-stage reset synchronizer"
+
+# Scan stitched by the flow
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow replaces and stitches the scan flops after synthesis, and the RTL drives scan_out low until then"
