@@ -51,7 +51,8 @@ module cordic_vector #(
   assign tag[0]   = in_tag;
   assign valid[0] = in_valid;
 
-  // Rotate towards the x axis, one iteration a stage
+  // Rotate towards the x axis, one iteration a stage. The angle wraps at
+  // 16 bits, which is all the phase needs.
   for (genvar i = 0; i < STAGES; i++) begin : stage
     logic signed [24:0] x_step;
     logic signed [24:0] y_step;

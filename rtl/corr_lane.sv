@@ -9,7 +9,7 @@ module corr_lane #(
   input  logic [255:0]       a_row,
   input  logic [319:0]       b_row,
   input  logic [6:0]         select_base,
-  input  logic [6:0]         accum_base,
+  input  logic [6:0]         product_base,
   input  logic               accum_valid,
   input  logic               accum_load,
   input  logic               report,
@@ -98,8 +98,10 @@ module corr_lane #(
   end
 
   // accumulate per lag
-  logic [6:0]                 accum_k;
-  logic [2:0]                 lag;
+  // The lag of each product is decoded a stage early and registered in the
+  // lane, one-hot, to keep the select of the sums off the shared counter.
+  logic [6:0]                 product_k;
+  logic [4:0]                 lag;
   logic                       accum_hit;
   logic                       lag_first;
   logic                       restart;
@@ -110,13 +112,25 @@ module corr_lane #(
   logic signed [RE_WIDTH-1:0] next_re;
   logic signed [IM_WIDTH-1:0] next_im;
 
-  assign accum_k = accum_base + 7'(INDEX);
-  assign lag = accum_k[6:4];
-  assign accum_hit = accum_k < 7'd80;
-  assign lag_first = accum_k[3:0] < 4'(LANES);
+  assign product_k = product_base + 7'(INDEX);
+
+  always_ff @(posedge clk) begin
+    for (int d = 0; d < 5; d++)
+      lag[d] <= product_k[6:4] == 3'(d);
+    accum_hit <= product_k < 7'd80;
+    lag_first <= product_k[3:0] < 4'(LANES);
+  end
+
+  always_comb begin
+    held_re = '0;
+    held_im = '0;
+    for (int d = 0; d < 5; d++) begin
+      held_re = held_re | (sum_re[d] & {RE_WIDTH{lag[d]}});
+      held_im = held_im | (sum_im[d] & {IM_WIDTH{lag[d]}});
+    end
+  end
+
   assign restart = accum_load && lag_first;
-  assign held_re = sum_re[lag];
-  assign held_im = sum_im[lag];
 
   assign next_re = (restart ? '0 : held_re) + RE_WIDTH'(product_re);
   assign next_im = (restart ? '0 : held_im) + IM_WIDTH'(product_im);
@@ -129,7 +143,7 @@ module corr_lane #(
 
     clock_gate u_sum_gate (
       .clk         (clk),
-      .enable      (accum_valid && accum_hit && lag == 3'(d)),
+      .enable      (accum_valid && accum_hit && lag[d]),
       .test_enable (test_enable),
       .gclk        (sum_clk)
     );

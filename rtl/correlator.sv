@@ -309,9 +309,11 @@ module correlator #(
   logic signed [24:0] lane_re [LANES];
   logic signed [24:0] lane_im [LANES];
 
+  // The lanes run through the hand-over step as well, which needs their
+  // registered lag select.
   clock_gate u_lane_gate (
     .clk         (clk),
-    .enable      (select_real || real_d1 || real_d2),
+    .enable      (running || real_d1 || real_d2),
     .test_enable (test_mode),
     .gclk        (lane_clk)
   );
@@ -321,17 +323,17 @@ module correlator #(
       .LANES (LANES),
       .INDEX (l)
     ) u_lane (
-      .clk         (lane_clk),
-      .test_enable (test_mode),
-      .a_row       (a_current),
-      .b_row       (b_current),
-      .select_base (base),
-      .accum_base  (base_d2),
-      .accum_valid (real_d2),
-      .accum_load  (load_d2),
-      .report      (report_d2),
-      .report_re   (lane_re[l]),
-      .report_im   (lane_im[l])
+      .clk          (lane_clk),
+      .test_enable  (test_mode),
+      .a_row        (a_current),
+      .b_row        (b_current),
+      .select_base  (base),
+      .product_base (base_d1),
+      .accum_valid  (real_d2),
+      .accum_load   (load_d2),
+      .report       (report_d2),
+      .report_re    (lane_re[l]),
+      .report_im    (lane_im[l])
     );
   end
 
@@ -368,18 +370,50 @@ module correlator #(
     end
   end
 
-  logic sum_clk;
+  // Register the lane total first and add it to the running sum in the
+  // next cycle, to keep the lag select and the lane tree in a cycle of
+  // their own.
+  logic               tree_valid;
+  logic               tree_first;
+  logic               tree_last;
+  logic signed [24:0] tree_re_held;
+  logic signed [24:0] tree_im_held;
+  logic               tree_clk;
+  logic               sum_clk;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      tree_valid <= 1'b0;
+      tree_first <= 1'b0;
+      tree_last <= 1'b0;
+    end else begin
+      tree_valid <= report_any;
+      tree_first <= report_first;
+      tree_last <= report_last;
+    end
+
+  clock_gate u_tree_gate (
+    .clk         (clk),
+    .enable      (report_any),
+    .test_enable (test_mode),
+    .gclk        (tree_clk)
+  );
+
+  always_ff @(posedge tree_clk) begin
+    tree_re_held <= tree_re;
+    tree_im_held <= tree_im;
+  end
 
   clock_gate u_sum_gate (
     .clk         (clk),
-    .enable      (report_any),
+    .enable      (tree_valid),
     .test_enable (test_mode),
     .gclk        (sum_clk)
   );
 
   always_ff @(posedge sum_clk) begin
-    sum_re <= (report_first ? '0 : sum_re) + tree_re;
-    sum_im <= (report_first ? '0 : sum_im) + tree_im;
+    sum_re <= (tree_first ? '0 : sum_re) + tree_re_held;
+    sum_im <= (tree_first ? '0 : sum_im) + tree_im_held;
   end
 
   // square the scaled sums, real part first
@@ -422,7 +456,7 @@ module correlator #(
       square_second <= 1'b0;
       mag_valid <= 1'b0;
     end else begin
-      sum_ready <= report_any && report_last;
+      sum_ready <= tree_valid && tree_last;
       square_second <= sum_ready;
       mag_valid <= square_second;
     end

@@ -1,7 +1,7 @@
 // Interferometric coregistration and bathymetry engine
 
 module icb_engine #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

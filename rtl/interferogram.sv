@@ -262,7 +262,8 @@ module interferogram (
   logic        [32:0] scaled_power;
   logic               scaled_mask;
 
-  // Clamp the power at 2^32, where the coherence is 0 in any case
+  // Clamp the power at 2^32. N stays below 2^24, so a larger power gives a
+  // coherence of 0 just as well.
   always_ff @(posedge unit_clk) begin
     scaled_x     <= shifted_real[22:0];
     scaled_y     <= shifted_imag[22:0];

@@ -31,6 +31,10 @@ module resampler (
   output logic               busy
 );
 
+  // B words are requested from cycle 1 and the three lines ahead of the
+  // output are in the chain by cycle 60. A pairs are then requested from
+  // cycle 62, so pixels leave in cycles 65 to 2112 and the interferogram
+  // finishes its last cell in cycle 2148.
   localparam logic [11:0] LAST_CYCLE = 12'd2175;
   localparam logic [11:0] A_ARM      = 12'd60;
 
@@ -307,7 +311,7 @@ module resampler (
     end else begin
       a_rd_en <= 1'b0;
       a_gap   <= 1'b0;
-      if (cycle == A_ARM && busy)
+      if (cycle == A_ARM)
         a_on <= 1'b1;
     end
   end
@@ -461,11 +465,12 @@ module resampler (
     assign a_parked[e] = parked;
   end
 
-  // Shift B words into the range window, clamping at the line ends
-  logic        window_clk;
-  logic [63:0] window0;
-  logic [63:0] window1;
-  logic [63:0] window2;
+  // Shift B words into the range window, clamping at the line ends. The
+  // window is kept aligned to the first tap, so no mux sits before the
+  // multipliers.
+  logic             window_clk;
+  logic [63:0]      arrival;
+  logic [5:0][31:0] window;
 
   clock_gate window_gate (
     .clk         (clk),
@@ -474,23 +479,21 @@ module resampler (
     .gclk        (window_clk)
   );
 
-  always_ff @(posedge window_clk) begin
-    window0 <= window1;
-    window1 <= window2;
+  always_comb begin
     if (b_low_tag[3])
-      window2 <= {2{b_out[31:0]}};
+      arrival = {2{b_out[31:0]}};
     else if (b_high_tag[3])
-      window2 <= {2{b_out[63:32]}};
+      arrival = {2{b_out[63:32]}};
     else
-      window2 <= b_out;
+      arrival = b_out;
   end
 
-  // Filter a pixel pair along range
-  logic [5:0][31:0] window_pixel;
-  logic [4:0][31:0] tap_pixel;
-
-  assign window_pixel = {window2, window1, window0};
-  assign tap_pixel    = align_odd ? window_pixel[5:1] : window_pixel[4:0];
+  always_ff @(posedge window_clk) begin
+    window[2:0] <= window[4:2];
+    window[3]   <= align_odd ? arrival[31:0] : window[5];
+    window[4]   <= align_odd ? arrival[63:32] : arrival[31:0];
+    window[5]   <= arrival[63:32];
+  end
 
   logic signed [23:0] range_front [2][2];
   logic signed [23:0] range_back  [2][2];
@@ -498,9 +501,9 @@ module resampler (
   always_ff @(posedge unit_clk) begin
     for (int px = 0; px < 2; px++) begin
       for (int c = 0; c < 2; c++) begin
-        range_front[px][c] <= taps_front(tap_pixel[px][16*c +: 16], tap_pixel[px + 1][16*c +: 16],
+        range_front[px][c] <= taps_front(window[px][16*c +: 16], window[px + 1][16*c +: 16],
                                          range_taps.outer0, range_taps.inner1);
-        range_back[px][c]  <= taps_back(tap_pixel[px + 2][16*c +: 16], tap_pixel[px + 3][16*c +: 16],
+        range_back[px][c]  <= taps_back(window[px + 2][16*c +: 16], window[px + 3][16*c +: 16],
                                         range_taps.inner2, range_taps.outer3);
       end
     end
@@ -554,15 +557,15 @@ module resampler (
     lines  <= {newest, lines[47:1]};
   end
 
-  // Filter along azimuth, even pixel then odd pixel of each pair
-  logic [3:0][63:0] column;
+  // Filter along azimuth, even pixel then odd pixel of each pair. Take the
+  // even pixels as the chain advances, so no mux sits before the multipliers.
   logic [3:0][31:0] column_pixel;
 
-  assign column = {newest, lines[32], lines[16], lines[0]};
-
-  always_comb begin
-    for (int k = 0; k < 4; k++)
-      column_pixel[k] = a_valid_tag[2] ? column[k][31:0] : column[k][63:32];
+  always_ff @(posedge unit_clk) begin
+    if (advance)
+      column_pixel <= {filtered[31:0], lines[33][31:0], lines[17][31:0], lines[1][31:0]};
+    else
+      column_pixel <= {newest[63:32], lines[32][63:32], lines[16][63:32], lines[0][63:32]};
   end
 
   logic signed [23:0] azimuth_front [2];

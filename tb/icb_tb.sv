@@ -1,6 +1,6 @@
-`timescale 1ns/1ps
-
 // icb_engine testbench
+
+`timescale 1ns/1ps
 
 module icb_tb;
 
@@ -164,6 +164,12 @@ module icb_tb;
     $display("ERROR at %.3f ns: %s", $realtime, msg);
     $display("BENCH FAIL %s: %s", run_name, errors > 0 ? first_error : msg);
     $finish;
+  endfunction
+
+  // Choose between two strings. A ternary of literals pads the shorter one.
+  function automatic string pick(bit condition, string yes, string no);
+    if (condition) return yes;
+    return no;
   endfunction
 
   function automatic void note(string msg);
@@ -436,10 +442,10 @@ module icb_tb;
 
   function automatic void ahb_finish_item(int k);
     ahb_item_t t = ahb_q[k];
-    string what = $sformatf("AHB %s 0x%03h size %0d", t.write ? "write" : "read", t.addr, t.size);
+    string what = $sformatf("AHB %s 0x%03h size %0d", pick(t.write, "write", "read"), t.addr, t.size);
     if (t.got != t.expect_resp) begin
-      fail($sformatf("%s: %s response, expected %s", what, t.got == ERROR ? "ERROR" : "OKAY",
-                     t.expect_resp == ERROR ? "ERROR" : "OKAY"));
+      fail($sformatf("%s: %s response, expected %s", what, pick(t.got == ERROR, "ERROR", "OKAY"),
+                     pick(t.expect_resp == ERROR, "ERROR", "OKAY")));
       return;
     end
     if (!(t.trans[1] && t.sel) || t.got != OKAY) return;
@@ -605,7 +611,7 @@ module icb_tb;
         mon_error_first = 1'b1;
       end else if (!(hreadyout && !hresp)) begin
         fail($sformatf("AHB slave shows hreadyout %b hresp %b %s", hreadyout, hresp,
-                       mon_dphase ? "in a data phase" : "outside a data phase"));
+                       pick(mon_dphase, "in a data phase", "outside a data phase")));
       end
       if (hready) mon_dphase = hsel && htrans[1];
     end
@@ -737,7 +743,7 @@ module icb_tb;
   int mon_word_index = 0;
   int mon_records = 0;
   int rec_edges [$];
-  int rec_latency [$];
+  real rec_times [$];
   logic [31:0] trailer [8];
   bit cell_seen [512];
   int word_errors = 0;
@@ -776,9 +782,9 @@ module icb_tb;
     exp_q.pop_front();
     mon_records++;
     rec_edges.push_back(edge_number);
+    rec_times.push_back($realtime);
     last = pair_last(e.pair);
     latency = (last < 0) ? -1 : edge_number - last;
-    rec_latency.push_back(latency);
     if (word_errors > 0)
       fail($sformatf("record %0d (case patch %0d): %0d words differ, first %s", e.seq, e.patch, word_errors,
                      word_first));
@@ -796,9 +802,8 @@ module icb_tb;
     note($sformatf("record %0d (case patch %0d) done at edge %0d, latency %0d, model %0d (alone %0d)", e.seq, e.patch,
                    edge_number, latency, lat_case(e.patch), lat_alone(e.patch)));
     if (show_trailer)
-      note($sformatf("record %0d: unwrapper cycles %0d, fill regions %0d, residues %0d, cut cells %0d%s", e.seq,
-                     trailer[6][12:0], trailer[6][25:16], trailer[4][9:0], trailer[5][10:0],
-                     trailer[5][16] ? " (capped)" : ""));
+      note($sformatf("record %0d: unwrapper cycles %0d, fill regions %0d, residues %0d, cut cells %0d, capped %0d",
+                     e.seq, trailer[6][12:0], trailer[6][25:16], trailer[4][9:0], trailer[5][10:0], trailer[5][16]));
   endfunction
 
   task automatic wait_records(int n);
@@ -887,7 +892,7 @@ module icb_tb;
     last_edge_a.delete();
     last_edge_b.delete();
     rec_edges.delete();
-    rec_latency.delete();
+    rec_times.delete();
     pairs_fed = 0;
     mon_word_index = 0;
     mon_records = 0;
@@ -1033,13 +1038,24 @@ module icb_tb;
 
   task automatic status_poller();
     int last = 0;
+    int settled;
+    int records;
+    bit mid_record;
     logic [31:0] status;
     poll_done = 1'b0;
     while (poll_run) begin
+      settled = 0;
+      foreach (rec_times[i]) if (rec_times[i] < $realtime - 1000.0) settled++;
+      records = mon_records;
+      mid_record = mon_word_index > 0;
       reg_read(R_STATUS, status);
+      mid_record = mid_record && mon_word_index > 0 && mon_records == records;
       if (int'(status[31:16]) < last) fail($sformatf("STATUS count fell from %0d to %0d", last, status[31:16]));
       if (int'(status[31:16]) > mon_records + 1)
         fail($sformatf("STATUS count %0d with %0d records received", status[31:16], mon_records));
+      if (int'(status[31:16]) < settled)
+        fail($sformatf("STATUS count %0d, but %0d records ended over 1 us ago", status[31:16], settled));
+      if (mid_record && !status[0]) fail("STATUS.BUSY is 0 in the middle of a record");
       last = int'(status[31:16]);
       hclk_cycles(37);
     end
@@ -1052,7 +1068,7 @@ module icb_tb;
   endtask
 
   function automatic real watch_for(int patches);
-    return (20000.0 + patches * 30000.0) * core_period;
+    return (15000.0 + patches * 20000.0) * core_period;
   endfunction
 
 
@@ -1072,7 +1088,8 @@ module icb_tb;
     fork
       status_poller();
     join_none
-    note($sformatf("streaming %0d pairs%s", npairs, stalls ? " with random res_ready" : ""));
+    if (stalls) note($sformatf("streaming %0d pairs with random res_ready", npairs));
+    else note($sformatf("streaming %0d pairs", npairs));
     feed(0, npairs, lat_rule, lat_rule, GAP_CASE, 1'b0);
     wait_records(npairs);
     stop_poller();
@@ -1307,14 +1324,14 @@ module icb_tb;
       note($sformatf("patch %0d alone: CUT_CAP 0x%0h, PHASE_OFFSET 0x%0h, FIT %0d", p, cfg_mem[3 * p],
                      cfg_mem[3 * p + 1], cfg_mem[3 * p + 2]));
       configure(p);
+
+      // The case spaces its patches for a streamed run. Alone in an idle
+      // engine, beat 0 goes out at once.
       if (p == 1 || p == 2) begin
-        int hold = 0;
-        for (int i = 0; i < BEATS; i++) begin
-          if (int'(gap_a_mem[p * BEATS + i]) > hold) hold = int'(gap_a_mem[p * BEATS + i]);
-          if (int'(gap_b_mem[p * BEATS + i]) > hold) hold = int'(gap_b_mem[p * BEATS + i]);
-        end
+        int hold = int'(gap_a_mem[p * BEATS + BEATS - 1]);
+        if (int'(gap_b_mem[p * BEATS + BEATS - 1]) > hold) hold = int'(gap_b_mem[p * BEATS + BEATS - 1]);
         stream_limit = '{stream_beats[0] + BEATS - 1, stream_beats[1] + BEATS - 1};
-        feed(p, 1, LAT_NONE, LAT_NONE, GAP_CASE, 1'b0);
+        feed(p, 1, LAT_NONE, LAT_NONE, GAP_CASE, 1'b1);
         while (!(stream_beats[0] >= stream_limit[0] && stream_beats[1] >= stream_limit[1])) core_step();
         core_cycles(hold + 4);
         disable_in_staging(p - 1, planned);
@@ -1336,7 +1353,7 @@ module icb_tb;
                          lat_alone(p) - 1, lat_alone(p) + 4));
         else note($sformatf("patch %0d started after the new enable, record %0d cycles later", p, latency));
       end else begin
-        feed(p, 1, LAT_ALONE, LAT_ALONE, GAP_CASE, 1'b0);
+        feed(p, 1, LAT_ALONE, LAT_ALONE, GAP_CASE, 1'b1);
         wait_records(p + 1);
       end
     end
