@@ -656,7 +656,12 @@ module correlator #(
       tile_edge[post_tile] <= peak_x == 3'd0 || peak_x == 3'd4 || peak_y == 3'd0 || peak_y == 3'd4;
       tile_zero[post_tile] <= tile_is_zero;
       tile_used[post_tile] <= !tile_is_zero;
-      tile_peaks[6 * post_tile +: 6] <= {peak_y - 3'd2, peak_x - 3'd2};
+      case (post_tile)
+        2'd0: tile_peaks[5:0] <= {peak_y - 3'd2, peak_x - 3'd2};
+        2'd1: tile_peaks[11:6] <= {peak_y - 3'd2, peak_x - 3'd2};
+        2'd2: tile_peaks[17:12] <= {peak_y - 3'd2, peak_x - 3'd2};
+        default: tile_peaks[23:18] <= {peak_y - 3'd2, peak_x - 3'd2};
+      endcase
       if (!tile_is_zero) begin
         total_x <= total_x + 9'(tile_ox);
         total_y <= total_y + 9'(tile_oy);
