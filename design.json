@@ -49,7 +49,8 @@
       "+test=reset_core",
       "+test=reset_ahb",
       "+test=reset_pass",
-      "+test=reset_min +seed=1"
+      "+test=reset_min +seed=1",
+      "+test=corners"
     ]
   },
   "spec": "doc/plan.rst",

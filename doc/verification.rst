@@ -81,4 +81,8 @@ run              what it shows                                                  
                  after release
 ``reset_min``    every reset at its minimum length, alone and together, from a  R6
                  random start and in each cycle of a status transfer
+``corners``      a low-coherence patch with many residues and five regions, B    mutants
+                 equal to A with exactly real sums, half-turn phase stripes, a
+                 cut column that the fill passes at row 31; sixteen records
+                 without a reset and the STATUS record count
 ===============  =============================================================  ======================

@@ -457,6 +457,56 @@ def build_config():
     return case
 
 
+def build_corners():
+    case = Case("corners")
+
+    # noise near the signal level for many residues, cuts and regions
+    print("  corners pair 0: noise equal to the signal, offset (0.0, 0.0)")
+    result = case.add(make_pair(7004, (0.0, 0.0), ramp_phase(0.5, 1.0), noise=4000.0),
+                      note="low coherence")
+    unw = result["unwrap"]
+    if len(unw["residues"]) < 50 or unw["seeds"] % 2 == 0:
+        raise SystemExit("FAIL corners: the noisy patch has %d residues and %d fill regions"
+                         % (len(unw["residues"]), unw["seeds"]))
+
+    # B equal to A, with a band of pixels of -1, 0 and +1 in the last eight lines
+    print("  corners pair 1: B equal to A, pixels of one unit in lines 24 to 31")
+    a, b = make_pair(7200, (0.0, 0.0), None, noise=0.0)
+    if a != b:
+        raise SystemExit("FAIL corners: B differs from A without noise and phase")
+    rng = random.Random(7200)
+    pixels = model.beats_to_pixels(a)
+    for y in range(24, 32):
+        for x in range(model.WIDTH):
+            pixels[y][x] = (rng.choice((-1, 0, 0, 0, 0, 1)), rng.choice((-1, 0, 0, 0, 0, 1)))
+    beats = model.pixels_to_beats(pixels)
+    result = case.add((beats, list(beats)), note="B = A, unit pixels")
+    ifg = result["ifg"]
+    small = sum(1 for c in range(model.CELLS) if ifg["si"][c] == 0 and 0 < ifg["sr"][c] <= 2)
+    if small < 8:
+        raise SystemExit("FAIL corners: only %d cells with a real sum of 1 or 2" % small)
+    case.notes[-1] += ", %d cells summing to 1 or 2" % small
+
+    # phase of 1 and 2048 units, so the fill meets differences of 2047
+    def stripes(x, y):
+        return 2 * math.pi * (2048 if x // 2 in (5, 10) else 1) / 4096
+
+    print("  corners pair 2: phase 2048 units on cell columns 5 and 10, 1 unit elsewhere")
+    result = case.add(make_pair(7100, (0.0, 0.0), stripes, noise=0.0), note="half-turn stripes")
+    if sorted(set(result["ifg"]["theta"])) != [1, 2048]:
+        raise SystemExit("FAIL corners: the stripe phases are not exactly 1 and 2048")
+
+    # a cut from row 0 to row 30 on column 7, so the fill reaches row 31 first
+    ends = ((0, 7, 1), (30, 7, -1))
+    vortices = [loop_center(r, c) + (charge,) for r, c, charge in ends]
+    print("  corners pair 3: residues at (0, 7) and (30, 7)")
+    result = case.add(make_pair(7301, (0.0, 0.0), vortex_phase(vortices, ramp_phase(0.0, 0.4)),
+                                noise=20.0), note="wall on column 7")
+    if result["unwrap"]["residues"] != [(r, c) for r, c, _ in ends]:
+        raise SystemExit("FAIL corners: the wall patch has residues %s" % result["unwrap"]["residues"])
+    return case
+
+
 def config_gaps(case, lanes, margin=300):
     """Hold back each later pair until the previous record is out, so the
     configuration can be written between pairs."""
@@ -487,7 +537,8 @@ def main():
 
     builders = (("workload", build_workload), ("stalls", lambda: build_stalls(lanes)),
                 ("offsets", build_offsets), ("ramp", build_ramp),
-                ("corridor", build_corridor), ("config", build_config))
+                ("corridor", build_corridor), ("config", build_config),
+                ("corners", build_corners))
     summary = []
     for name, builder in builders:
         print("building %s" % name)

@@ -1361,6 +1361,37 @@ module icb_tb;
     finish_run($sformatf("%0d patches checked one at a time", npairs));
   endtask
 
+  // Low coherence, unit pixels, half-turn stripes and a long cut, streamed
+  // four times with no core reset between, so the STATUS record count
+  // passes 16
+  task automatic run_corners();
+    int passes = 4;
+    load_case("corners");
+    watchdog_ns = watch_for(passes * npairs);
+    need_uniform_cfg();
+    check_cells = 1'b1;
+    show_trailer = 1'b1;
+    reset_all();
+    configure(0);
+    poll_run = 1'b1;
+    fork
+      status_poller();
+    join_none
+
+    // stream the case from an idle engine each time
+    for (int pass = 0; pass < passes; pass++) begin
+      note($sformatf("streaming %0d pairs, pass %0d", npairs, pass));
+      feed(0, npairs, LAT_EXACT, LAT_EXACT, GAP_CASE, 1'b0);
+      wait_records((pass + 1) * npairs);
+      core_cycles(40);
+    end
+    stop_poller();
+
+    // count every record since the core reset
+    final_status(passes * npairs);
+    finish_run($sformatf("%0d records checked, %0d pass-through cycles checked", passes * npairs, pass_checked));
+  endtask
+
   task automatic run_reset_core();
     int stage_r;
     load_case("workload");
@@ -1596,6 +1627,7 @@ module icb_tb;
       "reset_ahb": run_reset_ahb();
       "reset_pass": run_reset_pass();
       "reset_min": run_reset_min();
+      "corners": run_corners();
       default: abort($sformatf("unknown run '%s'", test));
     endcase
   end
