@@ -1,0 +1,167 @@
+# Placed database checks
+
+set odb_file $::env(ICB_ODB)
+set sdc_file $::env(ICB_SDC)
+set platform $::env(ICB_PLATFORM)
+set halo 10.0
+set failures {}
+
+proc fail {message} {
+    lappend ::failures $message
+    puts "check_placed: FAIL $message"
+}
+
+# Load the database and the slow corner
+puts "check_placed: reading $odb_file"
+foreach lib [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+    $platform/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_slow_1p08V_125C.lib] {
+    read_liberty $lib
+}
+read_db $odb_file
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Read the constraints and keep every warning
+puts "check_placed: reading $sdc_file"
+sta::redirect_string_begin
+set status [catch {read_sdc $sdc_file} message]
+set sdc_log [sta::redirect_string_end]
+puts -nonewline $sdc_log
+if {$status} {
+    fail "SDC: $message"
+}
+if {[llength [all_clocks]] == 0} {
+    fail "SDC: no clock defined"
+}
+set missing 0
+foreach line [split $sdc_log "\n"] {
+    if {[string match -nocase "*not found*" $line]} {
+        incr missing
+        fail "SDC: [string trim $line]"
+    }
+}
+puts "check_placed: $missing SDC names match nothing"
+
+# Look for unconstrained endpoints and other setup problems. An input without
+# an input delay passes, since the asynchronous reset is bounded by set_max_delay.
+sta::redirect_string_begin
+set status [catch {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops \
+    -generated_clocks} message]
+set setup_log [sta::redirect_string_end]
+if {$status} {
+    fail "check_setup: $message"
+}
+set problems 0
+set listed 0
+foreach line [split $setup_log "\n"] {
+    if {[regexp {^Warning: (.*)} $line -> text]} {
+        incr problems
+        set listed 0
+        fail "check_setup: $text"
+    } elseif {$problems > 0 && [string trim $line] != "" && [incr listed] <= 5} {
+        puts "check_placed:   [string trim $line]"
+    }
+}
+puts "check_placed: check_setup reports $problems problems"
+
+# Check that every macro stands legally inside the core
+set core [$block getCoreArea]
+set grid [expr {round(0.005 * $dbu)}]
+set site [expr {round(0.48 * $dbu)}]
+set row [expr {round(3.78 * $dbu)}]
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    } elseif {[[$inst getMaster] getType] == "CORE" || [string match CORE* [[$inst getMaster] getType]]} {
+        lappend cells $inst
+    }
+}
+puts "check_placed: [llength $macros] macros, [llength $cells] cells"
+if {[llength $macros] != 10} {
+    fail "expected 10 macros, found [llength $macros]"
+}
+foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    lassign [$inst getOrigin] x y
+    if {![$inst isPlaced]} {
+        fail "macro $name is not placed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        fail "macro $name lies outside the core"
+    }
+    if {[$box xMin] % $grid != 0 || [$box yMin] % $grid != 0} {
+        fail "macro $name is off the manufacturing grid"
+    }
+    if {([$box xMin] - [$core xMin]) % $site != 0 || ([$box yMin] - [$core yMin]) % $row != 0} {
+        fail "macro $name is off the site and row grid"
+    }
+}
+for {set i 0} {$i < [llength $macros]} {incr i} {
+    set first [[lindex $macros $i] getBBox]
+    for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+        set second [[lindex $macros $j] getBBox]
+        if {[$first xMin] < [$second xMax] && [$second xMin] < [$first xMax] &&
+            [$first yMin] < [$second yMax] && [$second yMin] < [$first yMax]} {
+            fail "macros [[lindex $macros $i] getName] and [[lindex $macros $j] getName] overlap"
+        }
+    }
+}
+
+# Check that no cell comes within the halo of a macro
+set reach [expr {round($halo * $dbu)}]
+set intruders 0
+foreach inst $cells {
+    if {![$inst isPlaced]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach macro $macros {
+        set keep [$macro getBBox]
+        if {[$box xMin] < [$keep xMax] + $reach && [$keep xMin] - $reach < [$box xMax] &&
+            [$box yMin] < [$keep yMax] + $reach && [$keep yMin] - $reach < [$box yMax]} {
+            incr intruders
+            if {$intruders <= 10} {
+                fail "cell [$inst getName] lies within $halo um of macro [$macro getName]"
+            }
+        }
+    }
+}
+if {$intruders > 10} {
+    fail "[expr {$intruders - 10}] more cells lie within a macro halo"
+}
+puts "check_placed: $intruders cells inside macro halos"
+
+# Check every supply pin against a supply net
+set supply_pins 0
+set open_pins 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [$iterm getSigType]
+        if {$type != "POWER" && $type != "GROUND"} {
+            continue
+        }
+        incr supply_pins
+        set net [$iterm getNet]
+        if {$net == "NULL" || [$net getSigType] != $type} {
+            incr open_pins
+            if {$open_pins <= 10} {
+                fail "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
+            }
+        }
+    }
+}
+if {$open_pins > 10} {
+    fail "[expr {$open_pins - 10}] more supply pins are not on a supply net"
+}
+puts "check_placed: $supply_pins supply pins, $open_pins not on a supply net"
+
+if {[llength $failures] > 0} {
+    puts "check_placed: [llength $failures] failures"
+    exit 1
+}
+puts "check_placed: all checks passed"

@@ -1,0 +1,10 @@
+# Global routing resources
+
+# Keep Metal1 for pins, leave room on Metal2 and Metal3, which carry the
+# pin escapes, and take little from the upper layers
+set_global_routing_layer_adjustment Metal1 0.8
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
