@@ -55,6 +55,10 @@ floorplan: synth
 	for script in $(ICB_PLACE_SCRIPTS); do \
 		if [ $$script -nt $(ICB_RESULTS)/3_1_place_gp_skip_io.odb ]; then rm -f $(ICB_RESULTS)/3_*; fi; done
 	$(ICB_ORFS) $(ICB_RESULTS)/2_1_floorplan.odb
+	# Put back the constraints as written. The scan swap replaces every flop
+	# instance, so the SDC that the floorplan step writes has lost the
+	# endpoints of the crossing bounds and keeps them as bounds on whole clocks.
+	cp $(ICB_ROOT)/flow/icb_engine.sdc $(ICB_RESULTS)/2_1_floorplan.sdc
 	if [ ! $(ICB_RESULTS)/2_2_floorplan_macro.odb -nt $(ICB_RESULTS)/2_1_floorplan.odb ]; then \
 		cp $(ICB_RESULTS)/2_1_floorplan.odb $(ICB_RESULTS)/2_2_floorplan_macro.odb; fi
 	$(ICB_ORFS) floorplan
@@ -63,10 +67,11 @@ place: floorplan
 	$(ICB_ORFS) place
 	$(MAKE) --no-print-directory -f $(ICB_ROOT)/flow/flow.mk ICB_CHECK_ODB=$(ICB_RESULTS)/3_place.odb check-placed check-floorplan
 
-# CI: through global placement, then the checks on that database
+# CI: through global placement and its legalization, then the checks. The
+# global placement alone still overlaps the macro halos.
 flow-ci: floorplan
-	$(ICB_ORFS) $(ICB_RESULTS)/3_3_place_gp.odb
-	$(MAKE) --no-print-directory -f $(ICB_ROOT)/flow/flow.mk ICB_CHECK_ODB=$(ICB_RESULTS)/3_3_place_gp.odb check-placed check-floorplan
+	$(ICB_ORFS) $(ICB_RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory -f $(ICB_ROOT)/flow/flow.mk ICB_CHECK_ODB=$(ICB_RESULTS)/3_place.odb check-placed check-floorplan
 
 ICB_CHECK_ODB ?= $(ICB_RESULTS)/3_place.odb
 

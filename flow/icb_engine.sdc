@@ -133,11 +133,13 @@ set_false_path -hold -from [get_ports core_rst_n]
 
 # Bound the free test pins
 if {$mode eq "flow"} {
-    # scan_en and test_mode come from the tester in step with core_clk, where
-    # most of their registers are. The hclk and pass_clk registers take them as
-    # a crossing, bounded by one core period, which is well inside the 40 ns
-    # shift cycle, and with no hold check.
-    set_max_delay -ignore_clock_latency $core_period -from [get_ports {scan_en test_mode}] -to [get_clocks {hclk pass_clk}]
+    # scan_en and test_mode change only in scan shift, where every clock runs
+    # at 40 ns, so the flow times them at that period. At the core period
+    # their 14,600 loads would send repair after paths that never switch at
+    # speed. The sign-off modes hold both pins by case analysis instead.
+    set_max_delay 40.0 -from [get_ports {scan_en test_mode}]
+
+    # The hclk and pass_clk registers take them as a crossing with no hold check
     set_false_path -hold -from [get_ports {scan_en test_mode}] -to [get_clocks {hclk pass_clk}]
 }
 
