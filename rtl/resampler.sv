@@ -89,6 +89,22 @@ module resampler (
     taps_back = product2 - product3;
   endfunction
 
+  function automatic logic signed [15:0] round_sat4(input logic signed [20:0] product0,
+                                                    input logic signed [24:0] product1,
+                                                    input logic signed [23:0] product2,
+                                                    input logic signed [20:0] product3);
+    logic signed [24:0] total;
+    logic signed [17:0] scaled;
+    total  = product1 + product2 - product0 - product3 + 25'sd64;
+    scaled = 18'(total >>> 7);
+    if (scaled > 18'sd32767)
+      round_sat4 = 16'sh7fff;
+    else if (scaled < -18'sd32768)
+      round_sat4 = 16'sh8000;
+    else
+      round_sat4 = scaled[15:0];
+  endfunction
+
   function automatic logic signed [15:0] round_sat(input logic signed [23:0] front,
                                                    input logic signed [23:0] back);
     logic signed [24:0] total;
@@ -495,16 +511,20 @@ module resampler (
     window[5]   <= arrival[63:32];
   end
 
-  logic signed [23:0] range_front [2][2];
-  logic signed [23:0] range_back  [2][2];
+  // Register the four range products and leave their sum to the filter
+  // register. The multiply and the sum together miss setup at the slow corner.
+  logic signed [20:0] range_product0 [2][2];
+  logic signed [24:0] range_product1 [2][2];
+  logic signed [23:0] range_product2 [2][2];
+  logic signed [20:0] range_product3 [2][2];
 
   always_ff @(posedge unit_clk) begin
     for (int px = 0; px < 2; px++) begin
       for (int c = 0; c < 2; c++) begin
-        range_front[px][c] <= taps_front(window[px][16*c +: 16], window[px + 1][16*c +: 16],
-                                         range_taps.outer0, range_taps.inner1);
-        range_back[px][c]  <= taps_back(window[px + 2][16*c +: 16], window[px + 3][16*c +: 16],
-                                        range_taps.inner2, range_taps.outer3);
+        range_product0[px][c] <= $signed(window[px][16*c +: 16]) * signed'({1'b0, range_taps.outer0});
+        range_product1[px][c] <= $signed(window[px + 1][16*c +: 16]) * signed'({1'b0, range_taps.inner1});
+        range_product2[px][c] <= $signed(window[px + 2][16*c +: 16]) * signed'({1'b0, range_taps.inner2});
+        range_product3[px][c] <= $signed(window[px + 3][16*c +: 16]) * signed'({1'b0, range_taps.outer3});
       end
     end
   end
@@ -522,7 +542,8 @@ module resampler (
   always_ff @(posedge filter_clk) begin
     for (int px = 0; px < 2; px++) begin
       for (int c = 0; c < 2; c++) begin
-        filtered[32*px + 16*c +: 16] <= round_sat(range_front[px][c], range_back[px][c]);
+        filtered[32*px + 16*c +: 16] <= round_sat4(range_product0[px][c], range_product1[px][c],
+                                                   range_product2[px][c], range_product3[px][c]);
       end
     end
   end

@@ -61,6 +61,19 @@ module unwrapper (
     at_least = greater[0] | equal[0];
   endfunction
 
+  // k of a cell reached from a parent with phase parent_w and k
+  function automatic logic [6:0] child_k(input logic [6:0] k, input logic [11:0] parent_w, input logic [11:0] w);
+    child_k = k;
+    if (w[11] != parent_w[11]) begin
+      if (at_least(w[10:0], parent_w[10:0])) begin
+        if (!parent_w[11])
+          child_k = k - 7'd1;
+      end else if (parent_w[11]) begin
+        child_k = k + 7'd1;
+      end
+    end
+  endfunction
+
   state_t       state;
   logic         gclk;
   logic         clock_enable;
@@ -127,6 +140,10 @@ module unwrapper (
   logic         sweep_cut;
   logic         seed;
   logic         to_last_check;
+  logic         done_open;
+  logic         done_early;
+  logic         done_on_flag;
+  logic         map_flagged;
   logic [511:0] visited;
   logic [8:0]   lookup_cell;
   logic         visited_hit;
@@ -141,8 +158,6 @@ module unwrapper (
   logic [6:0]   head_k;
   logic         head_fresh;
   logic [11:0]  head_parent_w;
-  logic [6:0]   head_k_plus;
-  logic [6:0]   head_k_minus;
   logic [6:0]   head_k_resolved;
   logic [11:0]  head_w;
   logic [8:0]   queue_head;
@@ -169,12 +184,17 @@ module unwrapper (
   logic [6:0]   exam_k;
   logic         exam_open;
   logic         accept;
-  logic         at_or_above;
-  logic [6:0]   k_plus;
-  logic [6:0]   k_minus;
-  logic [6:0]   k_at_or_above;
-  logic [6:0]   k_below;
-  logic [6:0]   k_new;
+  logic [8:0]   late_cell;
+  logic [11:0]  late_w;
+  logic [11:0]  late_parent_w;
+  logic [6:0]   late_k;
+  logic [15:0]  late_entry;
+  logic         forward;
+  logic         forward_arrive;
+  logic [15:0]  forward_entry;
+  logic         fetch_direct;
+  logic [8:0]   head_cell_held;
+  logic [6:0]   head_k_held;
 
   // gate the unit while idle or stalled
   assign clock_enable = ~stall & (busy | start | map_wr_en);
@@ -336,35 +356,15 @@ module unwrapper (
   assign seed = ~word_q[22] & ~word_q[20];
 
   // neighbor examination
-  // The map word arrives 6.42 ns into the cycle. Only the flag gate sits
-  // between it and the flops it sets, and the compare and k select
-  // between it and the queue write data, whose setup is negative. The k
-  // candidates are prepared from registers.
-  assign k_plus = exam_k + 7'd1;
-  assign k_minus = exam_k - 7'd1;
-  assign k_at_or_above = exam_w[11] ? exam_k : k_minus;
-  assign k_below = exam_w[11] ? k_plus : exam_k;
+  // The map word arrives late in the cycle, so only the flag gate sits
+  // between it and the flops it sets. The neighbor is registered and its
+  // queue entry, with the k compare, is written one cycle later.
   assign accept = exam_open & ~map_a_q[3] & ~map_a_q[1];
-  assign at_or_above = at_least(map_a_q[14:4], exam_w[10:0]);
-  assign k_new = (map_a_q[15] == exam_w[11]) ? exam_k : (at_or_above ? k_at_or_above : k_below);
+  assign late_entry = {child_k(late_k, late_parent_w, late_w), late_cell};
 
   // A head taken straight from the examination keeps its parent's k and
-  // phase, and its own k is formed again from registers when it is
-  // popped. This keeps the compare off the head flops.
-  assign head_k_plus = head_k + 7'd1;
-  assign head_k_minus = head_k - 7'd1;
-
-  always_comb begin
-    head_k_resolved = head_k;
-    if (head_fresh && head_w[11] != head_parent_w[11]) begin
-      if (at_least(head_w[10:0], head_parent_w[10:0])) begin
-        if (!head_parent_w[11])
-          head_k_resolved = head_k_minus;
-      end else if (head_parent_w[11]) begin
-        head_k_resolved = head_k_plus;
-      end
-    end
-  end
+  // phase, and its own k is formed from registers when it is popped.
+  assign head_k_resolved = head_fresh ? child_k(head_k, head_parent_w, head_w) : head_k;
 
   // queue head
   // The head register holds the next cell to process. A cell queued while
@@ -380,16 +380,45 @@ module unwrapper (
   assign bypass = exam_valid & empty_after;
   assign fetch = (~head_valid | pop) & ~queue_empty & ~fetch_arrive;
 
+  // A fetch of the entry that is written in the same cycle would meet
+  // the write on one address, so the entry is taken from a register.
+  assign forward = fetch & tail_grow & (queue_head == queue_tail);
+
+  // The queue word only drives the last mux of the head cell and k, and
+  // every other source is a register.
+  assign fetch_direct = fetch_arrive & ~forward_arrive & (state != DECIDE);
+
+  always_comb begin
+    head_cell_held = head_cell;
+    head_k_held = head_k;
+    if (state == DECIDE) begin
+      head_cell_held = sweep_cell;
+      head_k_held = 7'd0;
+    end else if (fetch_arrive) begin
+      head_cell_held = forward_entry[8:0];
+      head_k_held = forward_entry[15:9];
+    end else if (bypass) begin
+      head_cell_held = exam_cell;
+      head_k_held = exam_k;
+    end
+  end
+
   // last sweep slot, one cycle ahead
   // sweep_cell moves on at every decision, so during a fill it holds the
   // cell after the seed and reads 0 only in the fill of seed 511.
+  // The map flags enter done_next through one gate, and the other
+  // terms are formed from registers.
   assign to_last_check = (sweep_cell == 9'd510 && state == CHECK && visited_hit)
-                         || (sweep_cell == 9'd510 && state == DECIDE && !seed)
-                         || (sweep_cell == 9'd511 && state == POP && !head_valid && !accept);
-  assign done_next = busy && !done_q
-                     && ((to_last_check && visited_last)
-                         || (state == CHECK && sweep_cell == 9'd511 && !visited_hit && (map_a_q[3] || map_a_q[1]))
-                         || (state == READ_UP && sweep_cell == 9'd0));
+                         || (sweep_cell == 9'd510 && state == DECIDE && !seed);
+  assign done_open = busy && !done_q && sweep_cell == 9'd511 && state == POP && !head_valid && visited_last;
+  assign done_early = busy && !done_q
+                      && ((to_last_check && visited_last)
+                          || (done_open && !exam_open)
+                          || (state == READ_UP && sweep_cell == 9'd0));
+  assign done_on_flag = done_open
+                        || (busy && !done_q && state == CHECK && sweep_cell == 9'd511 && !visited_hit);
+  assign map_flagged = map_a_q[3] | map_a_q[1];
+  assign done_next = done_early | (done_on_flag & map_flagged);
 
   // map port A reads
   always_comb begin
@@ -445,8 +474,8 @@ module unwrapper (
     queue_a_addr = queue_head;
     queue_b_en = 1'b0;
     queue_b_write = 1'b0;
-    queue_b_addr = tail_now;
-    queue_b_wdata = {k_new, exam_cell};
+    queue_b_addr = queue_tail;
+    queue_b_wdata = late_entry;
     if (state == CUT_FETCH) begin
       queue_a_en = 1'b1;
       queue_a_addr = {pair_count, 1'b0};
@@ -457,7 +486,7 @@ module unwrapper (
       queue_b_write = residue_found;
       queue_b_addr = residues[8:0];
       queue_b_wdata = {7'd0, part_cell};
-    end else if (exam_valid) begin
+    end else if (tail_grow) begin
       queue_b_en = 1'b1;
       queue_b_write = 1'b1;
     end
@@ -487,6 +516,7 @@ module unwrapper (
       queue_tail <= 9'd0;
       tail_grow <= 1'b0;
       fetch_arrive <= 1'b0;
+      forward_arrive <= 1'b0;
       fetch_word <= 1'b0;
       fetch_store <= 1'b0;
       exam_valid <= 1'b0;
@@ -500,6 +530,7 @@ module unwrapper (
       sweep_cell <= sweep_cell_next;
       lookup_cell <= reading ? neighbor_cell : sweep_cell_next;
       fetch_arrive <= fetch;
+      forward_arrive <= forward;
       fetch_word <= fetch_arrive;
       fetch_store <= fetch_word;
       late_cut <= state == CUT_WRITE && cut_cell == 9'd0;
@@ -669,21 +700,17 @@ module unwrapper (
       word_q <= {head_cell, 1'b0, head_residue, 1'b0, head_k_resolved[6], head_k_resolved, head_w};
 
     // load the head from the sweep, the queue or the examined neighbor
+    head_cell <= fetch_direct ? queue_a_q[8:0] : head_cell_held;
+    head_k <= fetch_direct ? queue_a_q[15:9] : head_k_held;
     if (state == DECIDE) begin
-      head_cell <= sweep_cell;
-      head_k <= 7'd0;
       head_fresh <= 1'b0;
       head_w <= word_q[11:0];
       head_residue <= word_q[21];
       head_seed <= 1'b1;
     end else if (fetch_arrive) begin
-      head_cell <= queue_a_q[8:0];
-      head_k <= queue_a_q[15:9];
       head_fresh <= 1'b0;
       head_seed <= 1'b0;
     end else if (bypass) begin
-      head_cell <= exam_cell;
-      head_k <= exam_k;
       head_fresh <= 1'b1;
       head_parent_w <= exam_w;
       head_w <= map_a_q[15:4];
@@ -702,6 +729,13 @@ module unwrapper (
       exam_k <= head_k_resolved;
     end
     exam_cell <= neighbor_cell;
+
+    // hold the neighbor for the late queue write
+    late_cell <= exam_cell;
+    late_w <= map_a_q[15:4];
+    late_parent_w <= exam_w;
+    late_k <= exam_k;
+    forward_entry <= late_entry;
     exam_inside <= neighbor_inside;
     pend_cell <= lookup_cell;
   end
