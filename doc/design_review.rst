@@ -5,8 +5,9 @@ The plan was reviewed against the requirements by working concrete
 cases through it. Each row below gives a case that failed, its
 severity, the fix now in the plan or the reason for none, and the test
 or run that covers it. Rows R1 to R9 come from the first review of the
-plan, R10 to R13 from a second reading of the plan, and R14 and R15
-from the detailed design of the units. The last column names what is
+plan, R10 to R13 from a second reading of the plan, and R14 to R17
+from the detailed design of the units and their first synthesis and
+placement. The last column names what is
 meant to cover the case; the README says which of those runs have
 passed.
 
@@ -37,7 +38,7 @@ passed.
        a wait at every one-cell corridor.
      - high
      - One neighbor is examined each cycle, with the map read
-       unregistered into the queue write. The 2P macros stand pins to
+       unregistered into the accept decision (see R17). The 2P macros stand pins to
        pins with the fill logic between them and the read port's
        clock may lead by up to 0.5 ns. See R14 for the read of the
        processed cell's own word.
@@ -160,3 +161,27 @@ passed.
      - Edge tiles keep their integer lag in the mean. Only tiles with a
        zero peak are dropped.
      - ``offsets`` run at plus and minus 2.5 pixels.
+   * - R16
+     - The first synthesis counted about 84,000 cells without buffers
+       and 14,650 flops against the estimate of 34,000 cells and 7,800
+       flops, so no lane count comes near 32,000 and the core grows
+       from 4.15 to 5.94 mm2.
+     - high
+     - None in this release: the difference is the arithmetic that the
+       number formats fix (16-bit products and 35-bit sums in the
+       interferogram, the CORDIC and divider, the range and azimuth
+       filters and their line buffer). ``LANES`` is 3, the smallest
+       count that meets the throughput goal. Narrower formats would be
+       a change of the specification and of the reference model.
+     - Per-unit synthesis report (run synth-1); size check at sign-off.
+   * - R17
+     - At the slow corner the map macro's output arrives at 6.77 ns, and
+       the wrapped-difference compare between it and the queue input
+       left the fill loop 1.60 ns short after placement.
+     - high
+     - Only the accept decision stays on the map output. The queue
+       entry and its ``k`` are written one edge later from registers,
+       with forwarding to a fetch of the same slot, at no cost in
+       cycles.
+     - Unit and bench runs against the model's fill cycles; placed
+       timing of run place-3.

@@ -94,9 +94,13 @@ reads the neighbor under examination and port B reads the word of the
 next cell to be processed. The visited flags are kept in a 512-bit
 register array beside the fill logic, so no map write is needed during
 the fill and no read meets a write on one address. The neighbor read
-stays unregistered: the map output drives the mask and cut check and
-the wrapped-difference add, and these drive the queue write and the
-visited flag at the next edge.
+stays unregistered: the map output drives the mask, cut and visited
+check, which sets the visited flag at the next edge. The neighbor's
+phase is registered there too, and the queue entry, with its ``k`` from
+the wrapped-difference compare, is written one edge later. A fetch of
+the queue slot that is being written takes the entry from that
+register, and a cell queued into an empty queue goes straight into the
+head register, so the slot rules below hold unchanged.
 
 Schedule
 --------

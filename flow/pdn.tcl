@@ -25,7 +25,7 @@ set density [expr {$current / ($core_width * $core_height)}]
 # Feed points are the crossings of the TopMetal1 straps with the chip's own
 # TopMetal2 grid, taken as one strap of each net every 200 um
 set feed_pitch 200.0
-set budget [expr {0.03 * $supply}]
+set drop_limit [expr {0.03 * $supply}]
 
 # Pick the straps
 set rail_width 0.44
@@ -50,10 +50,10 @@ puts [format "pdn: Metal1 rails %.2f um every %.2f um, TopMetal1 straps %.1f um 
     $rail_width $rail_pitch $top_width $top_pitch $sram_m5_width $sram_m5_pitch]
 puts [format "pdn: drop per rail: Metal1 %.3f mV, TopMetal1 %.3f mV, via stacks %.3f mV, total %.3f mV of %.1f mV" \
     [expr {$rail_drop * 1e3}] [expr {$top_drop * 1e3}] [expr {$stack_drop * 1e3}] \
-    [expr {$total_drop * 1e3}] [expr {$budget * 1e3}]]
+    [expr {$total_drop * 1e3}] [expr {$drop_limit * 1e3}]]
 puts [format "pdn: current per Metal1 rail end %.3f mA of %.2f mA, per TopMetal1 strap %.2f mA of %.0f mA" \
     [expr {$rail_current * 1e3}] [expr {1.0 * $rail_width}] [expr {$top_current * 1e3}] [expr {15.0 * $top_width}]]
-if {$total_drop > $budget} {
+if {$total_drop > $drop_limit} {
     utl::error FLW 930 "pdn: the estimated drop exceeds 3% of $supply V"
 }
 

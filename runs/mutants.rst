@@ -1,0 +1,50 @@
+Mutants: from 22 to 27 of 30
+============================
+
+The first mutant run (``signoff run --only lock,design,bench,mutants``
+at commit 20b3984) stopped before drawing: with no mutant on, the
+``workload`` run failed on the RTL as the Yosys reader sees it::
+
+    record 0 (case patch 0): word 647 is 0x00000038, expected 0x00e38e38
+
+Trailer word 7 lost the peaks of tiles 1 to 3. The correlator wrote
+them through a part-select whose index was a constant times a two-bit
+counter, which that reader elaborated at the counter's width. Verilator
+gave the intended result, so only a netlist would have shown it. The
+field is now written by a case statement (commit c26fbd2).
+
+The second run drew 30 mutants over all modules and 20 in control logic:
+
+======================  ========  ========
+draw                    caught    needed
+======================  ========  ========
+all modules, before     22 of 30  26
+all modules, after      27 of 30  26
+control logic           18 of 20  14
+======================  ========  ========
+
+The survivors were answered with the ``corners`` case and run (commit
+88517cb): a low-coherence patch with 73 residues and five regions,
+B equal to A with cell sums of exactly 1 or 2 (a CORDIC sign at
+y = -1), half-turn phase stripes, and a cut column that the fill passes
+at row 31. Streaming the case four times gives sixteen records, so the
+STATUS record count reaches bit 4.
+
+Three mutants survive. None can be seen at the ports in functional
+mode:
+
+* ``unwrapper.sv`` line 528, ``regions[0]`` cleared while idle. The
+  unwrapper's clock runs only while it works or takes map writes, and a
+  new start clears the field before it is read again. Only
+  ``test_mode`` high would show it, and records are not defined then.
+* ``subpixel_fit.sv`` line 83, the sign register loaded in phase 1
+  instead of 3. Nothing writes the compared value in phases 1 and 2, so
+  the sign read at ``ready`` is the same. The proof timed out.
+* ``cdc_sync.sv``, the enable synchronizer's output without reset. At
+  the first clock edge inside a reset of the specified minimum length
+  it copies the cleared first stage, so it is 0 at release.
+
+The control draw's two survivors are in ``correlator.sv`` line 651
+(``start`` in the clearing of ``tile_zero``) and ``patch_store.sv``
+line 78 (the bank enable of a buffer's second bank); they are not yet
+answered.

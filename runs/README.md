@@ -1,0 +1,14 @@
+# Runs
+
+Each row is one run of the flow or of the sign-off checks. Slack figures
+are at the slow corner (1.08 V, 125 C) in the func mode, with placement
+wire estimates and ideal clocks until a clock tree exists.
+
+| run | commit | stage reached | WNS (ns) | TNS (ns) | hold | overflow | DRC | cell area | record |
+|---|---|---|---|---|---|---|---|---|---|
+| synth-1 | 24ab40a | synthesis, `LANES` = 4 | | | | | | 1.56 mm2 (102,700 cells with buffers, by unit) | synth-first.rst |
+| place-1 | 24ab40a | detailed placement | -0.38 (no wire load) | -1.03 | not run | | | | place.rst |
+| coverage-1 | 20b3984 | coverage on the RTL | | | | | | | |
+| mutants-1 | 20b3984 | mutants: reference run failed | | | | | | | mutants.rst |
+| mutants-2 | 88517cb | mutants 27 of 30, 18 of 20 | | | | | | | mutants.rst |
+| place-2 | c26fbd2 | detailed placement | -1.60 | -87.26 | not run | | | 1.78 mm2 placed, 108,726 cells | place.rst |
