@@ -339,6 +339,25 @@ In ``shift`` mode every clock runs at 25 MHz from its own port. Chains
 0 to 7 are on ``core_clk``, chain 8 on ``hclk`` and chain 9 on
 ``pass_clk``.
 
+Clock trees
+~~~~~~~~~~~
+
+Each clock gets its own tree, built after placement. The ``core_clk``
+tree is an H-tree whose root stands at the centre of its registers,
+which is close to the die centre, and it is fed from the port on the
+south edge. Every buffer and clock gate drives at most eight loads,
+because the library's fanout limit of 8 binds clock nets too.
+
+The macro clock pins may lead the mean arrival at the registers by at
+most 0.3 ns (0.5 ns at the map's read port), which gives the read path
+from the macro into the capture register that much more time. The
+address and write paths into the macros have several nanoseconds to
+spare, so they pay for it. The skew of the registers of one clock
+(latest minus earliest arrival) should stay within 0.35 ns at each
+corner, about 4% of the period. The registers on port paths are held
+closer, within 300 ps of the mean, by sign-off. ``make cts`` measures both with
+``flow/clock_report.tcl``.
+
 Floorplan
 ---------
 

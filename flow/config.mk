@@ -16,7 +16,8 @@ ifeq ($(strip $(ICB_VERILOG_FILES)),)
   $(error ICB_VERILOG_FILES is empty: run the flow through flow/flow.mk, which reads design.json)
 endif
 export VERILOG_FILES = $(ICB_VERILOG_FILES)
-export SDC_FILE = $(ICB_FLOW)/icb_engine.sdc
+# The flow reads a copy that changes only with its content
+export SDC_FILE = $(ICB_ROOT)/build/flow/src/flow/icb_engine.sdc
 
 # Own copy of the SDC path for hooks that run after the flow clears SDC_FILE
 export ICB_SDC = $(ICB_FLOW)/icb_engine.sdc
@@ -90,8 +91,5 @@ export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Clock tree
-# Liberty's fanout limit of 8 binds the tree as well
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
-export HOLD_SLACK_MARGIN = 0.05
+# Clock tree, routing and finishing
+include $(ICB_FLOW)/backend.mk

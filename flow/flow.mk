@@ -1,36 +1,57 @@
 # icb_engine physical flow
 
+SHELL := /bin/bash
+
 ICB_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 ICB_WORK := $(ICB_ROOT)/build/flow
-ICB_RESULTS := $(ICB_WORK)/results/ihp-sg13g2/icb_engine/base
-ICB_REPORTS := $(ICB_WORK)/reports/ihp-sg13g2/icb_engine/base
-ICB_LOGS := $(ICB_WORK)/logs/ihp-sg13g2/icb_engine/base
+ICB_VARIANT ?= base
+ICB_RESULTS := $(ICB_WORK)/results/ihp-sg13g2/icb_engine/$(ICB_VARIANT)
+ICB_REPORTS := $(ICB_WORK)/reports/ihp-sg13g2/icb_engine/$(ICB_VARIANT)
+ICB_LOGS := $(ICB_WORK)/logs/ihp-sg13g2/icb_engine/$(ICB_VARIANT)
 ICB_PLATFORM_CONFIG := $(ICB_WORK)/platform/ihp-sg13g2/config.mk
 NUM_CORES ?= 8
 
 # RTL list from the design description
-ICB_VERILOG_FILES ?= $(shell python3 -c "import json; print(' '.join('$(ICB_ROOT)/' + f for f in json.load(open('$(ICB_ROOT)/design.json'))['files']))")
-ICB_MISSING_FILES = $(filter-out $(wildcard $(ICB_VERILOG_FILES)),$(ICB_VERILOG_FILES))
+ICB_SOURCES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(ICB_ROOT)/design.json'))['files']))")
+ICB_MISSING_FILES = $(filter-out $(wildcard $(addprefix $(ICB_ROOT)/,$(ICB_SOURCES))),$(addprefix $(ICB_ROOT)/,$(ICB_SOURCES)))
+
+# The flow reads copies that change only with their content, because it
+# decides by file dates
+ICB_SRC := $(ICB_WORK)/src
+ICB_VERILOG_FILES ?= $(addprefix $(ICB_SRC)/,$(ICB_SOURCES))
 export ICB_VERILOG_FILES
 
 ICB_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(ICB_ROOT)/flow/config.mk WORK_HOME=$(ICB_WORK) \
-	NUM_CORES=$(NUM_CORES) TMPDIR=/tmp
+	NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(ICB_VARIANT) TMPDIR=/tmp $(ICB_SETTINGS)
+ICB_STAMP = $(ICB_ROOT)/flow/stamp.sh
+ICB_STAMPS = $(ICB_WORK)/stamps/$(ICB_VARIANT)
 
-.PHONY: platform icb-rtl-present synth synth-units floorplan place flow-ci check-placed check-floorplan
+.PHONY: platform icb-sources synth synth-units floorplan place cts route finish clock-report flow-ci flow-ci-place \
+	check-placed check-floorplan
 
 platform: $(ICB_PLATFORM_CONFIG)
 
 $(ICB_PLATFORM_CONFIG): $(ICB_ROOT)/flow/setup_platform.sh
 	$(ICB_ROOT)/flow/setup_platform.sh
 
-icb-rtl-present:
+icb-sources:
 	@if [ -n "$(strip $(ICB_MISSING_FILES))" ]; then \
 		echo "flow: RTL files missing: $(ICB_MISSING_FILES)"; exit 1; fi
+	mkdir -p $(ICB_SRC)
+	cd $(ICB_ROOT) && rsync -c -R $(ICB_SOURCES) flow/icb_engine.sdc $(ICB_SRC)/
 
-synth: platform icb-rtl-present
+# Each stage's results go when the content of its settings or hooks changes
+ICB_SYNTH_INPUTS = $(addprefix $(ICB_ROOT)/flow/,setup_platform.sh config.mk)
+ICB_FLOORPLAN_INPUTS = $(addprefix $(ICB_ROOT)/flow/,config.mk outline.tcl floorplan.tcl scan_swap.tcl \
+	macros.tcl make_tracks.tcl fastroute.tcl pdn.tcl pdn_check.tcl)
+ICB_PLACE_INPUTS = $(addprefix $(ICB_ROOT)/flow/,scan_stitch.tcl io_pins.tcl connect.tcl)
+ICB_CTS_INPUTS = $(addprefix $(ICB_ROOT)/flow/,backend.mk cts_repair.tcl)
+ICB_ROUTE_INPUTS = $(addprefix $(ICB_ROOT)/flow/,backend.mk macro_diodes.tcl fastroute.tcl)
+
+synth: platform icb-sources
+	$(ICB_STAMP) $(ICB_STAMPS)/synth.sum "$(ICB_RESULTS)/[1-6]_*" $(ICB_SYNTH_INPUTS)
 	$(ICB_ORFS) synth
-	$(MAKE) --no-print-directory -f $(ICB_ROOT)/flow/flow.mk synth-units
 
 # Cells per top-level instance, from a synthesis that keeps those boundaries
 synth-units: $(ICB_REPORTS)/synth_units.txt
@@ -43,33 +64,51 @@ $(ICB_REPORTS)/synth_units.txt: $(ICB_RESULTS)/1_2_yosys.v $(ICB_ROOT)/flow/synt
 	python3 $(ICB_ROOT)/flow/synth_units.py $(ICB_REPORTS)/synth_units_stat.json > $(ICB_REPORTS)/synth_units.txt
 	cat $(ICB_REPORTS)/synth_units.txt
 
-# ORFS does not track its hook scripts, so results older than them are removed
-ICB_FLOORPLAN_SCRIPTS = $(addprefix $(ICB_ROOT)/flow/,config.mk outline.tcl floorplan.tcl scan_swap.tcl \
-	macros.tcl make_tracks.tcl fastroute.tcl pdn.tcl pdn_check.tcl)
-ICB_PLACE_SCRIPTS = $(addprefix $(ICB_ROOT)/flow/,scan_stitch.tcl io_pins.tcl connect.tcl)
-
 # The floorplan hook places the macros, so the macro placer is skipped
 floorplan: synth
-	for script in $(ICB_FLOORPLAN_SCRIPTS); do \
-		if [ $$script -nt $(ICB_RESULTS)/2_1_floorplan.odb ]; then rm -f $(ICB_RESULTS)/[23]_*; fi; done
-	for script in $(ICB_PLACE_SCRIPTS); do \
-		if [ $$script -nt $(ICB_RESULTS)/3_1_place_gp_skip_io.odb ]; then rm -f $(ICB_RESULTS)/3_*; fi; done
+	$(ICB_STAMP) $(ICB_STAMPS)/floorplan.sum "$(ICB_RESULTS)/[2-6]_*" $(ICB_FLOORPLAN_INPUTS)
+	$(ICB_STAMP) $(ICB_STAMPS)/place.sum "$(ICB_RESULTS)/[3-6]_*" $(ICB_PLACE_INPUTS)
 	$(ICB_ORFS) $(ICB_RESULTS)/2_1_floorplan.odb
 	# Put back the constraints as written. The scan swap replaces every flop
 	# instance, so the SDC that the floorplan step writes has lost the
 	# endpoints of the crossing bounds and keeps them as bounds on whole clocks.
-	cp $(ICB_ROOT)/flow/icb_engine.sdc $(ICB_RESULTS)/2_1_floorplan.sdc
+	cmp -s $(ICB_SRC)/flow/icb_engine.sdc $(ICB_RESULTS)/2_1_floorplan.sdc || \
+		cp $(ICB_SRC)/flow/icb_engine.sdc $(ICB_RESULTS)/2_1_floorplan.sdc
 	if [ ! $(ICB_RESULTS)/2_2_floorplan_macro.odb -nt $(ICB_RESULTS)/2_1_floorplan.odb ]; then \
 		cp $(ICB_RESULTS)/2_1_floorplan.odb $(ICB_RESULTS)/2_2_floorplan_macro.odb; fi
 	$(ICB_ORFS) floorplan
 
-place: floorplan
+place: floorplan synth-units
 	$(ICB_ORFS) place
 	$(MAKE) --no-print-directory -f $(ICB_ROOT)/flow/flow.mk ICB_CHECK_ODB=$(ICB_RESULTS)/3_place.odb check-placed check-floorplan
 
-# CI: through global placement and its legalization, then the checks. The
-# global placement alone still overlaps the macro halos.
-flow-ci: floorplan
+cts: place
+	$(ICB_STAMP) $(ICB_STAMPS)/cts.sum "$(ICB_RESULTS)/[4-6]_*" $(ICB_CTS_INPUTS)
+	$(ICB_ORFS) cts
+
+route: cts
+	$(ICB_STAMP) $(ICB_STAMPS)/route.sum "$(ICB_RESULTS)/[56]_*" $(ICB_ROUTE_INPUTS)
+	$(ICB_ORFS) route
+
+finish: route
+	$(ICB_ORFS) finish
+
+# Clock skew, insertion delay and macro lead on the built tree
+ICB_SKEW_LIMIT ?= 0.35
+clock-report:
+	cd $(ICB_ROOT) && ICB_PLATFORM=$(ICB_WORK)/platform/ihp-sg13g2 ICB_ODB=$(ICB_RESULTS)/4_cts.odb \
+		ICB_SDC=$(ICB_ROOT)/flow/icb_engine.sdc ICB_SKEW_LIMIT=$(ICB_SKEW_LIMIT) \
+		openroad -no_init -no_splash -threads 4 -exit flow/clock_report.tcl | tee $(ICB_REPORTS)/clock_report.txt; \
+		exit $${PIPESTATUS[0]}
+
+# CI: a quicker placement without the timing-driven and routability-driven
+# passes, in a variant of its own, through legalization, then the checks.
+# The global placement alone still overlaps the macro halos.
+flow-ci:
+	$(MAKE) --no-print-directory -f $(ICB_ROOT)/flow/flow.mk ICB_VARIANT=ci \
+		ICB_SETTINGS="GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0" flow-ci-place
+
+flow-ci-place: floorplan
 	$(ICB_ORFS) $(ICB_RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory -f $(ICB_ROOT)/flow/flow.mk ICB_CHECK_ODB=$(ICB_RESULTS)/3_place.odb check-placed check-floorplan
 

@@ -1,0 +1,21 @@
+# icb_engine back-end settings
+
+# Clock tree
+# Liberty's fanout limit of 8 binds the tree as well
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.05
+# Port budgets follow the built tree, so timing is repaired after the SDC is read again
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(ICB_FLOW)/cts_repair.tcl
+
+# Routing
+# Diodes at the macro pins, whose abstracts carry no antenna values
+export PRE_GLOBAL_ROUTE_TCL = $(ICB_FLOW)/macro_diodes.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export SKIP_REPORT_METRICS = 1
+
+# Finishing
+# Decap cells break the kit's rules next to some cells, so only plain fill is used
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
