@@ -3,7 +3,7 @@
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/icb_engine.toml
 
-.PHONY: all cases model-selftest bench early signoff ci clean
+.PHONY: all cases model-selftest bench early signoff ci clean checks-synth checks-placed checks-final checks-bad checks
 
 all: place
 
@@ -25,8 +25,33 @@ bench:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/results/ihp-sg13g2/icb_engine/base/3_place.odb --out build/signoff-early
 
+# Own checks on the synthesized netlist, the placed design and the final layout
+CHECK_VARIANT ?= base
+CHECK_RESULTS = build/flow/results/ihp-sg13g2/icb_engine/$(CHECK_VARIANT)
+
+checks-synth:
+	bash checks/reset_xsim.sh $(CHECK_RESULTS)/1_2_yosys.v
+	$(PYTHON) checks/buffer_read.py $(CHECK_RESULTS)/1_2_yosys.v
+	$(PYTHON) checks/withdrawn.py --netlist $(CHECK_RESULTS)/1_2_yosys.v
+
+checks-placed:
+	$(PYTHON) checks/outline.py --floorplan $(CHECK_RESULTS)/2_1_floorplan.odb --placed $(CHECK_RESULTS)/3_place.odb
+
+checks-final:
+	$(PYTHON) checks/withdrawn.py --netlist $(CHECK_RESULTS)/6_final.v \
+		--def $(CHECK_RESULTS)/6_final.def --gds $(CHECK_RESULTS)/6_final.gds
+	$(PYTHON) checks/outline.py --floorplan $(CHECK_RESULTS)/2_1_floorplan.odb --placed $(CHECK_RESULTS)/6_final.odb
+	bash checks/scan_shift.sh $(CHECK_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory -f flow/flow.mk ICB_VARIANT=$(CHECK_VARIANT) ICB_CLOCK_ODB=$(CURDIR)/$(CHECK_RESULTS)/6_final.odb clock-report
+
+# Each check must fail on its bad input
+checks-bad:
+	$(PYTHON) tests/cases/checks/expect_fail.py --netlist $(CHECK_RESULTS)/1_2_yosys.v
+
+checks: checks-synth checks-placed checks-final checks-bad
+
 # Whole sign-off
-signoff:
+signoff: finish checks
 	signoff run $(SIGNOFF_CONFIG)
 
 clean:

@@ -86,3 +86,111 @@ run              what it shows                                                  
                  cut column that the fill passes at row 31; sixteen records
                  without a reset and the STATUS record count
 ===============  =============================================================  ======================
+
+Project checks
+--------------
+
+The checks in ``checks/`` cover what the sign-off command does not
+measure. Each prints its progress, ends on a line that starts with
+``PASS`` or ``FAIL`` and exits with a non-zero status when it fails. A
+check that cannot run fails as well, whether a file, a tool or a model
+is missing, a line cannot be read, or a tool crashes or runs out of
+time.
+
+=========================  ====================================================
+check                      what it shows
+=========================  ====================================================
+``reset_xsim.sh``          every control output is known and at its idle value
+                           from the assertion of its reset on
+``buffer_read.py``         each of the eight buffer macros is read in exactly
+                           three register stages
+``withdrawn.py``           the withdrawn 1024 x 64 macro appears nowhere
+``outline.py``             the core has a width to height ratio of 1.4 and a
+                           floorplan utilization of 0.52
+``scan_shift.sh``          a pattern shifts through each of the ten chains
+``flow/clock_report.tcl``  skew and insertion delay of each clock, and the lead
+                           of each macro clock pin
+=========================  ====================================================
+
+``make checks-synth`` runs the first three on the synthesized netlist,
+``make checks-placed`` runs the outline check on the placed database,
+and ``make checks-final`` runs them on the final netlist, DEF, GDS and
+database. CI runs the first two on its own placement.
+
+The reset simulation runs the netlist in Icarus Verilog with the kit's
+cell models and the Verilog models of both macros, read from the kit at
+run time. It copies the cell models under ``build/`` and gives every
+flop output a delay of 0.1 ns there, because a flop behind a clock gate
+can otherwise see the gated edge a few delta cycles late and take a
+value that changed at the same edge. No flop has an initial value.
+Every input is held at a known value, with ``scan_en``, ``test_mode``
+and the valid inputs low and the AHB bus idle. The clocks run at
+8.474 ns, 20 ns and 10 ns. ``core_rst_n`` is held low for two
+``core_clk`` cycles, ``hresetn`` for one ``hclk`` cycle and
+``pass_rst_n`` for one ``pass_clk`` cycle, and the run goes on for 40
+``core_clk`` cycles after the release. The engine stays disabled, so
+the path that raises ``ready`` after an enable is not exercised.
+
+The control outputs are ``img_a_ready``, ``img_b_ready``,
+``res_valid``, ``hreadyout``, ``hresp`` and ``pass_out_valid``, because
+the receiver acts on each of them in every cycle. The check samples
+each one at every rising edge of its own clock from the assertion of
+its reset on. It fails on an unknown value and on any value other than
+the idle one, which is low for the ready, valid and ``hresp`` outputs
+and high for ``hreadyout``. ``res_data``, ``hrdata`` and
+``pass_out_data`` are read only with their valid or in a data phase,
+and ``scan_out`` carries data only while shifting, so the check reports
+their unknown bits without failing on them.
+
+``buffer_read.py`` takes the pin directions from the Liberty files. For
+each ``RM_IHPSG13_1P_512x64_c2_bm_bist`` it traces the address and
+enable pins back through logic to registers only, and those registers
+must be loaded from the requesting units through logic. Each ``A_DOUT``
+bit must reach registers through logic only, and bit ``i`` of both
+banks of a buffer must reach the same one of 64 capture flops. The
+capture flops must reach the consumer registers through logic, and
+every consumer register must also be fed by the other buffer of its
+array, since a register that sees one buffer only would add a stage
+ahead of the buffer select. The check groups the macros by their
+instance names and does not cover the 2P macros.
+
+``withdrawn.py`` reads every file it is given in full. It fails on an
+instance, module or net of that name in a netlist, on a component of
+it in a DEF, and on a cell of that name or a reference to one in a GDS.
+
+``outline.py`` reads a database or a DEF. The floorplan utilization
+counts the area that ``flow/outline.tcl`` plans for, which is the
+standard cells after buffer removal, one tie cell for each tied pin and
+every flop at the size of its scan flop, plus the ten macros, divided
+by the core area. The width to height ratio must be within 1% of 1.4
+and the utilization within 0.01 of 0.52. The placed utilization
+includes the buffers that repair adds and is only reported, and the
+placed core must equal the floorplan's.
+
+``flow/clock_report.tcl`` reads a database with both corners and the
+func mode. It takes each register's arrival as the middle of its early
+and late arrival, reports the earliest, mean and latest arrival per
+clock and corner, and fails when the skew exceeds 0.35 ns or a macro
+clock pin leads the mean register arrival by more than its limit
+(*Engine plan*, Clock trees).
+
+Each check has been seen to fail on a bad input, and ``make
+checks-bad`` repeats this on every run of CI. The inputs are in
+``tests/cases/checks/``. ``make_cases.py`` writes the generated ones,
+and ``unreset_output.py`` writes a copy of the synthesized netlist whose
+``res_valid`` flop has no reset.
+
+=============================  =================  =============================================
+input                          check              outcome
+=============================  =================  =============================================
+``unreset_output.py``          ``reset_xsim.sh``  ``res_valid`` is unknown during the reset
+``buffer_read_extra.v``        ``buffer_read.py`` one data bit passes an extra register before
+                                                  the bank mux
+``withdrawn.v``                ``withdrawn.py``   one instance of the withdrawn macro
+``withdrawn.def``              ``withdrawn.py``   one component of the withdrawn macro
+``withdrawn.gds``              ``withdrawn.py``   a cell of that name with one reference
+``outline_square.def``         ``outline.py``     a width to height ratio of 1.0
+=============================  =================  =============================================
+
+``buffer_read_good.v`` and ``outline_good.def`` are the same inputs
+without the fault, and both pass.

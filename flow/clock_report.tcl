@@ -5,13 +5,18 @@ set odb $::env(ICB_ODB)
 set limits_lead [dict create RM_IHPSG13_1P_512x64_c2_bm_bist 0.3 RM_IHPSG13_2P_512x16_c2_bm_bist 0.5]
 set platform $::env(ICB_PLATFORM)
 define_corners slow fast
-foreach corner {slow fast} pattern {*slow_1p08V_125C.lib *fast_1p*V_m*C.lib} {
-    foreach lib [glob $platform/lib/$pattern] {
-        read_liberty -corner $corner $lib
+set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist}
+foreach corner {slow fast} cells {sg13g2_stdcell_slow_1p08V_125C sg13g2_stdcell_fast_1p32V_m40C} \
+    suffix {slow_1p08V_125C fast_1p32V_m55C} {
+    read_liberty -corner $corner $platform/lib/$cells.lib
+    foreach macro $macros {
+        read_liberty -corner $corner $platform/lib/${macro}_$suffix.lib
     }
 }
 read_db $odb
 set ::env(SIGNOFF_MODE) func
+set ::env(SCAN_EN) 0
+set ::env(TEST_MODE) 0
 set ::clock_tree_built 1
 source $::env(ICB_SDC)
 set_propagated_clock [all_clocks]
@@ -19,7 +24,10 @@ source $platform/setRC.tcl
 estimate_parasitics -placement
 puts "clocks: read $odb"
 
-# Return {corner {min max}} of the rising clock arrival at a clock pin
+# Update arrivals everywhere before reading them pin by pin
+report_worst_slack -max -digits 3
+
+# Return {clock {corner {min max}}} of the rising clock arrival at a clock pin
 proc clock_arrival {pin} {
     set vertex [lindex [$pin vertices] 0]
     set found {}
@@ -27,16 +35,16 @@ proc clock_arrival {pin} {
         set paths [$vertex path_iterator rise $side]
         while {[$paths has_next]} {
             set path [$paths next]
-            if {![regexp {^\S+ (\S+) } [$path tag] -> corner]} {
+            if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock (?:prop|ideal)\)} [$path tag] -> corner clock]} {
                 continue
             }
-            dict lappend found $corner [expr {[$path arrival] * 1e9}]
+            dict lappend found [list $clock $corner] [expr {[$path arrival] * 1e9}]
         }
         $paths finish
     }
     set result {}
-    dict for {corner values} $found {
-        dict set result $corner [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    dict for {key values} $found {
+        dict set result {*}$key [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
     }
     return $result
 }
@@ -46,18 +54,15 @@ set registers [dict create]
 set macros [dict create]
 set missing 0
 foreach pin [sta::all_registers -clock_pins] {
-    set clocks [get_property $pin clocks]
-    if {[llength $clocks] != 1} {
-        incr missing
-        continue
-    }
-    set clock [get_name [lindex $clocks 0]]
-    set master [get_name [get_property [get_property $pin instance] liberty_cell]]
+    set master [[[$pin instance] cell] name]
     set arrival [clock_arrival $pin]
-    if {[dict size $arrival] == 0} {
+    if {[dict size $arrival] != 1} {
+        puts "clocks: [get_full_name $pin] has [dict size $arrival] clocks"
         incr missing
         continue
     }
+    set clock [lindex [dict keys $arrival] 0]
+    set arrival [dict get $arrival $clock]
     if {[dict exists $limits_lead $master]} {
         dict lappend macros $clock [list [get_full_name $pin] $master $arrival]
     } else {
@@ -65,33 +70,40 @@ foreach pin [sta::all_registers -clock_pins] {
     }
 }
 if {$missing > 0} {
-    puts "FAIL clocks: $missing clock pins without exactly one clock or without an arrival"
+    puts "FAIL clocks: $missing clock pins without exactly one clock"
     exit 1
 }
 
-# Report insertion delay and skew per clock and corner
+# Report insertion delay and skew per clock and corner. Each register's
+# arrival is the middle of its early and late arrival, so that the 5%
+# derates don't count as skew.
 set failures 0
 set skew_limit [expr {$::env(ICB_SKEW_LIMIT)}]
 foreach clock [lsort [dict keys $registers]] {
     foreach corner {slow fast} {
-        set low {}
-        set high {}
+        set arrivals {}
+        set earliest {}
         foreach entry [dict get $registers $clock] {
             lassign [dict get [lindex $entry 1] $corner] early late
-            lappend low $early
-            lappend high $late
+            lappend arrivals [list [expr {($early + $late) / 2.0}] [lindex $entry 0]]
         }
-        set insertion_min [tcl::mathfunc::min {*}$low]
-        set insertion_max [tcl::mathfunc::max {*}$high]
-        set mean [expr {([::tcl::mathop::+ {*}$low] + [::tcl::mathop::+ {*}$high]) / (2.0 * [llength $low])}]
-        set skew [expr {$insertion_max - $insertion_min}]
+        set arrivals [lsort -real -index 0 $arrivals]
+        lassign [lindex $arrivals 0] first first_name
+        lassign [lindex $arrivals end] last last_name
+        set total 0.0
+        foreach entry $arrivals {
+            set total [expr {$total + [lindex $entry 0]}]
+        }
+        set mean [expr {$total / [llength $arrivals]}]
+        set skew [expr {$last - $first}]
         set verdict ok
         if {$skew > $skew_limit} {
             set verdict "over $skew_limit"
             incr failures
         }
         puts [format "clock %-9s %-4s registers %6d insertion min %.3f mean %.3f max %.3f ns skew %.3f ns %s" \
-            $clock $corner [llength $low] $insertion_min $mean $insertion_max $skew $verdict]
+            $clock $corner [llength $arrivals] $first $mean $last $skew $verdict]
+        puts "clock $clock $corner earliest $first_name, latest $last_name"
         dict set means $clock $corner $mean
     }
 }

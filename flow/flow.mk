@@ -95,20 +95,25 @@ finish: route
 
 # Clock skew, insertion delay and macro lead on the built tree
 ICB_SKEW_LIMIT ?= 0.35
+ICB_CLOCK_ODB ?= $(ICB_RESULTS)/4_cts.odb
 clock-report:
-	cd $(ICB_ROOT) && ICB_PLATFORM=$(ICB_WORK)/platform/ihp-sg13g2 ICB_ODB=$(ICB_RESULTS)/4_cts.odb \
+	mkdir -p $(ICB_REPORTS)
+	cd $(ICB_ROOT) && ICB_PLATFORM=$(ICB_WORK)/platform/ihp-sg13g2 ICB_ODB=$(ICB_CLOCK_ODB) \
 		ICB_SDC=$(ICB_ROOT)/flow/icb_engine.sdc ICB_SKEW_LIMIT=$(ICB_SKEW_LIMIT) \
 		openroad -no_init -no_splash -threads 4 -exit flow/clock_report.tcl | tee $(ICB_REPORTS)/clock_report.txt; \
 		exit $${PIPESTATUS[0]}
 
-# CI: a quicker placement without the timing-driven and routability-driven
-# passes, in a variant of its own, through legalization, then the checks.
-# The global placement alone still overlaps the macro halos.
+# CI: a quicker placement in a variant of its own, without the
+# timing-driven and routability-driven passes and without repair, through
+# legalization, then the checks. The global placement alone still overlaps
+# the macro halos.
 flow-ci:
 	$(MAKE) --no-print-directory -f $(ICB_ROOT)/flow/flow.mk ICB_VARIANT=ci \
 		ICB_SETTINGS="GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0" flow-ci-place
 
 flow-ci-place: floorplan
+	$(ICB_ORFS) $(ICB_RESULTS)/3_3_place_gp.odb
+	cp $(ICB_RESULTS)/3_3_place_gp.odb $(ICB_RESULTS)/3_4_place_resized.odb
 	$(ICB_ORFS) $(ICB_RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory -f $(ICB_ROOT)/flow/flow.mk ICB_CHECK_ODB=$(ICB_RESULTS)/3_place.odb check-placed check-floorplan
 

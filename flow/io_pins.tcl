@@ -22,6 +22,25 @@ if {$band_top == 0} {
     utl::error FLW 920 "pins: map macros not found"
 }
 
+# Find the inner edges of the buffer columns. Nets from pins above a
+# column would cross the macros on Metal5 alone, between the grid straps.
+set west_edge 0
+set east_edge $width
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] == "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
+        set box [$inst getBBox]
+        if {[$box xMax] / double($dbu) < $half} {
+            set west_edge [expr {max($west_edge, [$box xMax] / double($dbu))}]
+        } else {
+            set east_edge [expr {min($east_edge, [$box xMin] / double($dbu))}]
+        }
+    }
+}
+if {$west_edge == 0 || $east_edge == $width} {
+    utl::error FLW 922 "pins: buffer macros not found"
+}
+set margin 50.0
+
 # Sort the ports into sides by name
 set sides [dict create]
 foreach bterm [$block getBTerms] {
@@ -46,8 +65,8 @@ foreach bterm [$block getBTerms] {
 }
 
 set regions [dict create \
-    north_west "top:0-[format %.2f $half]" \
-    north_east "top:[format %.2f $half]-[format %.2f $width]" \
+    north_west "top:[format %.2f [expr {$west_edge + $margin}]]-[format %.2f $half]" \
+    north_east "top:[format %.2f $half]-[format %.2f [expr {$east_edge - $margin}]]" \
     south "bottom:*" \
     west "left:0-[format %.2f $band_top]" \
     east "right:0-[format %.2f $band_top]"]

@@ -1,6 +1,6 @@
 # Layout picture from a placed or routed DEF
-#
-# klayout -zz -r flow/layout_png.py -rd def_file=DEF -rd png=PNG -rd lefs="TECH.lef CELLS.lef ..."
+
+# Run as klayout -zz -r flow/layout_png.py -rd def_file=DEF -rd png=PNG -rd lefs="TECH.lef CELLS.lef ..."
 
 import pya
 

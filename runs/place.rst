@@ -58,3 +58,54 @@ cycle or result:
   so the map output drives only the accept decision;
 * the resampler registers the four range-filter products and sums them
   in the filter register.
+
+place-3
+-------
+
+The third run has the RTL and placement scripts of commit 6cbcadb
+(``LANES`` = 3, both fixes of place-2). It took 21 minutes on 8 threads,
+10 of them in the timing-driven global placement. Placed func-mode
+timing at the slow corner, with scan flops, clock gates, 5% OCV and
+250 ps of setup uncertainty, ideal clocks and placement wire estimates
+(``flow/report_placed.tcl``)::
+
+    Startpoint                          Endpoint                              Slack
+    unwrap.phase_map.macro/A_DOUT[1]    unwrap.pend_valid/D                   -0.15
+    unwrap.phase_map.macro/A_DOUT[1]    unwrap.state[12]/D                     0.10
+    resample.azimuth_taps[2]/Q          resample.azimuth_back[23]/D            0.19
+    resample.azimuth_taps[2]/Q          resample.azimuth_back[21]/D            0.20
+    unwrap.phase_map.macro/A_DOUT[4]    unwrap.word_data[0]/D                  0.24
+    unwrap.phase_map.macro/A_DOUT[1]    unwrap.state[8]/D                      0.24
+    unwrap.phase_map.macro/A_DOUT[7]    unwrap.word_data[3]/D                  0.25
+    unwrap.phase_map.macro/A_DOUT[5]    unwrap.word_data[1]/D                  0.26
+    unwrap.phase_map.macro/A_DOUT[1]    unwrap.head_valid/D                    0.26
+    unwrap.phase_map.macro/A_DOUT[1]    unwrap.tail_grow/D                     0.26
+    wns max -0.15
+    tns max -0.15
+
+The one failing endpoint is the fill loop (R2): the map output
+arrives at 6.76 ns and four gates take the accept decision into
+``pend_valid`` by 8.01 ns, against 7.86 ns. The plan lets the map's
+read clock lead by up to 0.5 ns, which the clock tree has to provide.
+Eight of the ten worst paths are in the unwrapper and two in the
+resampler's azimuth filter. The buffer read into the capture registers
+(R1) has 0.95 ns to spare (``store_b.cap_data0[24]``). Hold was not
+judged, since there is no clock tree yet.
+
+==============================  =========  =========
+figure                          place-2    place-3
+==============================  =========  =========
+WNS (ns)                        -1.60      -0.15
+TNS (ns)                        -87.26     -0.15
+failing endpoints               177        1
+cells placed                    108,726    105,940
+buffers placed                             8,896
+scan flops                      14,870     14,870
+standard-cell area (mm2)        1.78       1.77
+utilization at floorplan        0.520      0.519
+utilization placed              0.53       0.53
+==============================  =========  =========
+
+Against the plan's estimate (R9), the flops number 14,870 instead of
+7,800 and the placed cell area is 1.77 mm2 instead of 0.78 mm2. The
+core is 2,876 by 2,056 um (5.91 mm2) instead of 4.15 mm2.

@@ -1,0 +1,64 @@
+# Own checks on their bad inputs
+
+import argparse
+import os
+import subprocess
+import sys
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
+CASES = os.path.join("tests", "cases", "checks")
+
+
+def run(name, command, expect_pass):
+    print("checks-bad: %s: %s" % (name, " ".join(command)), flush=True)
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+    lines = (result.stdout + result.stderr).strip().splitlines()
+    last = lines[-1] if lines else ""
+    verdict = [line for line in lines if line.split(" ", 1)[0] in ("PASS", "FAIL") or " PASS " in line or " FAIL " in line]
+    passed = result.returncode == 0
+    if passed != expect_pass:
+        print("checks-bad: %s: exit %d, expected %s; last line: %s" % (name, result.returncode,
+              "pass" if expect_pass else "failure", last))
+        return False
+    if not verdict:
+        print("checks-bad: %s: no PASS or FAIL line; last line: %s" % (name, last))
+        return False
+    print("checks-bad: %s: %s as expected (%s)" % (name, "passed" if passed else "failed", verdict[-1][:160]))
+    return True
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", help="synthesized netlist for the reset case")
+    parser.add_argument("--odb", help="database with scan chains for the broken-chain case")
+    args = parser.parse_args()
+    python = sys.executable
+    case = lambda name: os.path.join(CASES, name)
+
+    # Run the inputs that must fail, and their twins that must pass
+    runs = [
+        ("buffer read, extra register", [python, "checks/buffer_read.py", case("buffer_read_extra.v")], False),
+        ("buffer read, good twin", [python, "checks/buffer_read.py", case("buffer_read_good.v")], True),
+        ("withdrawn, netlist", [python, "checks/withdrawn.py", "--netlist", case("withdrawn.v")], False),
+        ("withdrawn, DEF", [python, "checks/withdrawn.py", "--def", case("withdrawn.def")], False),
+        ("withdrawn, GDS", [python, "checks/withdrawn.py", "--gds", case("withdrawn.gds")], False),
+        ("outline, square core", [python, "checks/outline.py", "--floorplan", case("outline_square.def")], False),
+        ("outline, good twin", [python, "checks/outline.py", "--floorplan", case("outline_good.def")], True),
+    ]
+    if args.netlist:
+        bad = os.path.join(ROOT, "build", "checks-own", "cases", "unreset_res_valid.v")
+        subprocess.run([python, case("unreset_output.py"), "--netlist", args.netlist, "--out", bad],
+                       cwd=ROOT, check=True)
+        runs.append(("reset simulation, res_valid without reset", ["bash", "checks/reset_xsim.sh", bad], False))
+    if args.odb:
+        runs.append(("scan shift, broken chain", ["bash", "checks/scan_shift.sh", "--break", "cross", args.odb], False))
+
+    failures = [name for name, command, expect in runs if not run(name, command, expect)]
+    if failures:
+        print("FAIL checks-bad: %d of %d cases not as expected: %s" % (len(failures), len(runs), ", ".join(failures)))
+        sys.exit(1)
+    print("PASS checks-bad: %d cases as expected" % len(runs))
+
+
+if __name__ == "__main__":
+    main()

@@ -12,3 +12,4 @@ wire estimates and ideal clocks until a clock tree exists.
 | mutants-1 | 20b3984 | mutants: reference run failed | | | | | | | mutants.rst |
 | mutants-2 | 88517cb | mutants 27 of 30, 18 of 20 | | | | | | | mutants.rst |
 | place-2 | c26fbd2 | detailed placement | -1.60 | -87.26 | not run | | | 1.78 mm2 placed, 108,726 cells | place.rst |
+| place-3 | 6cbcadb | detailed placement | -0.15 | -0.15 | not run | | | 1.77 mm2 placed, 105,940 cells | place.rst |
