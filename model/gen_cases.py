@@ -575,7 +575,8 @@ def main():
 
     # Compare with the committed cases
     if args.check:
-        compared = filecmp.dircmp(committed, args.out)
+        # Leave out the inputs of the project's own checks, which have their own generator
+        compared = filecmp.dircmp(committed, args.out, ignore=["checks"])
         stale = []
         pending = [compared]
         while pending:
