@@ -36,6 +36,7 @@ checks-synth:
 
 checks-placed:
 	$(PYTHON) checks/outline.py --floorplan $(CHECK_RESULTS)/2_1_floorplan.odb --placed $(CHECK_RESULTS)/3_place.odb
+	bash checks/scan_shift.sh $(CHECK_RESULTS)/3_place.odb
 
 checks-final:
 	$(PYTHON) checks/withdrawn.py --netlist $(CHECK_RESULTS)/6_final.v \
@@ -46,7 +47,7 @@ checks-final:
 
 # Each check must fail on its bad input
 checks-bad:
-	$(PYTHON) tests/cases/checks/expect_fail.py --netlist $(CHECK_RESULTS)/1_2_yosys.v
+	$(PYTHON) tests/cases/checks/expect_fail.py --netlist $(CHECK_RESULTS)/1_2_yosys.v --odb $(CHECK_RESULTS)/3_place.odb
 
 checks: checks-synth checks-placed checks-final checks-bad
 

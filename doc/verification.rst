@@ -190,7 +190,34 @@ input                          check              outcome
 ``withdrawn.def``              ``withdrawn.py``   one component of the withdrawn macro
 ``withdrawn.gds``              ``withdrawn.py``   a cell of that name with one reference
 ``outline_square.def``         ``outline.py``     a width to height ratio of 1.0
+``--break cross``              ``scan_shift.sh``  chain 3 continues on chain 4 and shows the
+                                                  pattern of ``scan_in[4]``
 =============================  =================  =============================================
 
 ``buffer_read_good.v`` and ``outline_good.def`` are the same inputs
 without the fault, and both pass.
+
+Scan shift
+~~~~~~~~~~
+
+``checks/scan_shift.sh ODB`` shows that the stitched chains shift on the
+gate-level netlist of a database (``6_final.odb`` when you give none).
+OpenROAD writes the netlist and traces each chain in the database back
+from ``scan_out[i]`` through flops and buffers to its ``scan_in`` port.
+A second trace on the written netlist must find the same flops in the
+same order, and every scan flop must sit on a chain. Verilator then
+simulates the whole netlist with ``test_mode`` and ``scan_en`` high and
+every reset held inactive. Yosys makes the cell models from the kit's
+Liberty at run time, the clock gates have models of their own and the
+SRAM macros are stubs. Each clock domain shifts from its own port while
+the other clocks stand still, so a flop on the wrong clock loses bits.
+Each chain receives its own PRBS31 sequence for its length plus 1,024
+clocks, and ``scan_out[i]`` must repeat ``scan_in[i]`` exactly one
+chain length later. The simulation has no delays, so it shows the order
+and clocking of the chains but not their hold timing, which the shift
+mode of sign-off covers.
+
+With ``--break cross``, ``--break skip`` or ``--break stuck`` the check
+rewires the scan input of one flop of chain 3 in a copy of the netlist
+(to a flop of chain 4, past the flop before it, or to ``scan_en``), and
+it must then fail. ``make checks-bad`` runs the first of these.
