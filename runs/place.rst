@@ -109,3 +109,23 @@ utilization placed              0.53       0.53
 Against the plan's estimate (R9), the flops number 14,870 instead of
 7,800 and the placed cell area is 1.77 mm2 instead of 0.78 mm2. The
 core is 2,876 by 2,056 um (5.91 mm2) instead of 4.15 mm2.
+
+place-4
+-------
+
+The fourth run (commit 5eb12e8) differs from place-3 only in the pins:
+the image pins now stay between the buffer columns, after route-1 found
+the nets of the pins above the columns crossing the macros
+(runs/route.rst). Placed func-mode timing, read as for place-3, meets
+every endpoint::
+
+    unwrap.phase_map.macro/A_DOUT[1]    unwrap.pend_valid/D                    0.04
+    unwrap.phase_map.macro/A_DOUT[3]    unwrap.state[12]/D                     0.09
+    resample.azimuth_taps[2]/Q          resample.azimuth_back[23]/D            0.15
+    resample.azimuth_taps[2]/Q          resample.azimuth_back[21]/D            0.17
+    unwrap.phase_map.macro/A_DOUT[4]    unwrap.word_data[0]/D                  0.23
+    wns max 0.00
+    tns max 0.00
+
+It placed 105,986 cells (8,942 buffers) on 1.77 mm2, and the scan
+shift simulation passed on all ten chains of its database.

@@ -29,7 +29,7 @@ tables below say what is closed and what is open.
 | coverage | 90% lines and branches | 98.1% lines, 97.1% branches | bench, commit e345524 |
 | cells | about 32,000 (limit 64,000, synthesis at most 1.5 times) | 105,940 placed, of them 8,896 buffers and 14,870 scan flops | place-3, commit 6cbcadb |
 | core_clk | 118 MHz, no setup or hold violation (slow corner, OCV) | placed WNS -0.15 ns, TNS -0.15 ns (one endpoint), ideal clocks | place-3, commit 6cbcadb |
-| placed timing for the trial netlist | WNS no worse than -0.42 ns | -0.15 ns | place-3, commit 6cbcadb |
+| placed timing for the trial netlist | WNS no worse than -0.42 ns | -0.15 ns (place-3), +0.04 ns (place-4) | place-3, commit 6cbcadb; place-4, commit 5eb12e8 |
 | utilization at floorplan | 52% | 51.9% (core 2,876 x 2,056 um) | place-3, commit 6cbcadb |
 | port budgets | 3.4 / 3.8 ns core, 10 ns AHB, 5.5 / 5.0 ns pass-through | in the SDC from the mean clock arrival; `--early` passes lock, sdc, constrained and exceptions | early on place-2 |
 | patch-buffer read | exactly 3 cycles | 3 register stages for each of the eight buffer macros (`checks/buffer_read.py`) | synthesized netlist of place-3 |
@@ -52,10 +52,10 @@ tables below say what is closed and what is open.
 - **Not built yet:** clock trees, routing, GDS, the full sign-off run,
   gate-level simulation, power and IR drop, and the scan shift
   simulation through every chain.
-- **CI time.** The last CI run on a clean checkout (commit 6cbcadb)
-  took 22 minutes, 17 of them in the flow, while the machine also ran a
-  placement. CI now skips repair in its own placement, which took about
-  11 minutes of the 17.
+- **CI time.** CI on a clean checkout of commit 16824a8 passed in
+  10 minutes, with the flow through placement taking 8 of them beside
+  the testbench, mutants and coverage. The scan shift simulation and its
+  broken-chain case, added since, take about 3 minutes more.
 - **Mutants** still surviving are listed with reasons in
   runs/mutants.rst.
 

@@ -13,3 +13,6 @@ wire estimates and ideal clocks until a clock tree exists.
 | mutants-2 | 88517cb | mutants 27 of 30, 18 of 20 | | | | | | | mutants.rst |
 | place-2 | c26fbd2 | detailed placement | -1.60 | -87.26 | not run | | | 1.78 mm2 placed, 108,726 cells | place.rst |
 | place-3 | 6cbcadb | detailed placement | -0.15 | -0.15 | not run | | | 1.77 mm2 placed, 105,940 cells | place.rst |
+| route-1 | 6cbcadb | global route failed (place-3) | +0.005 after the tree (placement estimate) | | repaired, 1,551 buffers | 17 edges | | | route.rst |
+| place-4 | 5eb12e8 | detailed placement | +0.04 | 0.00 | not run | | | 1.77 mm2 placed, 105,986 cells | place.rst |
+| ci-3 | 16824a8 | CI on a clean checkout, passed in 10 minutes | | | | | | | |
