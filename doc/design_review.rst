@@ -185,3 +185,23 @@ passed.
        cycles.
      - Unit and bench runs against the model's fill cycles; placed
        timing of run place-3.
+   * - R18
+     - Image pins placed along the whole north edge, above the buffer
+       columns, sent their nets across the macros on Metal5 between the
+       grid straps, and global routing overflowed on 17 edges beside
+       the top buffers.
+     - medium
+     - The image pins stay between the two columns, 50 um clear of
+       them. *Integration notes* state the pin edges.
+     - Global route of run route-2 without overflow.
+   * - R19
+     - The stock clock tree left the unwrapper's gated branch 0.42 ns
+       ahead of the mean register arrival and the buffer macros' clock
+       pins up to 0.37 ns behind their capture registers, which takes
+       time from the buffer read path (R1) instead of giving it.
+     - medium
+     - After the tree is built, buffers ahead of each early clock gate
+       bring its branch to the mean, and each buffer macro's clock pin
+       is moved up its branch to lead its unit's registers by about
+       0.15 ns (0.35 ns for the map's read port).
+     - ``flow/clock_report.tcl`` on the built tree.

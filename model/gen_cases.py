@@ -431,6 +431,12 @@ def build_corridor():
     if not (inside and tile["zero"] and not any(v for line in tile["m"] for v in line)
             and corr["used"] == 0b1110):
         raise SystemExit("FAIL corridor: tile 0 of the silent patch is not silent")
+
+    # follow with an ordinary patch, whose tile 0 must count again
+    result = case.add(make_pair(5310, (1.3, -0.6), ramp_phase(0.5, 1.2), noise=150.0),
+                      note="all tiles after the silent one")
+    if result["corr"]["used"] != 0b1111:
+        raise SystemExit("FAIL corridor: a tile of the patch after the silent one is not used")
     return case
 
 

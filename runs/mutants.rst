@@ -44,7 +44,22 @@ mode:
   the first clock edge inside a reset of the specified minimum length
   it copies the cleared first stage, so it is 0 at release.
 
-The control draw's two survivors are in ``correlator.sv`` line 651
-(``start`` in the clearing of ``tile_zero``) and ``patch_store.sv``
-line 78 (the bank enable of a buffer's second bank); they are not yet
-answered.
+The control draw's two survivors cannot be seen at the ports in
+functional mode either, by reasoning on the RTL; neither was proved:
+
+* ``correlator.sv`` line 651, ``start`` stuck at 0 where it selects
+  between clearing the totals and recording a tile. For ``tile_zero``
+  the mutant only lets a tile be recorded in the cycle of ``start``,
+  and ``start`` comes only when the correlator is free, so never while
+  the tile results are collected (``POST_TILE``). A fourth patch was
+  added to the ``corridor`` case after the silent tile, so that a tile
+  which was dropped is seen to count again in the next patch. The
+  mutant survived it (run mutants-3), as the reasoning says.
+* ``patch_store.sv`` line 78, the second bank of buffer 1 of array A
+  enabled with the first. Reads of the first bank then also read the
+  second, which no output uses, and the loader's writes of beats 0 to
+  511 are also written into the second bank at the same offsets. The
+  loader writes beats 512 to 1023 after them and before any read of
+  the buffer, also after a core reset, which restarts the patch at
+  beat 0 (*Interface*). A patch with fewer than 1,024 beats would show
+  it, and the interface has none.

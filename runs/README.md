@@ -16,3 +16,4 @@ wire estimates and ideal clocks until a clock tree exists.
 | route-1 | 6cbcadb | global route failed (place-3) | +0.005 after the tree (placement estimate) | | repaired, 1,551 buffers | 17 edges | | | route.rst |
 | place-4 | 5eb12e8 | detailed placement | +0.04 | 0.00 | not run | | | 1.77 mm2 placed, 105,986 cells | place.rst |
 | ci-3 | 16824a8 | CI on a clean checkout, passed in 10 minutes | | | | | | | |
+| mutants-3 | 278c64d and the corridor case of four pairs | mutants 27 of 30, 18 of 20, the same survivors | | | | | | | mutants.rst |
