@@ -348,11 +348,17 @@ which is close to the die centre, and it is fed from the port on the
 south edge. Every buffer and clock gate drives at most eight loads,
 because the library's fanout limit of 8 binds clock nets too.
 
-The macro clock pins may lead the mean arrival at the registers by at
-most 0.3 ns (0.5 ns at the map's read port), which gives the read path
-from the macro into the capture register that much more time. The
-address and write paths into the macros have several nanoseconds to
-spare, so they pay for it. The skew of the registers of one clock
+The macro clock pins may lead the mean arrival at the registers of
+their unit by at most 0.3 ns (0.5 ns at the map's read port), which
+gives the read path from the macro into the capture register that much
+more time. The address and write paths into the macros have several
+nanoseconds to spare, so they pay for it. The tree builder balances
+each gated branch on its own, so after it has run the flow
+(``flow/cts_balance.tcl``) puts buffers ahead of every clock gate whose
+registers arrive more than 0.1 ns before the mean, and moves each
+buffer macro's clock pin up its branch to lead its unit's registers by
+about 0.15 ns, and the map's read port by about 0.35 ns. Timing repair
+follows. The skew of the registers of one clock
 (latest minus earliest arrival) should stay within 0.35 ns at each
 corner, about 4% of the period. The registers on port paths are held
 closer, within 300 ps of the mean, by sign-off. ``make cts`` measures both with

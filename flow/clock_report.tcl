@@ -2,7 +2,6 @@
 
 # Read the database with both corners and the constraints of the func mode
 set odb $::env(ICB_ODB)
-set limits_lead [dict create RM_IHPSG13_1P_512x64_c2_bm_bist 0.3 RM_IHPSG13_2P_512x16_c2_bm_bist 0.5]
 set platform $::env(ICB_PLATFORM)
 define_corners slow fast
 set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist}
@@ -27,27 +26,7 @@ puts "clocks: read $odb"
 # Update arrivals everywhere before reading them pin by pin
 report_worst_slack -max -digits 3
 
-# Return {clock {corner {min max}}} of the rising clock arrival at a clock pin
-proc clock_arrival {pin} {
-    set vertex [lindex [$pin vertices] 0]
-    set found {}
-    foreach side {min max} {
-        set paths [$vertex path_iterator rise $side]
-        while {[$paths has_next]} {
-            set path [$paths next]
-            if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock (?:prop|ideal)\)} [$path tag] -> corner clock]} {
-                continue
-            }
-            dict lappend found [list $clock $corner] [expr {[$path arrival] * 1e9}]
-        }
-        $paths finish
-    }
-    set result {}
-    dict for {key values} $found {
-        dict set result {*}$key [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
-    }
-    return $result
-}
+source [file join [file dirname [info script]] clock_arrival.tcl]
 
 # Sort every register and macro clock pin by its clock
 set registers [dict create]
@@ -55,7 +34,7 @@ set macros [dict create]
 set missing 0
 foreach pin [sta::all_registers -clock_pins] {
     set master [[[$pin instance] cell] name]
-    set arrival [clock_arrival $pin]
+    set arrival [::icb_clock_arrival $pin]
     if {[dict size $arrival] != 1} {
         puts "clocks: [get_full_name $pin] has [dict size $arrival] clocks"
         incr missing
@@ -63,7 +42,7 @@ foreach pin [sta::all_registers -clock_pins] {
     }
     set clock [lindex [dict keys $arrival] 0]
     set arrival [dict get $arrival $clock]
-    if {[dict exists $limits_lead $master]} {
+    if {[string match RM_IHPSG13_* $master]} {
         dict lappend macros $clock [list [get_full_name $pin] $master $arrival]
     } else {
         dict lappend registers $clock [list [get_full_name $pin] $arrival]
@@ -108,20 +87,36 @@ foreach clock [lsort [dict keys $registers]] {
     }
 }
 
-# Report the lead of each macro clock pin on the mean register arrival
+# Report the lead of each macro clock pin on the mean arrival at the
+# registers of its own unit. The map's read port may lead by 0.5 ns, every
+# other macro pin by 0.3 ns.
 foreach clock [lsort [dict keys $macros]] {
     foreach entry [dict get $macros $clock] {
         lassign $entry name master arrival
+        set unit [lindex [split $name .] 0]
+        set limit 0.3
+        if {$name == "unwrap.phase_map.macro/A_CLK"} {
+            set limit 0.5
+        }
         foreach corner {slow fast} {
+            set total 0.0
+            set count 0
+            foreach register [dict get $registers $clock] {
+                if {[string match $unit.* [lindex $register 0]]} {
+                    lassign [dict get [lindex $register 1] $corner] early late
+                    set total [expr {$total + ($early + $late) / 2.0}]
+                    incr count
+                }
+            }
             lassign [dict get $arrival $corner] early late
-            set lead [expr {[dict get $means $clock $corner] - ($early + $late) / 2.0}]
-            set limit [dict get $limits_lead $master]
+            set lead [expr {$total / $count - ($early + $late) / 2.0}]
             set verdict ok
             if {$lead > $limit} {
                 set verdict "lead over $limit"
                 incr failures
             }
-            puts [format "macro %-60s %-4s arrival %.3f ns lead %+.3f ns %s" $name $corner $late $lead $verdict]
+            puts [format "macro %-50s %-4s arrival %.3f ns, lead on %d %s registers %+.3f ns %s" \
+                $name $corner [expr {($early + $late) / 2.0}] $count $unit $lead $verdict]
         }
     }
 }

@@ -62,6 +62,8 @@ export SYNTH_ARGS = -noabc
 # The outline comes from the measured area, computed in the pre-floorplan hook
 export ICB_UTILIZATION = 0.52
 export ICB_ASPECT = 1.4
+# Core outline fixed at RTL freeze, from the same area, utilization and ratio
+export ICB_CORE_SIZE = 2875.68 2056.32
 export PRE_FLOORPLAN_TCL = $(ICB_FLOW)/outline.tcl
 export POST_FLOORPLAN_TCL = $(ICB_FLOW)/floorplan.tcl
 # ABC leaves about one buffer per logic cell, and repair rebuilds what is needed

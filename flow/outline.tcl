@@ -59,6 +59,18 @@ set height [expr {$core_area / $width}]
 set width [expr {ceil($width / $site_width) * $site_width}]
 set height [expr {ceil($height / $row_height) * $row_height}]
 
+# Keep the outline of the RTL freeze, as long as the cells still fit it
+if {[env_var_exists_and_non_empty ICB_CORE_SIZE]} {
+    lassign $::env(ICB_CORE_SIZE) fixed_width fixed_height
+    set fixed_utilization [expr {$total / ($fixed_width * $fixed_height)}]
+    puts "outline: derived core [format %.2f $width] x [format %.2f $height] um, fixed core $fixed_width x $fixed_height um"
+    if {$fixed_utilization > $utilization + 0.01} {
+        utl::error FLW 940 "outline: the cells need utilization [format %.3f $fixed_utilization] of the fixed core"
+    }
+    set width $fixed_width
+    set height $fixed_height
+}
+
 # Keep a margin for the pins, on the site and track grids
 set margin_x [expr {21 * $site_width}]
 set margin_y [expr {3 * $row_height}]

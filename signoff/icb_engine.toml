@@ -1,4 +1,4 @@
-include = "signoff/icb_engine.limits.toml"
+include = ["signoff/icb_engine.limits.toml", "signoff/icb_engine.power.toml"]
 design = "design.json"
 patience = 4
 
@@ -6,6 +6,11 @@ patience = 4
 synth = "build/flow/results/ihp-sg13g2/icb_engine/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/icb_engine/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/icb_engine/base/6_final.gds"
+
+# Supply feed points of the assumed chip grid, written by the flow
+[[rebuilt]]
+committed = "signoff/icb_engine.power.toml"
+built = "build/flow/power_sources.toml"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
