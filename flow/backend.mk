@@ -4,7 +4,8 @@
 # Liberty's fanout limit of 8 binds the tree as well
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
-export HOLD_SLACK_MARGIN = 0.05
+# Hold repaired with margin, since routing took up to 0.09 ns from it at the fast corner (run route-2)
+export HOLD_SLACK_MARGIN = 0.1
 # Port budgets follow the built tree, so timing is repaired after the SDC is read again
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ICB_FLOW)/cts_repair.tcl
@@ -12,6 +13,9 @@ export POST_CTS_TCL = $(ICB_FLOW)/cts_repair.tcl
 # Routing
 # Diodes at the macro pins, whose abstracts carry no antenna values
 export PRE_GLOBAL_ROUTE_TCL = $(ICB_FLOW)/macro_diodes.tcl
+# Repair slew and capacitance with margin, because routed nets came out longer than their global routes
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export SKIP_REPORT_METRICS = 1
