@@ -5,7 +5,7 @@ SIGNOFF_CONFIG := signoff/icb_engine.toml
 
 .PHONY: all cases model-selftest bench early signoff ci clean checks-synth checks-placed checks-final checks-bad checks
 
-all: place
+all: finish
 
 # Reference model and test cases
 cases:
@@ -52,8 +52,12 @@ checks-bad:
 checks: checks-synth checks-placed checks-final checks-bad
 
 # Whole sign-off
-signoff: finish checks
-	signoff run $(SIGNOFF_CONFIG)
+# Run the project's checks and the sign-off command even where one of them fails
+signoff: finish
+	status=0; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/flow build/signoff*

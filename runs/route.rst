@@ -43,3 +43,64 @@ had to cross the macros on Metal5 between the grid's straps before they
 could turn down into the core. The pins now stay between the columns,
 50 um clear of them (``flow/io_pins.tcl``), which needed a new
 placement (place-4).
+
+route-2
+-------
+
+The second run (from place-4, flow of commit 278c64d) is the first to
+reach a GDS. With the pins between the columns, global routing had no
+overflow. Timing repair at global route left three setup endpoints at
+-0.086 ns on the placement-style estimate, so detailed routing was
+started. It ended with no violation after 29 minutes, 28,073 markers
+in the first pass; one round of antenna repair and a second routing
+ended clean as well. ``make finish`` wrote the database, DEF and GDS.
+
+The stock tree was as in route-1, with a skew of 1.01 ns at the slow
+corner, the unwrapper's branch early by 0.42 ns and the buffer macros'
+clock pins 0.06 to 0.37 ns behind their capture registers. The project's
+checks on the final netlist, DEF, GDS and database passed, except the
+skew limit: no withdrawn macro, outline 2,875.68 x 2,056.32 um at a
+floorplan utilization of 0.519 (0.574 placed at the end), and all ten
+scan chains shifted (``make checks-final``).
+
+Sign-off on this database (run signoff-1) is in runs/signoff.rst.
+
+route-3
+-------
+
+The third run (flow of commit 7d021e4) took the placement of place-4
+through the planned tree. ``flow/cts_balance.tcl`` put four buffers
+ahead of the unwrapper's clock gate and moved the clock pins of the
+eight buffer macros and of the map's read port up their branches::
+
+    balance: pass 0, branch unwrap.gate.icg of 1074 registers 0.416 ns early, 3 buffers
+    balance: pass 1, branch unwrap.gate.icg of 1074 registers 0.140 ns early, 1 buffers
+    lead: store_a.buffer[0].bank_macro[0].ram.macro/A_CLK moved to delaynet_102_core_clk, 0.046 ns from its target
+    lead: unwrap.phase_map.macro/A_CLK moved to delaynet_8_core_clk, 0.034 ns from its target
+
+On the final database the skew of ``core_clk`` at the slow corner was
+0.67 ns instead of 1.01 ns, and every macro clock pin led its unit's
+registers by 0.07 to 0.16 ns, the map's read port by 0.37 ns::
+
+    clock core_clk  slow registers  14530 insertion min 3.837 mean 4.073 max 4.504 ns skew 0.667 ns over 0.35
+    clock core_clk  fast registers  14530 insertion min 1.992 mean 2.179 max 2.409 ns skew 0.416 ns over 0.35
+
+Routing ended clean as in route-2. This run was not signed off, since
+route-4 followed it with the repair margins that signoff-1 called for.
+
+route-4
+-------
+
+The fourth run (flow of commit 9bdde81, from the placement of place-4)
+adds a hold margin of 0.1 ns and slew and capacitance margins of 20% to
+the repairs after the tree and at global route. Hold repair after the
+tree added 2,709 buffers, and at global route setup ended at -0.036 ns
+on one endpoint of the placement-style estimate. Detailed routing took
+26 minutes to no violation, and one antenna round followed. The final
+layout holds 115,901 cells without fill (16,678 buffers, 1,298 diodes)
+on 2.04 mm2, 57.7% of the core. The project's checks on it passed except
+the skew limit, which the tree is unchanged against route-3.
+The settings of this run differ from those committed only in that its
+synthesis, floorplan and placement were taken over from place-4, whose
+inputs have the same content except the fixed outline, which equals the
+derived one.
