@@ -104,3 +104,14 @@ The settings of this run differ from those committed only in that its
 synthesis, floorplan and placement were taken over from place-4, whose
 inputs have the same content except the fixed outline, which equals the
 derived one.
+
+route-5
+-------
+
+The fifth layout is route-4 after ``flow/eco.tcl`` (signoff-4 records
+the first round of it). The second round adds antenna repair after the
+ECO's routing: five nets were repaired in two rounds, and the router
+and ``check_antennas`` then reported no violation. ``make finish``
+runs this stage between routing and the final database; here it was
+run on the database of route-4 with the parasitics of signoff-3, since
+the sign-off configuration names the base variant's files.

@@ -29,11 +29,6 @@ what = "unread_input"
 names = ["htrans[0]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "no writable field lies above bit 11, and the slave takes NONSEQ and SEQ transfers alike and treats BUSY as IDLE, so only htrans[1] is read"
 
-# CORDIC stage bits that synthesis removes
-[[retimed]]
-registers = ["ifg.cordic.z*", "ifg.cordic.y*", "ifg.cordic.out_z*"]
-reason = "synthesis removes the CORDIC stage bits that are constant or equal to another bit of the stage (the low angle bits of the early stages and the top bits of y), so these registers have no partner in the netlist"
-
 # Functional and shift modes
 [[mode]]
 name = "func"

@@ -1,0 +1,82 @@
+Sign-off runs
+=============
+
+Each run is ``signoff run signoff/icb_engine.toml`` on the files that
+the configuration names, the synthesized netlist, the final database
+and the GDS of the base variant. The run named holds the layout of the
+route run given with it.
+
+signoff-1 (route-2)
+-------------------
+
+The first run on a routed design (flow of commit 278c64d, stock clock
+tree) passed bench, gate simulation on both netlists, coverage,
+mutants, equivalence, crossings, placement, macros, grid, routing,
+antennas, parasitics, power, static drop and LVS, and met setup in both
+modes at every corner. It failed on:
+
+=============  =============================================================
+check          finding
+=============  =============================================================
+structure      hrdata[15:12] constant and 21 AHB inputs unread, by the
+               register map; now listed under ``[[allow]]`` with reasons
+rtl            118 CORDIC registers without a partner, because synthesis
+               removes constant and equal stage bits; now ``[[retimed]]``
+slack          hold -0.095 ns at the fast corner on 56 scan data inputs,
+               -0.013 ns on one at the slow corner
+electrical     89 pins over the 1 ns slew limit (capture flops and repair
+               buffers on long routed nets), the map macro's A_DOUT[6] at
+               88 fF against 64 fF
+clocks         clock slew of 242 ps at three capture flops at the typical
+               corner, against 150 ps
+=============  =============================================================
+
+The project's checks on the same layout passed except the clock skew
+(1.01 ns at the slow corner). Of the DRC decks, the front-end, back-end
+and well decks and five of the seven additional decks ended with no
+marker. The two others, which run flat on one thread, had not ended
+after 2 hours 15 minutes when the machine ran short of memory with
+three sign-off runs at once. The sign-off process had stopped by then
+without a verdict, and the decks were ended by hand, so this run has no
+DRC result. The hold misses and the slew show what
+routing added to the global-route estimates, so the next run repairs
+with margins (commit 9bdde81).
+
+signoff-3 (route-4)
+-------------------
+
+With the planned tree and the repair margins, structure and rtl passed
+and the misses shrank::
+
+    fail hold/func/fast_1p32V_m40C: -0.031252 ns (at least 0), ifg.cordic.y[77]$_DFF_P_/Q to store_b.write_data[50]$_DFFE_PP_/SCD; 47 of 30470 endpoints miss, by 0.5126 ns in all
+    fail slew/func/slow_1p08V_125C: 68 pins over; worst place37324/A 1.356 ns (at most 1), _250358_/X 1.349 ns (at most 1)
+    fail capacitance/func/slow_1p08V_125C: 3 pins over; worst unwrap.phase_map.macro/A_DOUT[6] 88.51 fF (at most 64)
+    fail slew/func/typ_1p20V_25C: 240.99 ps (at most 150), store_b.cap_data0[49]$_DFF_P_/CLK; 3 of 14870 pins over
+
+Setup was met in both modes at every corner. The ``[[retimed]]`` entry
+for the CORDIC bits made the rtl check end in an error, because the
+random runs, which leave the engine disabled, changed nothing behind
+those registers::
+
+    ERROR rtl          0 of 1 items passed, 1264 s
+            error run: nothing behind [[retimed]] changed in the random cycles (ifg.angle[10], ifg.angle[11], ifg.angle[12] and 10 more)
+
+The entry was taken out again, and the rtl check stays open with the
+118 registers of signoff-1. Like signoff-1, this run lost its sign-off
+process to the shortage of memory before the DRC decks ended.
+
+signoff-4 (ECO on route-4)
+--------------------------
+
+``flow/eco.tcl`` read the database of route-4 with the parasitics that
+signoff-3 extracted for the slow and fast corners, which gave the same
+slack and the same 68 slew and 3 capacitance violations as signoff-3.
+It repaired slew and capacitance (40 cells resized, 40 buffers) and
+hold with a 0.05 ns margin (161 buffers), unrouted the 771 nets whose
+pins changed or moved, and routed them again to no violation.
+Sign-off without the DRC decks then met setup and hold in both modes at
+every corner, but found five new antenna violations on rerouted Metal3
+nets (ratios up to 354 against 200), and 19 pins over a slew limit,
+most at address pins of the buffer macros (1.19 ns against the macros'
+0.60 ns), and one over capacitance. The ECO script now repairs antennas
+after routing, as the routing stage does.

@@ -17,3 +17,12 @@ wire estimates and ideal clocks until a clock tree exists.
 | place-4 | 5eb12e8 | detailed placement | +0.04 | 0.00 | not run | | | 1.77 mm2 placed, 105,986 cells | place.rst |
 | ci-3 | 16824a8 | CI on a clean checkout, passed in 10 minutes | | | | | | | |
 | mutants-3 | 278c64d and the corridor case of four pairs | mutants 27 of 30, 18 of 20, the same survivors | | | | | | | mutants.rst |
+| ci-4 | 9bdde81 | CI on a clean checkout, passed in 12 minutes | | | | | | | |
+| route-2 | 278c64d | final layout from place-4, stock tree | +0.005 after the tree | | | none | 0 router | 2.04 mm2 | route.rst |
+| signoff-1 | 278c64d | sign-off on route-2 (no DRC verdict) | setup met | 0 | -0.095 ns fast | | | | signoff.rst |
+| route-3 | 7d021e4 | final layout, planned tree | | | | none | 0 router | | route.rst |
+| route-4 | 9bdde81 | final layout, planned tree and repair margins | | | | none | 0 router | 2.04 mm2, 115,901 cells | route.rst |
+| signoff-3 | 9bdde81 | sign-off on route-4 (no DRC verdict) | setup met | 0 | -0.031 ns fast | | | | signoff.rst |
+| signoff-4 | 9bdde81 and flow/eco.tcl | sign-off without DRC on the first ECO of route-4 | +0.240 | 0 | +0.042 ns | | 0 router, 5 antenna | 2.04 mm2 | signoff.rst |
+| route-5 | commit of this record | ECO with antenna repair on route-4 | | | | none | 0 router | | route.rst |
+| signoff-5 | commit of this record | sign-off without DRC on route-5 | see signoff.rst | | | | | | signoff.rst |
