@@ -80,3 +80,31 @@ nets (ratios up to 354 against 200), and 19 pins over a slew limit,
 most at address pins of the buffer macros (1.19 ns against the macros'
 0.60 ns), and one over capacitance. The ECO script now repairs antennas
 after routing, as the routing stage does.
+
+signoff-5 (route-5)
+-------------------
+
+The run on the layout after the second ECO round left out the DRC
+decks, for time. The antenna check passed again, and the figures are
+those of signoff-4 within a few picoseconds:
+
+==========================  ==============================
+figure                      value
+==========================  ==============================
+setup slack, slow corner    +0.240 ns (func), +24.96 ns (shift)
+hold slack, fast corner     +0.042 ns
+router violations           0
+cell area                   2.04 mm2, 57.8% of the core
+logic cells                 80,849 (synthesized: 161,883 with buffers)
+power on the workload       79.1 mW, 33.6 mW in the clock network
+static drop                 0.14% (1.7 mV)
+clock latency, core_clk     3.47 ns (slow corner)
+clock skew (sign-off)       0.74 ns
+==========================  ==============================
+
+Still failing: electrical, clocks and rtl, each with a row in
+``signoff/pending``. What would come next: a second ECO round that
+buffers the long nets into the macro inputs and the map and queue
+outputs against the macros' own limits, a leaf buffer in the store_b
+channel for the three clock pins, and the DRC decks run alone on the
+final GDS, with the machine otherwise idle.

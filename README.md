@@ -9,55 +9,86 @@ IHP SG13G2 at 118 MHz with ten SRAM macros of the kit (eight 512x64
 single-port buffers and two 512x16 two-port memories). The withdrawn
 1024x64 macro is not used anywhere.
 
-![Placed design](runs/placed.png)
+![Routed design](runs/routed.png)
 
-The picture shows the placed design of run place-3: the A buffer column
+The picture shows the routed design of run route-4 (route-5 differs
+only by the ECO): the A buffer column
 in the west, the B column in the east with each buffer's banks facing
 across a pin channel, and the phase map and fill queue in the south.
 
-**Status: not signed off.** The design is placed, not routed. The
-tables below say what is closed and what is open.
+**Status: not signed off.** The design goes through every stage to a
+GDS, and the sign-off command has run on it (runs/signoff.rst). The
+verdict is SIGNOFF FAIL, and the open items are listed below and in
+`signoff/pending`. The RTL is frozen (see below).
 
 ## Targets and results
 
+Figures of routed runs come from the sign-off run named, on the database
+of that run.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | at most 12,288 cycles per patch | 8,751 (`LANES` = 3) | bench, commit 88517cb |
-| per-patch latency | equal to the reference model | equal for every patch of all twelve runs | bench, commit 88517cb |
-| testbench | every run passes | 12 of 12 | bench, commit 88517cb |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | mutants-2, commit 88517cb |
-| coverage | 90% lines and branches | 98.1% lines, 97.1% branches | bench, commit e345524 |
-| cells | about 32,000 (limit 64,000, synthesis at most 1.5 times) | 105,940 placed, of them 8,896 buffers and 14,870 scan flops | place-3, commit 6cbcadb |
-| core_clk | 118 MHz, no setup or hold violation (slow corner, OCV) | placed WNS -0.15 ns, TNS -0.15 ns (one endpoint), ideal clocks | place-3, commit 6cbcadb |
+| throughput | at most 12,288 cycles per patch | 8,751 (`LANES` = 3) | bench, commit 9bdde81 |
+| per-patch latency | equal to the reference model | equal for every patch of all twelve runs | bench, commit 9bdde81 |
+| testbench | every run passes | 12 of 12, also on the synthesized and final netlists | signoff-5 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | signoff-5 |
+| coverage | 90% lines and branches | 98.1% lines, 97.1% branches | signoff-5 |
+| cells | about 32,000 (limit 64,000, synthesis at most 1.5 times) | 80,849 logic cells at sign-off (size check passed); 115,901 in the final layout without fill, of them 16,678 buffers, 1,298 diodes and 14,870 scan flops | route-4 |
 | placed timing for the trial netlist | WNS no worse than -0.42 ns | -0.15 ns (place-3), +0.04 ns (place-4) | place-3, commit 6cbcadb; place-4, commit 5eb12e8 |
-| utilization at floorplan | 52% | 51.9% (core 2,876 x 2,056 um) | place-3, commit 6cbcadb |
-| port budgets | 3.4 / 3.8 ns core, 10 ns AHB, 5.5 / 5.0 ns pass-through | in the SDC from the mean clock arrival; `--early` passes lock, sdc, constrained and exceptions | early on place-2 |
-| patch-buffer read | exactly 3 cycles | 3 register stages for each of the eight buffer macros (`checks/buffer_read.py`) | synthesized netlist of place-3 |
-| withdrawn 1024x64 macro | none in netlist, DEF, GDS | none in the synthesized netlist and the placed DEF (`checks/withdrawn.py`); no GDS yet | place-3 |
-| no unknown control output after reset | four-state simulation | all six control outputs known and idle (`checks/reset_xsim.sh`) | synthesized netlist of place-3 |
-| outline | 52% utilization, width to height 1.4 | 0.519, 1.399 (`checks/outline.py`) | place-3 |
-| static IR drop | 3% per rail | not run (estimate 1.6 mV of 32.4 mV) | |
+| core_clk | 118 MHz, no setup or hold violation (slow corner, OCV) | setup +0.240 ns (slow), hold +0.042 ns (fast), both modes at all three corners | signoff-5 |
+| utilization | 52% at the floorplan | 51.9% at the floorplan, 57.7% in the final layout | route-4 |
+| outline | width to height 1.4 | 2,875.68 x 2,056.32 um core (1.398) | route-4 |
+| patch-buffer read | exactly 3 cycles | 3 register stages for each of the eight buffer macros (`checks/buffer_read.py`) | synthesized netlist, commit 9bdde81 |
+| withdrawn 1024x64 macro | none in netlist, DEF, GDS | none in any (`checks/withdrawn.py`) | route-4, route-5 |
+| no unknown control output after reset | four-state simulation | all six control outputs known and idle (`checks/reset_xsim.sh`) | synthesized netlist, commit 9bdde81 |
+| scan | ten chains, shifted end to end | chains of 1,816 or 1,817, 82 and 258 flops, all shift (`checks/scan_shift.sh`) | route-4, route-5 |
+| static IR drop | 3% per rail | 0.14% (1.7 mV), fed at the assumed chip grid of *Integration notes* | signoff-5 |
+| power | reported | 79.1 mW on the workload, 33.6 mW of it in the clock network | signoff-5 |
+| DRC, LVS | clean | LVS clean; DRC not finished: seven of nine decks clean on route-2, two flat decks still running after 2 h 15 min | signoff-1, signoff-5 |
 
 ## What is open
 
 - **Size.** No lane count brings the engine near the 32,000-cell
-  estimate (runs/synth-first.rst). The number formats of the
-  specification fix wide arithmetic in the resampler and interferogram.
-  `LANES` is 3, the smallest count that meets the throughput goal.
-- **Timing.** Placed slow-corner timing is in runs/place.rst. One
-  endpoint fails by 0.15 ns, on the fill loop from the phase map into
-  the accept decision (R2), which the plan meets with a lead of the
-  map's read clock that only the clock tree can give. Hold is not judged
-  before the tree.
-- **Not built yet:** clock trees, routing, GDS, the full sign-off run,
-  gate-level simulation, power and IR drop, and the scan shift
-  simulation through every chain.
-- **CI time.** CI on a clean checkout of commit 16824a8 passed in
-  10 minutes, with the flow through placement taking 8 of them beside
-  the testbench, mutants and coverage. The scan shift simulation and its
-  broken-chain case, added since, take about 3 minutes more.
-- **Mutants** still surviving are listed with reasons in
-  runs/mutants.rst.
+  estimate (runs/synth-first.rst, review row R16). The number formats
+  of the specification fix wide arithmetic in the resampler and
+  interferogram. `LANES` is 3, the smallest count that meets the
+  throughput goal.
+- **Sign-off.** The last run, signoff-5 on the layout after the ECO
+  (route-5), left out the DRC decks, two of which had not ended after 2 h 15 min
+  on route-2. Every row of `signoff/pending` names a check that it failed, with
+  its figure and cause (runs/signoff.rst). In short: slew over the
+  macros' input limits on a few address and data pins and one macro
+  output over 64 fF (electrical), clock slew of 239 ps at three capture
+  flops at the typical corner (clocks), and 118 CORDIC registers that
+  synthesis removes or merges and the rtl check cannot pair (rtl).
+- **Clock skew.** The planned tree (branch balancing and macro leads,
+  `flow/cts_balance.tcl`) brings the slow-corner skew of `core_clk`
+  from 1.01 to 0.67 ns, against the plan's own target of 0.35 ns
+  (`flow/clock_report.tcl` fails on it). What is left is spread inside
+  the tree builder's branches across the die.
+- **ECO stage.** `make finish` runs `flow/eco.tcl` on the routed
+  database with the parasitics that sign-off extracts. It met setup and
+  hold and took the slew misses from 68 pins to 19, most of those at
+  macro inputs whose own limit is 0.6 ns, which a further round would
+  have to hold to.
+- **Mutants.** Five survivors, each reasoned to be invisible at the
+  ports in functional mode, none proved (runs/mutants.rst).
+- **CI time.** CI on a clean checkout of commit 9bdde81 passed in
+  12 minutes, with the flow through placement taking 8 of them beside
+  the testbench, mutants and coverage, while the machine also ran two
+  sign-off runs.
+
+## RTL freeze
+
+The RTL is frozen as it stands since commit e345524, which every run
+from place-3 on has used.
+The synthesized netlist with scan flops has 1,693,696 um2 of standard
+cells (tie cells one per tied pin), which with the macros' 1,377,782 um2
+at 52% utilization and a width to height ratio of 1.4 gives the core of
+2,875.68 x 2,056.32 um. That outline is now fixed in `flow/config.mk`
+(`ICB_CORE_SIZE`), and the flow stops if the cells would need more than
+53% of it. Later RTL changes need a reason from a report, a review row
+or a failing test.
 
 ## Using the repository
 

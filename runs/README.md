@@ -24,5 +24,5 @@ wire estimates and ideal clocks until a clock tree exists.
 | route-4 | 9bdde81 | final layout, planned tree and repair margins | | | | none | 0 router | 2.04 mm2, 115,901 cells | route.rst |
 | signoff-3 | 9bdde81 | sign-off on route-4 (no DRC verdict) | setup met | 0 | -0.031 ns fast | | | | signoff.rst |
 | signoff-4 | 9bdde81 and flow/eco.tcl | sign-off without DRC on the first ECO of route-4 | +0.240 | 0 | +0.042 ns | | 0 router, 5 antenna | 2.04 mm2 | signoff.rst |
-| route-5 | commit of this record | ECO with antenna repair on route-4 | | | | none | 0 router | | route.rst |
-| signoff-5 | commit of this record | sign-off without DRC on route-5 | see signoff.rst | | | | | | signoff.rst |
+| route-5 | 714c870 | ECO with antenna repair on route-4 | | | | none | 0 router | | route.rst |
+| signoff-5 | 714c870 | sign-off without DRC on route-5 | see signoff.rst | | | | | | signoff.rst |
