@@ -102,8 +102,14 @@ clock latency, core_clk     3.47 ns (slow corner)
 clock skew (sign-off)       0.74 ns
 ==========================  ==============================
 
-Still failing: electrical, clocks and rtl, each with a row in
-``signoff/pending``. What would come next: a second ECO round that
+Its last line was::
+
+    SIGNOFF FAIL icb_engine (not signed off): 25 passed; failed: rtl, clocks, electrical; not applicable: frozen; not run: drc, levels, goals, faults, record
+
+LVS, routing, the static drop and every timing slack passed. The three
+failed checks now have rows in ``signoff/pending``, written after the
+run had started, together with rows for the DRC decks and the record,
+which no run has finished yet. What would come next: a second ECO round that
 buffers the long nets into the macro inputs and the map and queue
 outputs against the macros' own limits, a leaf buffer in the store_b
 channel for the three clock pins, and the DRC decks run alone on the
