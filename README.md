@@ -73,10 +73,10 @@ of that run.
   have to hold to.
 - **Mutants.** Five survivors, each reasoned to be invisible at the
   ports in functional mode, none proved (runs/mutants.rst).
-- **CI time.** CI on a clean checkout of commit 9bdde81 passed in
-  12 minutes, with the flow through placement taking 8 of them beside
-  the testbench, mutants and coverage, while the machine also ran two
-  sign-off runs.
+- **CI time.** CI on a clean checkout of commit f62dafe passed in
+  10 minutes, with the flow through placement taking 6 of them beside
+  the testbench, mutants and coverage, and the project's checks with
+  their bad inputs 3 more.
 
 ## RTL freeze
 

@@ -26,3 +26,4 @@ wire estimates and ideal clocks until a clock tree exists.
 | signoff-4 | 9bdde81 and flow/eco.tcl | sign-off without DRC on the first ECO of route-4 | +0.240 | 0 | +0.042 ns | | 0 router, 5 antenna | 2.04 mm2 | signoff.rst |
 | route-5 | 714c870 | ECO with antenna repair on route-4 | | | | none | 0 router | | route.rst |
 | signoff-5 | 714c870 | sign-off without DRC on route-5 | see signoff.rst | | | | | | signoff.rst |
+| ci-5 | f62dafe | CI on a clean checkout, passed in 10 minutes | | | | | | | |
