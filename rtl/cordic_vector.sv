@@ -9,7 +9,7 @@ module cordic_vector #(
   input  logic                 in_valid,
   input  logic signed [23:0]   in_x,
   input  logic signed [23:0]   in_y,
-  input  logic [15:0]          in_z,
+  input  logic                 in_half,
   input  logic [TAG_WIDTH-1:0] in_tag,
 
   output logic                 out_valid,
@@ -39,6 +39,29 @@ module cordic_vector #(
     endcase
   endfunction
 
+  // Low bits of the angle that every path through a stage gives alike,
+  // because each step adds or subtracts the same multiple of their weight
+  function automatic int fixed_bits(input int stage);
+    logic [15:0] weight;
+    fixed_bits = 15;
+    for (int step = 0; step < stage; step++) begin
+      weight = angle(step);
+      for (int bit_index = 0; bit_index < 15; bit_index++) begin
+        if (weight[bit_index]) begin
+          if (bit_index + 1 < fixed_bits)
+            fixed_bits = bit_index + 1;
+          break;
+        end
+      end
+    end
+  endfunction
+
+  function automatic logic [15:0] fixed_angle(input int stage);
+    fixed_angle = 16'd0;
+    for (int step = 0; step < stage; step++)
+      fixed_angle = fixed_angle + angle(step);
+  endfunction
+
   logic signed [24:0]     x     [STAGES + 1];
   logic signed [24:0]     y     [STAGES + 1];
   logic [15:0]            z     [STAGES + 1];
@@ -47,31 +70,39 @@ module cordic_vector #(
 
   assign x[0]     = 25'(in_x);
   assign y[0]     = 25'(in_y);
-  assign z[0]     = in_z;
+  assign z[0]     = {in_half, 15'd0};
   assign tag[0]   = in_tag;
   assign valid[0] = in_valid;
 
   // Rotate towards the x axis, one iteration a stage. The angle wraps at
-  // 16 bits, which is all the phase needs.
+  // 16 bits, which is all the phase needs. Its fixed low bits are wired,
+  // not registered.
   for (genvar i = 0; i < STAGES; i++) begin : stage
+    localparam int          FIXED = fixed_bits(i + 1);
+    localparam logic [15:0] LOW   = fixed_angle(i + 1);
+
     logic signed [24:0] x_step;
     logic signed [24:0] y_step;
+    logic [15:0]        z_next;
+    logic [15:FIXED]    z_upper;
 
     assign x_step = x[i] >>> i;
     assign y_step = y[i] >>> i;
+    assign z_next = (y[i] >= 25'sd0) ? z[i] + angle(i) : z[i] - angle(i);
 
     always_ff @(posedge clk) begin
       if (y[i] >= 25'sd0) begin
         x[i + 1] <= x[i] + y_step;
         y[i + 1] <= y[i] - x_step;
-        z[i + 1] <= z[i] + angle(i);
       end else begin
         x[i + 1] <= x[i] - y_step;
         y[i + 1] <= y[i] + x_step;
-        z[i + 1] <= z[i] - angle(i);
       end
+      z_upper    <= z_next[15:FIXED];
       tag[i + 1] <= tag[i];
     end
+
+    assign z[i + 1] = {z_upper, LOW[FIXED-1:0]};
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n)

@@ -314,7 +314,7 @@ module interferogram (
     .in_valid  (valid_c[6]),
     .in_x      (start_x),
     .in_y      (start_y),
-    .in_z      ({start_half, 15'd0}),
+    .in_half   (start_half),
     .in_tag    ({start_mask, start_power}),
     .out_valid (rotated_valid),
     .out_x     (magnitude),

@@ -63,3 +63,29 @@ functional mode either, by reasoning on the RTL; neither was proved:
   the buffer, also after a core reset, which restarts the patch at
   beat 0 (*Interface*). A patch with fewer than 1,024 beats would show
   it, and the interface has none.
+
+mutants-4: after the CORDIC angle change
+----------------------------------------
+
+The CORDIC now wires the low angle bits that every rotation gives alike
+instead of registering them (rtl check of signoff-5). Because the draw
+follows each expression's text, the stage's angle update got its own
+comparison, and mutant 6 moved with it (run mutants-4, on the RTL of
+this change):
+
+======================  ========  ========
+draw                    caught    needed
+======================  ========  ========
+all modules             26 of 30  26
+control logic           18 of 20  14
+======================  ========  ========
+
+The new survivor is mutant 6, ``cordic_vector.sv`` line 94, the
+comparison ``y[i] >= 0`` read as ``y[i] >= 1`` in the logic of ``x``
+alone. The two differ only at ``y[i] = 0``, where the step added to or
+taken from ``x`` is ``y[i] >>> i = 0``, so ``x`` is the same either
+way. By this reasoning it is equivalent; the tool's proof did not
+finish on the full design, and no proof was run by other means. In the
+earlier draw the same comparison also steered the angle, and the
+``corners`` run caught it. The other five survivors are those listed
+above.
