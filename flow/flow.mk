@@ -94,19 +94,20 @@ route: cts
 # the wires that sign-off extracts from a first final database, the
 # touched nets are routed again, and the layout is finished anew. The
 # sign-off configuration names the base variant's files.
-ICB_ECO_SPEF = $(ICB_WORK)/eco-parasitics/parasitics
+ICB_ECO_SPEF = $(ICB_WORK)/eco-parasitics/$(ICB_VARIANT)/parasitics
 eco: route
 	if [ ! $(ICB_RESULTS)/5_4_eco.odb -nt $(ICB_RESULTS)/5_3_fillcell.odb ]; then \
 		$(ICB_ORFS) finish && \
-		cd $(ICB_ROOT) && signoff run signoff/icb_engine.toml --only parasitics --out $(ICB_WORK)/eco-parasitics && \
+		cd $(ICB_ROOT) && signoff run signoff/icb_engine.toml -D variant=$(ICB_VARIANT) --only parasitics --out $(ICB_WORK)/eco-parasitics/$(ICB_VARIANT) && \
 		ICB_ECO_SPEF="$(ICB_ECO_SPEF)/slow_1p08V_125C.spef $(ICB_ECO_SPEF)/fast_1p32V_m40C.spef" ICB_ECO_HOLD_MARGIN=0.05 \
 			$(ICB_ORFS) run RUN_SCRIPT=$(ICB_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
 		cp $(ICB_RESULTS)/5_4_eco.odb $(ICB_RESULTS)/5_route.odb; fi
 
 finish: eco
 	$(ICB_ORFS) finish
+	mkdir -p $(ICB_WORK)/power_sources
 	openroad -python -no_init -no_splash -exit $(ICB_ROOT)/flow/power_sources.py \
-		$(ICB_RESULTS)/6_final.odb $(ICB_WORK)/power_sources.toml
+		$(ICB_RESULTS)/6_final.odb $(ICB_WORK)/power_sources/$(ICB_VARIANT).toml
 
 # Clock skew, insertion delay and macro lead on the built tree
 ICB_SKEW_LIMIT ?= 0.35

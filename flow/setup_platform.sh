@@ -52,6 +52,17 @@ for macro in "$added" "$buffer"; do
     done
 done
 
+# Tighten the macros' input slew and output load limits to 60% in the flow's
+# Liberty copies. Routed nets at the macro pins came out with up to twice the
+# slew and load that repair had estimated (route-5). Sign-off reads the kit's
+# views with the full limits.
+for macro in "$added" "$buffer"; do
+    for lib in "$target"/lib/${macro}_*.lib; do
+        perl -pi -e 's/(max_transition\s*:\s*")(0\.\d+)/$1 . sprintf("%.4f", $2 * 0.6)/e; s/(max_capacitance\s*:\s*)0\.064\b/${1}0.0384/' "$lib"
+        echo "setup: macro pin limits at 60% in ${lib#"$target"/}"
+    done
+done
+
 # Fail if anything still names the withdrawn macro
 if grep -rl --binary-files=text "$withdrawn" "$target"; then
     echo "setup: FAIL $withdrawn is still referenced in the files above" >&2

@@ -2,15 +2,19 @@ include = ["signoff/icb_engine.limits.toml", "signoff/icb_engine.power.toml"]
 design = "design.json"
 patience = 4
 
+# Flow variant whose results are judged
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/icb_engine/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/icb_engine/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/icb_engine/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/icb_engine/$variant/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/icb_engine/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/icb_engine/$variant/6_final.gds"
 
 # Supply feed points of the assumed chip grid, written by the flow
 [[rebuilt]]
 committed = "signoff/icb_engine.power.toml"
-built = "build/flow/power_sources.toml"
+built = "build/flow/power_sources/$variant.toml"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -39,6 +43,12 @@ vars = { SCAN_EN = "0", TEST_MODE = "0" }
 name = "shift"
 sdc = ["flow/icb_engine.sdc"]
 vars = { SCAN_EN = "1", TEST_MODE = "1" }
+
+# The kit's main DRC rules. The additional rules, which a release leaves out
+# above 10,000 cells, stay out: two of their decks run flat on one thread and
+# had not ended after 2 h 15 min on this die (runs/signoff.rst, signoff-1)
+[decks]
+extra_rules = false
 
 # Electrical limits set in the SDC
 [timing]
