@@ -205,3 +205,26 @@ passed.
        is moved up its branch to lead its unit's registers by about
        0.15 ns (0.35 ns for the map's read port).
      - ``flow/clock_report.tcl`` on the built tree.
+   * - R20
+     - The CORDIC registered every angle bit of every stage, though
+       the low bits come out the same for either rotation, because the
+       start angle is a multiple of a half turn and each step adds or
+       subtracts the same table value. Synthesis removed 26 such
+       registers, and the sign-off comparison with the RTL could not
+       pair them, which left 118 registers behind them unproved.
+     - low
+     - The fixed low bits of each stage are wired from the angle
+       table, and only the varying bits are registered.
+     - rtl check on the synthesized netlist; bench runs against the
+       model.
+   * - R21
+     - Routed nets into the buffer macros' address and data pins came
+       out with up to twice the slew that repair had estimated, 1.19 ns
+       against the macros' 0.60 ns, and a map output net with 68 fF
+       against 64 fF. Three capture flops hung on a trunk clock net
+       800 um from its buffer saw 239 ps of clock slew.
+     - medium
+     - The flow repairs the macro pins against 60% of their Liberty
+       limits, and registers over 300 um along a trunk clock net get a
+       buffer of their own beside them.
+     - Sign-off electrical and clock checks on the final layout.

@@ -41,3 +41,11 @@ pin is placed, because nets from there would have to cross the macros on
 Metal5 alone. Result, AHB-Lite, clock, reset and test pins lie on the
 south edge outside the span of the two map macros, ``pass_in_*`` on the
 west edge and ``pass_out_*`` on the east edge.
+
+Fill
+----
+
+The block holds filler cells in every free row site but no metal or
+active fill. You must run the kit's fill on the chip, over the block as
+well, before the density rules are checked. The block's own DRC run
+does not include the density rules for that reason.

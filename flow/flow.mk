@@ -28,7 +28,7 @@ ICB_STAMP = $(ICB_ROOT)/flow/stamp.sh
 ICB_STAMPS = $(ICB_WORK)/stamps/$(ICB_VARIANT)
 
 .PHONY: platform icb-sources synth synth-units floorplan place cts route finish clock-report eco flow-ci flow-ci-place \
-	check-placed check-floorplan
+	check-placed check-floorplan eco-pins
 
 platform: $(ICB_PLATFORM_CONFIG)
 
@@ -47,7 +47,7 @@ ICB_FLOORPLAN_INPUTS = $(addprefix $(ICB_ROOT)/flow/,config.mk outline.tcl floor
 	macros.tcl make_tracks.tcl fastroute.tcl pdn.tcl pdn_check.tcl)
 ICB_PLACE_INPUTS = $(addprefix $(ICB_ROOT)/flow/,scan_stitch.tcl io_pins.tcl connect.tcl)
 ICB_CTS_INPUTS = $(addprefix $(ICB_ROOT)/flow/,backend.mk cts_repair.tcl cts_balance.tcl clock_arrival.tcl)
-ICB_ROUTE_INPUTS = $(addprefix $(ICB_ROOT)/flow/,backend.mk macro_diodes.tcl fastroute.tcl eco.tcl)
+ICB_ROUTE_INPUTS = $(addprefix $(ICB_ROOT)/flow/,backend.mk macro_diodes.tcl fastroute.tcl)
 
 synth: platform icb-sources
 	$(ICB_STAMP) $(ICB_STAMPS)/synth.sum "$(ICB_RESULTS)/[1-6]_*" $(ICB_SYNTH_INPUTS)
@@ -92,18 +92,31 @@ route: cts
 
 # ECO on the routed database: slew, capacitance and hold are repaired on
 # the wires that sign-off extracts from a first final database, the
-# touched nets are routed again, and the layout is finished anew. The
-# sign-off configuration names the base variant's files.
+# touched nets are routed again, and the layout is finished anew. A second
+# round upsizes the drivers of macro pins that are still over the flow's
+# limit. Each round starts again from its input when its script changes.
 ICB_ECO_SPEF = $(ICB_WORK)/eco-parasitics/$(ICB_VARIANT)/parasitics
+ICB_ECO_EXTRACT = $(ICB_ORFS) finish && \
+	cd $(ICB_ROOT) && signoff run signoff/icb_engine.toml -D variant=$(ICB_VARIANT) --only parasitics \
+		--out $(ICB_WORK)/eco-parasitics/$(ICB_VARIANT)
+ICB_ECO_ENV = ICB_ECO_SPEF="$(ICB_ECO_SPEF)/slow_1p08V_125C.spef $(ICB_ECO_SPEF)/fast_1p32V_m40C.spef" \
+	ICB_ECO_HOLD_MARGIN=0.05
 eco: route
-	if [ ! $(ICB_RESULTS)/5_4_eco.odb -nt $(ICB_RESULTS)/5_3_fillcell.odb ]; then \
-		$(ICB_ORFS) finish && \
-		cd $(ICB_ROOT) && signoff run signoff/icb_engine.toml -D variant=$(ICB_VARIANT) --only parasitics --out $(ICB_WORK)/eco-parasitics/$(ICB_VARIANT) && \
-		ICB_ECO_SPEF="$(ICB_ECO_SPEF)/slow_1p08V_125C.spef $(ICB_ECO_SPEF)/fast_1p32V_m40C.spef" ICB_ECO_HOLD_MARGIN=0.05 \
-			$(ICB_ORFS) run RUN_SCRIPT=$(ICB_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
-		cp $(ICB_RESULTS)/5_4_eco.odb $(ICB_RESULTS)/5_route.odb; fi
+	$(ICB_STAMP) $(ICB_STAMPS)/eco.sum "$(ICB_RESULTS)/5_4_* $(ICB_RESULTS)/5_5_* $(ICB_RESULTS)/6_*" $(ICB_ROOT)/flow/eco.tcl
+	if [ ! -f $(ICB_RESULTS)/5_4_eco.odb ]; then \
+		cp $(ICB_RESULTS)/5_3_fillcell.odb $(ICB_RESULTS)/5_route.odb && \
+		$(ICB_ECO_EXTRACT) && \
+		$(ICB_ECO_ENV) $(ICB_ORFS) run RUN_SCRIPT=$(ICB_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; fi
 
-finish: eco
+eco-pins: eco
+	$(ICB_STAMP) $(ICB_STAMPS)/eco-pins.sum "$(ICB_RESULTS)/5_5_* $(ICB_RESULTS)/6_*" $(ICB_ROOT)/flow/eco_pins.tcl
+	if [ ! -f $(ICB_RESULTS)/5_5_pins.odb ]; then \
+		cp $(ICB_RESULTS)/5_4_eco.odb $(ICB_RESULTS)/5_route.odb && \
+		$(ICB_ECO_EXTRACT) && \
+		$(ICB_ECO_ENV) $(ICB_ORFS) run RUN_SCRIPT=$(ICB_ROOT)/flow/eco_pins.tcl RUN_LOG_NAME_STEM=5_5_pins && \
+		cp $(ICB_RESULTS)/5_5_pins.odb $(ICB_RESULTS)/5_route.odb; fi
+
+finish: eco-pins
 	$(ICB_ORFS) finish
 	mkdir -p $(ICB_WORK)/power_sources
 	openroad -python -no_init -no_splash -exit $(ICB_ROOT)/flow/power_sources.py \

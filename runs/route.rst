@@ -115,3 +115,46 @@ and ``check_antennas`` then reported no violation. ``make finish``
 runs this stage between routing and the final database; here it was
 run on the database of route-4 with the parasitics of signoff-3, since
 the sign-off configuration names the base variant's files.
+
+route-6
+-------
+
+The sixth run (flow of commit 260edf5 with the second ECO round of
+``flow/eco_pins.tcl``) is the first full build since the RTL freeze
+was broken for the CORDIC angle bits (review row R20). Synthesis,
+floorplan and placement were run anew. Two flow changes came with it
+(review row R21): the flow's Liberty copies of the macros hold input
+slew and output load to 60% of the kit's limits, and registers over
+300 um along a trunk clock net get a buffer of their own after the tree.
+
+Placement repair found 266 slew and 41 capacitance violations under the
+tighter macro limits and added 324 buffers. The tree step gave 28
+registers a trunk buffer and set the macro leads of R19 within 0.044 ns
+of their targets. Hold repair after the tree added 2,759 buffers. At
+global route there was no overflow (19% of the resources used, Metal2
+at 45%), and setup ended at -0.029 ns on one endpoint of the estimate::
+
+    Total          3766279        714342           18.97%             0 /  0 /  0
+
+Detailed routing ended with no violation, and an antenna round repaired
+16 nets. The first ECO round then read the extraction of that layout,
+which gave setup +0.009 ns, hold -0.197 ns and 38 slew violations
+against the flow's limits. It added 30 buffers and 379 hold buffers,
+resized 27 cells, routed 1,566 nets again to no violation and left no
+antenna violation.
+
+Sign-off timing on that layout (run signoff-t6) met setup and hold but
+still found six macro inputs over slew, all driven by wire buffers of
+the smallest size that the first round had added, and a port register
+0.506 ns behind the mean of its clock, against 0.5 ns, where a trunk
+buffer fed only a wire buffer::
+
+    fail slew/func/slow_1p08V_125C: 6 pins over; worst store_b.buffer[0].bank_macro[1].ram.macro/A_DIN[58] 0.9007 ns (at most 0.5952)
+    fail port_skew/func/slow_1p08V_125C/core_clk: 0.50648 ns (at most 0.5), store_a.write_data[29]$_DFFE_PP_/CLK at 4.017, mean 3.51
+
+The second round, ``flow/eco_pins.tcl``, upsized the drivers of the 12
+macro inputs over the flow's limit from ``sg13g2_buf_1`` to
+``sg13g2_buf_4``, took out that trunk buffer, added 4 hold buffers and
+routed 50 nets again to no violation. Its first try ended in DRT-0206
+(a pin without guides), because the cells were changed before
+incremental global routing was started. The script now starts it first.
