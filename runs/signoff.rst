@@ -114,3 +114,72 @@ buffers the long nets into the macro inputs and the map and queue
 outputs against the macros' own limits, a leaf buffer in the store_b
 channel for the three clock pins, and the DRC decks run alone on the
 final GDS, with the machine otherwise idle.
+
+signoff-drc1 (route-5)
+----------------------
+
+The DRC decks alone on the GDS of route-5, with the machine otherwise
+idle, and with the kit's additional rules left out (``[decks]
+extra_rules = false``), as a release leaves them out above 10,000
+cells. The front-end, back-end and well decks ended in 29 minutes with
+no marker. The run failed only because ``signoff/pending`` still held a
+row for the DRC::
+
+    FAIL  drc          3 of 4 items passed, 1767 s
+            fail pending/*: nothing fails under the pending row icb_engine:drc: remove the row
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+            note: density was not checked
+
+The density rules were not run, because the block holds no metal fill
+(*Integration notes*, Fill).
+
+signoff-t6 and signoff-t7 (route-6)
+-----------------------------------
+
+Two runs of the parasitics and timing checks alone, on route-6 after
+the first ECO round (signoff-t6) and after the second (signoff-t7).
+signoff-t6 met setup (+0.012 ns) and hold (+0.035 ns) but found six
+macro inputs over slew and one port register over the port skew limit
+(runs/route.rst, route-6). signoff-t7 passed slack, clocks and
+electrical, and failed only on the rows of ``signoff/pending`` that
+nothing failed under any more::
+
+    figures: period_ns=8.474 setup_slack_ns=0.010149 hold_slack_ns=0.051142
+
+signoff-6 (route-6)
+-------------------
+
+The whole sign-off command, with ``--record``, on the layout of route-6
+with the machine otherwise idle, took 25 minutes (the DRC decks the
+longest). Every check passed::
+
+    SIGNOFF PASS icb_engine: 30 passed; not applicable: frozen, levels, faults, record
+
+==========================  =======================================
+figure                      value
+==========================  =======================================
+setup slack, slow corner    +0.010 ns (func), +24.98 ns (shift)
+hold slack, fast corner     +0.051 ns (both modes)
+router violations, DRC      0, 0 markers of 590 rules
+LVS                         0 opens, 0 shorts, 0 port faults
+antenna violations          0
+cell area                   2.05 mm2, 58.0% of the core
+logic cells                 81,625 (synthesized: 163,529 with buffers)
+registers                   14,872
+power on the workload       79.3 mW, 33.7 mW in the clock network
+static drop                 0.11% on VSS (1.34 mV), 0.08% on VDD
+clock latency, core_clk     3.51 ns mean (slow corner)
+port skew, core_clk         0.34 ns (at most 0.5)
+clock slew                  97 ps at the typical corner (at most 150)
+==========================  =======================================
+
+The worst setup path runs from the fill queue's read data to the
+unwrapper's head register::
+
+    setup/func/slow_1p08V_125C | 0.010149 ns (at least 0), unwrap.fill_queue.macro/A_DOUT[2] to unwrap.head_cell[2]$_DFFE_PP_/D
+
+The run's figures are in ``runs/signoff.csv``. Left out, as the notes
+say: the kit's additional DRC rules, the density rules, and a full proof
+of 105 multiplier compare points, which rest on random cycles. The
+project's own clock report still misses its skew target (0.77 ns
+against 0.35 ns); it is the only row of ``signoff/pending``.

@@ -11,15 +11,17 @@ single-port buffers and two 512x16 two-port memories). The withdrawn
 
 ![Routed design](runs/routed.png)
 
-The picture shows the routed design of run route-4 (route-5 differs
-only by the ECO): the A buffer column
-in the west, the B column in the east with each buffer's banks facing
-across a pin channel, and the phase map and fill queue in the south.
+The picture shows the routed design of run route-6: the A buffer
+column in the west, the B column in the east with each buffer's banks
+facing across a pin channel, and the phase map and fill queue in the
+south.
 
-**Status: not signed off.** The design goes through every stage to a
-GDS, and the sign-off command has run on it (runs/signoff.rst). The
-verdict is SIGNOFF FAIL, and the open items are listed below and in
-`signoff/pending`. The RTL is frozen (see below).
+**Status: signed off.** Run signoff-6, the whole sign-off command on the
+layout of route-6 (flow and RTL of commit 2c5ca57, built with `make
+finish`), ended in SIGNOFF PASS with 30 checks passed and frozen,
+levels, faults and record not applicable (runs/signoff.rst). Its figures
+are recorded in `runs/signoff.csv`. What the run left out and the
+project's own open items are listed below.
 
 ## Targets and results
 
@@ -28,67 +30,74 @@ of that run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | at most 12,288 cycles per patch | 8,751 (`LANES` = 3) | bench, commit 9bdde81 |
-| per-patch latency | equal to the reference model | equal for every patch of all twelve runs | bench, commit 9bdde81 |
-| testbench | every run passes | 12 of 12, also on the synthesized and final netlists | signoff-5 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | signoff-5 |
-| coverage | 90% lines and branches | 98.1% lines, 97.1% branches | signoff-5 |
-| cells | about 32,000 (limit 64,000, synthesis at most 1.5 times) | 80,849 logic cells at sign-off (size check passed); 115,901 in the final layout without fill, of them 16,678 buffers, 1,298 diodes and 14,870 scan flops | route-4 |
+| throughput | at most 12,288 cycles per patch | 8,751 (`LANES` = 3) | signoff-6 |
+| per-patch latency | equal to the reference model | equal for every patch of all twelve runs | signoff-6 (bench) |
+| testbench | every run passes | 12 of 12, also on the synthesized and final netlists | signoff-6 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | signoff-6 |
+| coverage | 90% lines and branches | 98.1% lines, 97.1% branches | signoff-6 |
+| cells | about 32,000 (limit 64,000, synthesis at most 1.5 times) | 81,625 logic cells, 163,529 with buffers and ties (size check passed); 117,750 placed cells without fill, 14,872 registers | signoff-6 |
 | placed timing for the trial netlist | WNS no worse than -0.42 ns | -0.15 ns (place-3), +0.04 ns (place-4) | place-3, commit 6cbcadb; place-4, commit 5eb12e8 |
-| core_clk | 118 MHz, no setup or hold violation (slow corner, OCV) | setup +0.240 ns (slow), hold +0.042 ns (fast), both modes at all three corners | signoff-5 |
-| utilization | 52% at the floorplan | 51.9% at the floorplan, 57.7% in the final layout | route-4 |
-| outline | width to height 1.4 | 2,875.68 x 2,056.32 um core (1.398) | route-4 |
-| patch-buffer read | exactly 3 cycles | 3 register stages for each of the eight buffer macros (`checks/buffer_read.py`) | synthesized netlist, commit 9bdde81 |
-| withdrawn 1024x64 macro | none in netlist, DEF, GDS | none in any (`checks/withdrawn.py`) | route-4, route-5 |
-| no unknown control output after reset | four-state simulation | all six control outputs known and idle (`checks/reset_xsim.sh`) | synthesized netlist, commit 9bdde81 |
-| scan | ten chains, shifted end to end | chains of 1,816 or 1,817, 82 and 258 flops, all shift (`checks/scan_shift.sh`) | route-4, route-5 |
-| static IR drop | 3% per rail | 0.14% (1.7 mV), fed at the assumed chip grid of *Integration notes* | signoff-5 |
-| power | reported | 79.1 mW on the workload, 33.6 mW of it in the clock network | signoff-5 |
-| DRC, LVS | clean | LVS clean; DRC not finished: seven of nine decks clean on route-2, two flat decks still running after 2 h 15 min | signoff-1, signoff-5 |
+| core_clk | 118 MHz, no setup or hold violation (slow corner, OCV) | setup +0.010 ns (slow), hold +0.051 ns (fast), both modes at all three corners | signoff-6 |
+| utilization | 52% at the floorplan | 52.0% at the floorplan, 58.0% in the final layout | signoff-6, `checks/outline.py` |
+| outline | width to height 1.4 | 2,875.68 x 2,056.32 um core (1.398), die 2,895.84 x 2,079.00 um | signoff-6 |
+| patch-buffer read | exactly 3 cycles | 3 register stages for each of the eight buffer macros (`checks/buffer_read.py`) | route-6 synthesized netlist |
+| withdrawn 1024x64 macro | none in netlist, DEF, GDS | none in any (`checks/withdrawn.py`) | route-6 |
+| no unknown control output after reset | four-state simulation | all six control outputs known and idle (`checks/reset_xsim.sh`) | route-6 synthesized netlist |
+| scan | ten chains, shifted end to end | chains of 1,816 or 1,817, 82 and 258 flops, all shift (`checks/scan_shift.sh`) | route-6 final database |
+| static IR drop | 3% per rail | 0.11% on VSS (1.34 mV), 0.08% on VDD, fed at the assumed chip grid of *Integration notes* | signoff-6 |
+| power | reported | 79.3 mW on the workload, 33.7 mW of it in the clock network | signoff-6 |
+| DRC, LVS | clean | 0 markers of the kit's main rules (590 rules), LVS clean (0 opens, 0 shorts), 0 router violations, 0 antenna violations | signoff-6 |
+| clock skew and insertion (own target) | 0.35 ns skew | core_clk 0.77 ns skew, 3.96 to 4.73 ns insertion at the slow corner; hclk 0.009 ns; pass_clk 0.021 ns | route-6, `flow/clock_report.tcl` |
 
 ## What is open
 
+- **Sign-off scope.** The DRC ran the kit's main rules. The additional
+  rules are left out (`[decks] extra_rules = false`), as the command
+  does at a release above 10,000 cells, since two of their decks had not
+  ended after 2 h 15 min on this die (signoff-1). The density rules were
+  not run, because metal fill is left to the chip (*Integration notes*,
+  Fill). The rtl comparison rests on random cycles for 105 multiplier
+  points, as its note says.
+- **Setup margin.** The worst setup path keeps 10 ps at the slow corner,
+  from the fill queue's read data to the unwrapper's head register
+  (review row R17). A further ECO round or a register after the queue
+  read would be the next change if the margin must grow.
+- **Clock skew.** The planned tree (branch balancing and macro leads,
+  `flow/cts_balance.tcl`) keeps `core_clk` skew at 0.77 ns at the slow
+  corner, against the plan's own target of 0.35 ns, and
+  `flow/clock_report.tcl` fails on it (row `clock_skew` of
+  `signoff/pending`). Sign-off's port skew (0.34 ns against 0.5 ns),
+  clock slew and all slacks pass.
 - **Size.** No lane count brings the engine near the 32,000-cell
   estimate (runs/synth-first.rst, review row R16). The number formats
   of the specification fix wide arithmetic in the resampler and
   interferogram. `LANES` is 3, the smallest count that meets the
   throughput goal.
-- **Sign-off.** The last run, signoff-5 on the layout after the ECO
-  (route-5), left out the DRC decks, two of which had not ended after 2 h 15 min
-  on route-2. Every row of `signoff/pending` names a check that it failed, with
-  its figure and cause (runs/signoff.rst). In short: slew over the
-  macros' input limits on a few address and data pins and one macro
-  output over 64 fF (electrical), clock slew of 239 ps at three capture
-  flops at the typical corner (clocks), and 118 CORDIC registers that
-  synthesis removes or merges and the rtl check cannot pair (rtl).
-- **Clock skew.** The planned tree (branch balancing and macro leads,
-  `flow/cts_balance.tcl`) brings the slow-corner skew of `core_clk`
-  from 1.01 to 0.67 ns, against the plan's own target of 0.35 ns
-  (`flow/clock_report.tcl` fails on it). What is left is spread inside
-  the tree builder's branches across the die.
-- **ECO stage.** `make finish` runs `flow/eco.tcl` on the routed
-  database with the parasitics that sign-off extracts. It met setup and
-  hold and took the slew misses from 68 pins to 19, most of those at
-  macro inputs whose own limit is 0.6 ns, which a further round would
-  have to hold to.
-- **Mutants.** Five survivors, each reasoned to be invisible at the
-  ports in functional mode, none proved (runs/mutants.rst).
-- **CI time.** CI on a clean checkout of commit f62dafe passed in
-  10 minutes, with the flow through placement taking 6 of them beside
+- **Mutants.** Six survivors, each reasoned to be invisible at the
+  ports in functional mode or equivalent, none proved
+  (runs/mutants.rst).
+- **ECO scripts.** `flow/eco.tcl` and `flow/eco_pins.tcl` share about
+  30 lines (pin records, rerouting and antenna rounds). They were left
+  as they are, because route-6 was built with them.
+- **CI time.** CI on a clean checkout of commit 260edf5 passed in
+  12 minutes, with the flow through placement taking 6 of them beside
   the testbench, mutants and coverage, and the project's checks with
-  their bad inputs 3 more.
+  their bad inputs 4.5 more.
 
 ## RTL freeze
 
-The RTL is frozen as it stands since commit e345524, which every run
-from place-3 on has used.
-The synthesized netlist with scan flops has 1,693,696 um2 of standard
-cells (tie cells one per tied pin), which with the macros' 1,377,782 um2
-at 52% utilization and a width to height ratio of 1.4 gives the core of
-2,875.68 x 2,056.32 um. That outline is now fixed in `flow/config.mk`
-(`ICB_CORE_SIZE`), and the flow stops if the cells would need more than
-53% of it. Later RTL changes need a reason from a report, a review row
-or a failing test.
+The RTL was frozen at commit e345524 with a measured standard-cell area
+of 1,693,696 um2 (synthesized netlist with scan flops, tie cells one per
+tied pin), which with the macros' 1,377,782 um2 at 52% utilization and a
+width to height ratio of 1.4 gives the core of 2,875.68 x 2,056.32 um.
+That outline is fixed in `flow/config.mk` (`ICB_CORE_SIZE`), and the
+flow stops if the cells would need more than 53% of it.
+
+One change followed, for a reason from a report: the rtl check of
+signoff-5 failed on 118 registers behind CORDIC angle bits that
+synthesis removed as constant, so those bits are now wired (commit
+a86ea43, review row R20). The outline stayed as fixed. Later RTL changes
+need a reason from a report, a review row or a failing test.
 
 ## Using the repository
 
@@ -103,8 +112,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place` | set-up, synthesis, floorplan, power grid, scan and placement under `build/flow/` |
-| `make cts`, `make route`, `make finish` | clock trees, routing and the final database, DEF and GDS |
-| `make signoff` | the whole sign-off run (needs a routed database) |
+| `make cts`, `make route`, `make finish` | clock trees, routing, the two ECO rounds (`flow/eco.tcl`, `flow/eco_pins.tcl`) on the extracted layout, and the final database, DEF and GDS |
+| `make signoff` | rebuilds everything to GDS, then runs the project's checks and the whole sign-off run; it exits non-zero while the own clock skew target is missed, though sign-off passes |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from
 the committed files.

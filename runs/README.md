@@ -27,3 +27,10 @@ wire estimates and ideal clocks until a clock tree exists.
 | route-5 | 714c870 | ECO with antenna repair on route-4 | | | | none | 0 router | | route.rst |
 | signoff-5 | 714c870 | sign-off without DRC on route-5 | see signoff.rst | | | | | | signoff.rst |
 | ci-5 | f62dafe | CI on a clean checkout, passed in 10 minutes | | | | | | | |
+| signoff-drc1 | 714c870 and the DRC setting | DRC decks alone on route-5 | | | | | 0 markers (main rules) | | signoff.rst |
+| mutants-4 | a86ea43 | mutants 26 of 30, 18 of 20, one new survivor reasoned equivalent | | | | | | | mutants.rst |
+| ci-6 | 260edf5 | CI on a clean checkout, passed in 12 minutes | | | | | | | |
+| route-6 | 2c5ca57 | full build with the wired CORDIC bits, macro pin margins, trunk clock buffers and two ECO rounds | -0.029 at global route | | 0.100 repaired | none | 0 router | 2.05 mm2, 117,750 cells | route.rst |
+| signoff-t6 | 260edf5 | timing checks on route-6 after the first ECO round | +0.012 | 0 | +0.035 | | | | signoff.rst |
+| signoff-t7 | 2c5ca57 | timing checks on route-6 after the second ECO round | +0.010 | 0 | +0.051 | | | | signoff.rst |
+| signoff-6 | 2c5ca57 | whole sign-off on route-6: SIGNOFF PASS | +0.010 | 0 | +0.051 | none | 0 DRC, LVS clean | 2.05 mm2 | signoff.rst |
