@@ -34,3 +34,4 @@ wire estimates and ideal clocks until a clock tree exists.
 | signoff-t6 | 260edf5 | timing checks on route-6 after the first ECO round | +0.012 | 0 | +0.035 | | | | signoff.rst |
 | signoff-t7 | 2c5ca57 | timing checks on route-6 after the second ECO round | +0.010 | 0 | +0.051 | | | | signoff.rst |
 | signoff-6 | 2c5ca57 | whole sign-off on route-6: SIGNOFF PASS | +0.010 | 0 | +0.051 | none | 0 DRC, LVS clean | 2.05 mm2 | signoff.rst |
+| ci-7 | 11dc3b3 | CI on a clean checkout, passed | | | | | | | |
