@@ -1,43 +1,7 @@
 # Repair on the routed database
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
-source $::env(FASTROUTE_TCL)
-set_dont_use $::env(DONT_USE_CELLS)
-
-# Read the constraints with the built tree, and the extracted wires of each corner
-set ::clock_tree_built 1
-source $::env(ICB_SDC)
-set_propagated_clock [all_clocks]
-foreach corner {slow fast} file $::env(ICB_ECO_SPEF) {
-    read_spef -corner $corner $file
-}
-
-proc icb_report {stage} {
-    puts "eco: $stage"
-    report_worst_slack -max -digits 3
-    report_worst_slack -min -digits 3
-    report_tns -digits 3
-    puts "eco: slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
-}
-icb_report "routed"
-
-# Record the pins of every net and where their cells stand
-proc icb_pins {} {
-    set pins [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} {
-            continue
-        }
-        set entries {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend entries "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
-        }
-        dict set pins [$net getName] [lsort $entries]
-    }
-    return $pins
-}
+source [file join [file dirname [info script]] eco_common.tcl]
+icb_report eco "routed"
 set before [icb_pins]
 
 # Repair slew, capacitance and hold on the extracted wires. Setup is met,
@@ -48,37 +12,6 @@ repair_design_helper
 repair_timing -hold -hold_margin $::env(ICB_ECO_HOLD_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
-icb_report "repaired, before routing"
+icb_report eco "repaired, before routing"
 
-# Unroute each net whose pins changed or moved, and route again
-set block [ord::get_db_block]
-set rerouted 0
-dict for {name entries} [icb_pins] {
-    if {[dict exists $before $name] && [dict get $before $name] == $entries} {
-        continue
-    }
-    set wire [[$block findNet $name] getWire]
-    if {$wire != "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    incr rerouted
-}
-puts "eco: $rerouted nets to route again"
-global_route -end_incremental
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-
-# Repair the antennas of the new wires, as the routing stage does
-set rounds 0
-while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-    repair_antennas
-    detailed_route {*}$route_args
-    incr rounds
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+icb_reroute eco $before 5_4_eco

@@ -1,36 +1,7 @@
 # Macro pin repair on the routed database
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
-source $::env(FASTROUTE_TCL)
-set_dont_use $::env(DONT_USE_CELLS)
-
-# Read the constraints with the built tree, and the extracted wires of each corner
-set ::clock_tree_built 1
-source $::env(ICB_SDC)
-set_propagated_clock [all_clocks]
-foreach corner {slow fast} file $::env(ICB_ECO_SPEF) {
-    read_spef -corner $corner $file
-}
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-
-# Record the pins of every net and where their cells stand
-proc icb_pins {} {
-    set pins [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} {
-            continue
-        }
-        set entries {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend entries "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
-        }
-        dict set pins [$net getName] [lsort $entries]
-    }
-    return $pins
-}
+source [file join [file dirname [info script]] eco_common.tcl]
+icb_report eco_pins "routed"
 set before [icb_pins]
 
 # Let global routing follow every change from here on
@@ -115,38 +86,6 @@ puts "eco_pins: $removed trunk clock buffers removed"
 repair_timing -hold -hold_margin $::env(ICB_ECO_HOLD_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+icb_report eco_pins "repaired, before routing"
 
-# Unroute each net whose pins changed or moved, and route again
-set block [ord::get_db_block]
-set rerouted 0
-dict for {name entries} [icb_pins] {
-    if {[dict exists $before $name] && [dict get $before $name] == $entries} {
-        continue
-    }
-    set wire [[$block findNet $name] getWire]
-    if {$wire != "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    incr rerouted
-}
-puts "eco_pins: $rerouted nets to route again"
-global_route -end_incremental
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_pins_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-
-# Repair the antennas of the new wires
-set rounds 0
-while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-    repair_antennas
-    detailed_route {*}$route_args
-    incr rounds
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_5_pins_antennas.log
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-orfs_write_db $::env(RESULTS_DIR)/5_5_pins.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_5_pins.sdc
+icb_reroute eco_pins $before 5_5_pins

@@ -102,14 +102,16 @@ ICB_ECO_EXTRACT = $(ICB_ORFS) finish && \
 ICB_ECO_ENV = ICB_ECO_SPEF="$(ICB_ECO_SPEF)/slow_1p08V_125C.spef $(ICB_ECO_SPEF)/fast_1p32V_m40C.spef" \
 	ICB_ECO_HOLD_MARGIN=0.05
 eco: route
-	$(ICB_STAMP) $(ICB_STAMPS)/eco.sum "$(ICB_RESULTS)/5_4_* $(ICB_RESULTS)/5_5_* $(ICB_RESULTS)/6_*" $(ICB_ROOT)/flow/eco.tcl
+	$(ICB_STAMP) $(ICB_STAMPS)/eco.sum "$(ICB_RESULTS)/5_4_* $(ICB_RESULTS)/5_5_* $(ICB_RESULTS)/6_*" \
+		$(addprefix $(ICB_ROOT)/flow/,eco.tcl eco_common.tcl)
 	if [ ! -f $(ICB_RESULTS)/5_4_eco.odb ]; then \
 		cp $(ICB_RESULTS)/5_3_fillcell.odb $(ICB_RESULTS)/5_route.odb && \
 		$(ICB_ECO_EXTRACT) && \
 		$(ICB_ECO_ENV) $(ICB_ORFS) run RUN_SCRIPT=$(ICB_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; fi
 
 eco-pins: eco
-	$(ICB_STAMP) $(ICB_STAMPS)/eco-pins.sum "$(ICB_RESULTS)/5_5_* $(ICB_RESULTS)/6_*" $(ICB_ROOT)/flow/eco_pins.tcl
+	$(ICB_STAMP) $(ICB_STAMPS)/eco-pins.sum "$(ICB_RESULTS)/5_5_* $(ICB_RESULTS)/6_*" \
+		$(addprefix $(ICB_ROOT)/flow/,eco_pins.tcl eco_common.tcl)
 	if [ ! -f $(ICB_RESULTS)/5_5_pins.odb ]; then \
 		cp $(ICB_RESULTS)/5_4_eco.odb $(ICB_RESULTS)/5_route.odb && \
 		$(ICB_ECO_EXTRACT) && \
