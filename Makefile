@@ -3,7 +3,7 @@
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/icb_engine.toml
 
-.PHONY: all cases model-selftest bench early signoff ci clean checks-synth checks-placed checks-final checks-bad checks
+.PHONY: all cases model-selftest bench early signoff ci clean checks-synth checks-placed checks-final checks-bad checks prove-mutants
 
 all: finish
 
@@ -50,6 +50,11 @@ checks-bad:
 	$(PYTHON) tests/cases/checks/expect_fail.py --netlist $(CHECK_RESULTS)/1_2_yosys.v --odb $(CHECK_RESULTS)/3_place.odb
 
 checks: checks-synth checks-placed checks-final checks-bad
+
+# Formal proofs of the surviving mutants, then the same proofs on bad inputs
+prove-mutants:
+	bash tests/prove_mutants.sh
+	bash tests/prove_mutants.sh --bad
 
 # Whole sign-off
 # Run the project's checks and the sign-off command even where one of them fails

@@ -87,6 +87,18 @@ run              what it shows                                                  
                  without a reset and the STATUS record count
 ===============  =============================================================  ======================
 
+Surviving mutants
+-----------------
+
+Three mutants that the testbench cannot catch are proved equivalent to
+the RTL at module level (``make prove-mutants``, CI step
+``prove-mutants``). Each mutant is a patch in
+``tests/cases/mutants/``, applied to a copy of its module and compared
+with the RTL module in a SymbiYosys harness. The script fails on a failed, undecided or timed-out proof,
+and a second pass runs each harness on a copy that is not equivalent,
+which must end in a counterexample. The results and assumptions are in
+the mutant record of ``runs/``.
+
 Project checks
 --------------
 

@@ -581,8 +581,9 @@ def main():
 
     # Compare with the committed cases
     if args.check:
-        # Leave out the inputs of the project's own checks, which have their own generator
-        compared = filecmp.dircmp(committed, args.out, ignore=["checks"])
+        # Leave out the inputs of the project's own checks and of the mutant
+        # proofs, which the model does not write
+        compared = filecmp.dircmp(committed, args.out, ignore=["checks", "mutants"])
         stale = []
         pending = [compared]
         while pending:

@@ -89,3 +89,47 @@ finish on the full design, and no proof was run by other means. In the
 earlier draw the same comparison also steered the angle, and the
 ``corners`` run caught it. The other five survivors are those listed
 above.
+
+proofs-1: three survivors proved at module level
+-------------------------------------------------
+
+``make prove-mutants`` (``tests/prove_mutants.sh``) proves three of the
+six survivors with SymbiYosys. Each mutant is a patch in
+``tests/cases/mutants/`` that makes the one change the draw describes
+in a copy of the RTL module. A harness reads the copy beside the RTL
+module and compares the two. Each proof also runs on a bad input, a copy with a
+change that is not equivalent, and must fail there with a
+counterexample.
+
+=========  =====================  =========================================  =====================
+mutant     engine, result         what is proved                             bad input, result
+=========  =====================  =========================================  =====================
+6          smtbmc k-induction,    every stage register and output equal,     ``y`` also steered by
+           passed in 4 to 6 s     from any state with equal stage            ``>= 1``, fails at
+                                  registers, with no input assumption        step 1
+7          smtbmc k-induction,    from reset, ``ready`` equal at every       sign loaded in phase
+           passed in 2 s          cycle and ``fraction`` equal while         4, fails at step 9
+                                  ``ready`` is high
+14         abc pdr, passed in     ``out`` equal while reset is released and  neither stage reset,
+           under 1 s              after the first clock edge inside each     fails at step 2
+                                  reset
+=========  =====================  =========================================  =====================
+
+Mutant 6 changes ``x`` in every stage, so the proof covers whichever
+stage the draw changed. For mutant 7 the mutated compare in the tool's
+netlist tests ``phase`` against 1 instead of 3, and the copy does the
+same. Its ``fraction`` output does differ for two cycles of each fit,
+while ``ready`` is low. The correlator reads ``fit_fraction`` only
+inside ``if (fit_ready)``, which was read in the RTL and not proved.
+Mutant 14 needs one assumption, that each reset holds at least one
+clock edge at which reset was already low. The core reset synchronizer
+keeps its output low across two ``core_clk`` edges, and *Interface*,
+Resets asks for two cycles. Without the assumption the proof fails at
+step 1. Between the assertion of reset and the first edge the two
+outputs can still differ. The patch loader takes the synchronized
+enable only into registers that the same reset clears, which was read
+in the RTL and not proved.
+
+Mutants 21, 95 and 99 (unwrapper regions, correlator start, patch store
+bank enable) depend on the protocol of other units and remain reasoned,
+not proved.

@@ -73,12 +73,12 @@ of that run.
   of the specification fix wide arithmetic in the resampler and
   interferogram. `LANES` is 3, the smallest count that meets the
   throughput goal.
-- **Mutants.** Six survivors, each reasoned to be invisible at the
-  ports in functional mode or equivalent, none proved
+- **Mutants.** Of six survivors, three are proved equivalent at module
+  level by `make prove-mutants` (mutants 6 and 7 with their output
+  compared while the correlator reads it, 14 under a reset of at least
+  one clock edge). The other three (21, 95, 99) are reasoned to be
+  invisible at the ports in functional mode, not proved
   (runs/mutants.rst).
-- **ECO scripts.** `flow/eco.tcl` and `flow/eco_pins.tcl` share about
-  30 lines (pin records, rerouting and antenna rounds). They were left
-  as they are, because route-6 was built with them.
 - **CI time.** CI on a clean checkout of commit 260edf5 passed in
   12 minutes, with the flow through placement taking 6 of them beside
   the testbench, mutants and coverage, and the project's checks with
@@ -107,9 +107,10 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: model self-test, case check, testbench, mutants and coverage through `signoff`, beside them the flow through placement with its checks (in the `ci` variant, without the timing-driven and routability-driven placement passes and without repair), the project's checks on that netlist and placement and on their bad inputs, then `signoff run --early` on the placed design |
+| `bash .ci/run` | the test command: model self-test, case check, testbench, mutants and coverage through `signoff`, the proofs of the surviving mutants (`make prove-mutants`), beside them the flow through placement with its checks (in the `ci` variant, without the timing-driven and routability-driven placement passes and without repair), the project's checks on that netlist and placement and on their bad inputs, then `signoff run --early` on the placed design |
 | `make checks-synth`, `make checks-placed`, `make checks-final`, `make checks-bad` | the project's own checks (doc/verification.rst, Project checks) |
 | `make bench` | the testbench on the RTL through `signoff` |
+| `make prove-mutants` | formal proofs of three surviving mutants against the RTL, then the same proofs on bad inputs, which must fail |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place` | set-up, synthesis, floorplan, power grid, scan and placement under `build/flow/` |
 | `make cts`, `make route`, `make finish` | clock trees, routing, the two ECO rounds (`flow/eco.tcl`, `flow/eco_pins.tcl`) on the extracted layout, and the final database, DEF and GDS |
@@ -126,7 +127,7 @@ the committed files.
 | `rtl/` | SystemVerilog, one module a file |
 | `model/` | the reference model and the case generator |
 | `tb/` | the self-checking testbench |
-| `tests/cases/` | generated test vectors (by `model/gen_cases.py`) |
+| `tests/cases/` | generated test vectors (by `model/gen_cases.py`), inputs of the project's checks, and the mutant patches with their proofs |
 | `flow/` | flow settings, hooks, constraints and checks |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `runs/` | the table of runs and records of those that decided something |
