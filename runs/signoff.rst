@@ -181,5 +181,49 @@ unwrapper's head register::
 The run's figures are in ``runs/signoff.csv``. Left out, as the notes
 say: the kit's additional DRC rules, the density rules, and a full proof
 of 105 multiplier compare points, which rest on random cycles. The
-project's own clock report still misses its skew target (0.77 ns
+project's own clock report still misses its skew target (0.68 ns
 against 0.35 ns); it is the only row of ``signoff/pending``.
+
+signoff-7: make signoff from a clean checkout
+---------------------------------------------
+
+``make signoff`` ran in a fresh clone of commit 2b6c9cd with an empty
+build folder and 8 threads. It rebuilt the platform copies, synthesis,
+floorplan, placement, clock trees, routing, both ECO rounds with their
+extractions and the final layout, then ran the project's checks and the
+whole sign-off command, in 2 h 52 min::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS icb_engine: 30 passed; not applicable: lock, frozen, levels, faults
+    make: *** [Makefile:57: signoff] Error 1
+
+The lock comparison has nothing to compare in a clone outside the
+project's working folder, so it was not applicable there. ``signoff
+lock`` in the working copy passed the same day. The record check
+compared the run's figures with ``runs/signoff.csv`` and found them
+equal. The final netlist and DEF of the clean build are the same as
+those of route-6, apart from their date lines, so route-6 is
+reproduced by ``make`` from committed files. The first ECO round's log
+gives the same slacks and the same 1,566 rerouted nets, and the
+second the same 12 upsized drivers, 1 removed trunk buffer and 50
+rerouted nets.
+
+Every project check passed except the clock report, which is why
+``make signoff`` ends with an error:
+
+==================  ==============================================================
+check               result
+==================  ==============================================================
+reset simulation    0 of 6 control outputs unknown, 40 cycles after release
+buffer read         8 buffer macros read in three cycles
+withdrawn macro     absent from the synthesized and final netlist, DEF and GDS
+outline             1.3985 width to height, 0.5200 at the floorplan, 0.5803 final
+scan shift          ten chains of 1,816, 1,817, 82 and 258 flops shift 1,024 bits
+bad inputs          9 cases fail or pass as expected
+clock report        core_clk skew 0.683 ns slow, 0.471 ns fast (limit 0.35), FAIL
+==================  ==============================================================
+
+The skew figure of signoff-6's record (0.77 ns) was taken on the layout
+after the first ECO round. The second round removed the trunk buffer
+pair ahead of ``store_a.write_data``, the latest register, which
+brought it to 0.68 ns on the final layout of both route-6 and this run.

@@ -16,12 +16,16 @@ column in the west, the B column in the east with each buffer's banks
 facing across a pin channel, and the phase map and fill queue in the
 south.
 
-**Status: signed off.** Run signoff-6, the whole sign-off command on the
-layout of route-6 (flow and RTL of commit 2c5ca57, built with `make
-finish`), ended in SIGNOFF PASS with 30 checks passed and frozen,
-levels, faults and record not applicable (runs/signoff.rst). Its figures
-are recorded in `runs/signoff.csv`. What the run left out and the
-project's own open items are listed below.
+**Status: signed off.** Run signoff-7 was `make signoff` from a clean
+checkout of commit 2b6c9cd. It rebuilt everything to GDS in 2 h 52 min,
+ECO rounds included, ran the project's checks and the whole sign-off
+command, and ended in SIGNOFF PASS with 30 checks passed and lock,
+frozen, levels and faults not applicable (runs/signoff.rst). Its
+figures equal those recorded in `runs/signoff.csv` from signoff-6, and
+its final netlist and DEF equal those of route-6. `make signoff` still
+exits with an error, because the project's own clock report misses the
+plan's skew target. That item and the rest of what is open are listed
+below.
 
 ## Targets and results
 
@@ -30,24 +34,24 @@ of that run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | at most 12,288 cycles per patch | 8,751 (`LANES` = 3) | signoff-6 |
-| per-patch latency | equal to the reference model | equal for every patch of all twelve runs | signoff-6 (bench) |
-| testbench | every run passes | 12 of 12, also on the synthesized and final netlists | signoff-6 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | signoff-6 |
-| coverage | 90% lines and branches | 98.1% lines, 97.1% branches | signoff-6 |
-| cells | about 32,000 (limit 64,000, synthesis at most 1.5 times) | 81,625 logic cells, 163,529 with buffers and ties (size check passed); 117,750 placed cells without fill, 14,872 registers | signoff-6 |
+| throughput | at most 12,288 cycles per patch | 8,751 (`LANES` = 3) | signoff-7 |
+| per-patch latency | equal to the reference model | equal for every patch of all twelve runs | signoff-7 (bench) |
+| testbench | every run passes | 12 of 12, also on the synthesized and final netlists | signoff-7 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | signoff-7 |
+| coverage | 90% lines and branches | 98.1% lines, 97.1% branches | signoff-7 |
+| cells | about 32,000 (limit 64,000, synthesis at most 1.5 times) | 81,625 logic cells, 163,529 with buffers and ties (size check passed); 117,750 placed cells without fill, 14,872 registers | signoff-7 |
 | placed timing for the trial netlist | WNS no worse than -0.42 ns | -0.15 ns (place-3), +0.04 ns (place-4) | place-3, commit 6cbcadb; place-4, commit 5eb12e8 |
-| core_clk | 118 MHz, no setup or hold violation (slow corner, OCV) | setup +0.010 ns (slow), hold +0.051 ns (fast), both modes at all three corners | signoff-6 |
-| utilization | 52% at the floorplan | 52.0% at the floorplan, 58.0% in the final layout | signoff-6, `checks/outline.py` |
-| outline | width to height 1.4 | 2,875.68 x 2,056.32 um core (1.398), die 2,895.84 x 2,079.00 um | signoff-6 |
-| patch-buffer read | exactly 3 cycles | 3 register stages for each of the eight buffer macros (`checks/buffer_read.py`) | route-6 synthesized netlist |
-| withdrawn 1024x64 macro | none in netlist, DEF, GDS | none in any (`checks/withdrawn.py`) | route-6 |
-| no unknown control output after reset | four-state simulation | all six control outputs known and idle (`checks/reset_xsim.sh`) | route-6 synthesized netlist |
-| scan | ten chains, shifted end to end | chains of 1,816 or 1,817, 82 and 258 flops, all shift (`checks/scan_shift.sh`) | route-6 final database |
-| static IR drop | 3% per rail | 0.11% on VSS (1.34 mV), 0.08% on VDD, fed at the assumed chip grid of *Integration notes* | signoff-6 |
-| power | reported | 79.3 mW on the workload, 33.7 mW of it in the clock network | signoff-6 |
-| DRC, LVS | clean | 0 markers of the kit's main rules (590 rules), LVS clean (0 opens, 0 shorts), 0 router violations, 0 antenna violations | signoff-6 |
-| clock skew and insertion (own target) | 0.35 ns skew | core_clk 0.77 ns skew, 3.96 to 4.73 ns insertion at the slow corner; hclk 0.009 ns; pass_clk 0.021 ns | route-6, `flow/clock_report.tcl` |
+| core_clk | 118 MHz, no setup or hold violation (slow corner, OCV) | setup +0.010 ns (slow), hold +0.051 ns (fast), both modes at all three corners | signoff-7 |
+| utilization | 52% at the floorplan | 52.0% at the floorplan, 58.0% in the final layout | signoff-7, `checks/outline.py` |
+| outline | width to height 1.4 | 2,875.68 x 2,056.32 um core (1.398), die 2,895.84 x 2,079.00 um | signoff-7 |
+| patch-buffer read | exactly 3 cycles | 3 register stages for each of the eight buffer macros (`checks/buffer_read.py`) | signoff-7 synthesized netlist |
+| withdrawn 1024x64 macro | none in netlist, DEF, GDS | none in any (`checks/withdrawn.py`) | signoff-7 |
+| no unknown control output after reset | four-state simulation | all six control outputs known and idle (`checks/reset_xsim.sh`) | signoff-7 synthesized netlist |
+| scan | ten chains, shifted end to end | chains of 1,816 or 1,817, 82 and 258 flops, all shift (`checks/scan_shift.sh`) | signoff-7 final database |
+| static IR drop | 3% per rail | 0.11% on VSS (1.34 mV), 0.08% on VDD, fed at the assumed chip grid of *Integration notes* | signoff-7 |
+| power | reported | 79.3 mW on the workload, 33.7 mW of it in the clock network | signoff-7 |
+| DRC, LVS | clean | 0 markers of the kit's main rules (590 rules), LVS clean (0 opens, 0 shorts), 0 router violations, 0 antenna violations | signoff-7 |
+| clock skew and insertion (own target) | 0.35 ns skew | core_clk 0.68 ns skew, 3.96 to 4.64 ns insertion at the slow corner (0.47 ns fast); hclk 0.009 ns; pass_clk 0.021 ns | signoff-7, `flow/clock_report.tcl` |
 
 ## What is open
 
@@ -63,7 +67,7 @@ of that run.
   (review row R17). A further ECO round or a register after the queue
   read would be the next change if the margin must grow.
 - **Clock skew.** The planned tree (branch balancing and macro leads,
-  `flow/cts_balance.tcl`) keeps `core_clk` skew at 0.77 ns at the slow
+  `flow/cts_balance.tcl`) keeps `core_clk` skew at 0.68 ns at the slow
   corner, against the plan's own target of 0.35 ns, and
   `flow/clock_report.tcl` fails on it (row `clock_skew` of
   `signoff/pending`). Sign-off's port skew (0.34 ns against 0.5 ns),
@@ -73,16 +77,16 @@ of that run.
   of the specification fix wide arithmetic in the resampler and
   interferogram. `LANES` is 3, the smallest count that meets the
   throughput goal.
-- **Mutants.** Of six survivors, three are proved equivalent at module
-  level by `make prove-mutants` (mutants 6 and 7 with their output
-  compared while the correlator reads it, 14 under a reset of at least
-  one clock edge). The other three (21, 95, 99) are reasoned to be
-  invisible at the ports in functional mode, not proved
-  (runs/mutants.rst).
-- **CI time.** CI on a clean checkout of commit 260edf5 passed in
-  12 minutes, with the flow through placement taking 6 of them beside
-  the testbench, mutants and coverage, and the project's checks with
-  their bad inputs 4.5 more.
+- **Mutants.** Of six survivors, three are proved at module level by
+  `make prove-mutants`: mutant 6 is equivalent, mutant 7 gives the same
+  output whenever `ready` is high, which is when the correlator reads
+  it, and mutant 14 is equivalent after the first clock edge inside a
+  reset. The other three (21, 95, 99) are reasoned to be invisible at
+  the ports in functional mode, not proved (runs/mutants.rst).
+- **CI time.** CI on a clean checkout of commit aa4c646 passed in
+  12.5 minutes (run ci-8). The flow through placement took 7.3 minutes,
+  beside the testbench, mutants, coverage and the mutant proofs, and
+  the project's checks with their bad inputs 4 minutes more.
 
 ## RTL freeze
 
@@ -114,7 +118,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place` | set-up, synthesis, floorplan, power grid, scan and placement under `build/flow/` |
 | `make cts`, `make route`, `make finish` | clock trees, routing, the two ECO rounds (`flow/eco.tcl`, `flow/eco_pins.tcl`) on the extracted layout, and the final database, DEF and GDS |
-| `make signoff` | rebuilds everything to GDS, then runs the project's checks and the whole sign-off run; it exits non-zero while the own clock skew target is missed, though sign-off passes |
+| `make signoff` | rebuilds everything to GDS, then runs the project's checks and the whole sign-off run, in about 3 hours with 8 threads; it exits non-zero while the own clock skew target is missed, though sign-off passes |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from
 the committed files.

@@ -35,3 +35,6 @@ wire estimates and ideal clocks until a clock tree exists.
 | signoff-t7 | 2c5ca57 | timing checks on route-6 after the second ECO round | +0.010 | 0 | +0.051 | | | | signoff.rst |
 | signoff-6 | 2c5ca57 | whole sign-off on route-6: SIGNOFF PASS | +0.010 | 0 | +0.051 | none | 0 DRC, LVS clean | 2.05 mm2 | signoff.rst |
 | ci-7 | 11dc3b3 | CI on a clean checkout, passed | | | | | | | |
+| proofs-1 | aa4c646 | module-level proofs of mutants 6, 7 and 14 passed, bad inputs refuted | | | | | | | mutants.rst |
+| ci-8 | aa4c646 | CI on a clean checkout with the mutant proofs, passed in 12.5 minutes | | | | | | | |
+| signoff-7 | 2b6c9cd | `make signoff` from a clean checkout: SIGNOFF PASS, own clock report over its skew target | +0.010 | 0 | +0.051 | none | 0 DRC, LVS clean | 2.05 mm2 | signoff.rst |
