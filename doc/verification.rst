@@ -185,6 +185,9 @@ and late arrival, reports the earliest, mean and latest arrival per
 clock and corner, and fails when the skew exceeds 0.35 ns or a macro
 clock pin leads the mean register arrival by more than its limit
 (*Engine plan*, Clock trees).
+It also lists each clock gate's branch with its register count and
+its earliest, mean and latest arrival at the slow corner, latest
+first, to show where the skew comes from.
 
 Each check has been seen to fail on a bad input, and ``make
 checks-bad`` repeats this on every run of CI. The inputs are in

@@ -28,6 +28,31 @@ report_worst_slack -max -digits 3
 
 source [file join [file dirname [info script]] clock_arrival.tcl]
 
+# Return the clock gate ahead of a clock pin, or root
+proc clock_gate_of {pin} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {$net != "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver == ""} {
+            return root
+        }
+        if {[string match *lgcp* [[$driver getMaster] getName]]} {
+            return [$driver getName]
+        }
+        set input [$driver findITerm A]
+        if {$input == "NULL"} {
+            return root
+        }
+        set net [$input getNet]
+    }
+    return root
+}
+
 # Sort every register and macro clock pin by its clock
 set registers [dict create]
 set macros [dict create]
@@ -45,7 +70,7 @@ foreach pin [sta::all_registers -clock_pins] {
     if {[string match RM_IHPSG13_* $master]} {
         dict lappend macros $clock [list [get_full_name $pin] $master $arrival]
     } else {
-        dict lappend registers $clock [list [get_full_name $pin] $arrival]
+        dict lappend registers $clock [list [get_full_name $pin] $arrival [clock_gate_of $pin]]
     }
 }
 if {$missing > 0} {
@@ -84,6 +109,25 @@ foreach clock [lsort [dict keys $registers]] {
             $clock $corner [llength $arrivals] $first $mean $last $skew $verdict]
         puts "clock $clock $corner earliest $first_name, latest $last_name"
         dict set means $clock $corner $mean
+    }
+}
+
+# Report each clock gate's branch at the slow corner, latest first
+foreach clock [lsort [dict keys $registers]] {
+    set branches [dict create]
+    foreach entry [dict get $registers $clock] {
+        lassign [dict get [lindex $entry 1] slow] early late
+        dict lappend branches [lindex $entry 2] [expr {($early + $late) / 2.0}]
+    }
+    set rows {}
+    dict for {gate arrivals} $branches {
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        lappend rows [list $mean $gate [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    }
+    foreach row [lsort -real -decreasing -index 0 $rows] {
+        lassign $row mean gate count first last
+        puts [format "branch %-9s slow %-40s registers %6d insertion min %.3f mean %.3f max %.3f ns, mean %+.3f ns on the clock's" \
+            $clock $gate $count $first $mean $last [expr {$mean - [dict get $means $clock slow]}]]
     }
 }
 

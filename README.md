@@ -71,7 +71,12 @@ of that run.
   corner, against the plan's own target of 0.35 ns, and
   `flow/clock_report.tcl` fails on it (row `clock_skew` of
   `signoff/pending`). Sign-off's port skew (0.34 ns against 0.5 ns),
-  clock slew and all slacks pass.
+  clock slew and all slacks pass. The branch table of the clock report
+  (runs/clock.rst) shows 13 small gated branches of the resampler and
+  correlator 0.15 to 0.30 ns late on the mean, which the balancing step
+  cannot pull forward, since it only delays early branches. Hanging
+  those gates higher up the tree is the next change, and it needs a
+  new build from the tree onwards.
 - **Size.** No lane count brings the engine near the 32,000-cell
   estimate (runs/synth-first.rst, review row R16). The number formats
   of the specification fix wide arithmetic in the resampler and
