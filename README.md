@@ -25,7 +25,9 @@ figures equal those recorded in `runs/signoff.csv` from signoff-6, and
 its final netlist and DEF equal those of route-6. `make signoff` still
 exits with an error, because the project's own clock report misses the
 plan's skew target. That item and the rest of what is open are listed
-below.
+below. The later commits add tests, records and a listing in the clock
+report. They change no RTL, constraint or flow stage, so they build the
+same layout.
 
 ## Targets and results
 
