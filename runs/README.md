@@ -40,3 +40,4 @@ wire estimates and ideal clocks until a clock tree exists.
 | signoff-7 | 2b6c9cd | `make signoff` from a clean checkout: SIGNOFF PASS, own clock report over its skew target | +0.010 | 0 | +0.051 | none | 0 DRC, LVS clean | 2.05 mm2 | signoff.rst |
 | ci-9 | 01a24a8 | CI on a clean checkout, passed in 10.5 minutes | | | | | | | |
 | clock-1 | 9425b97 (script) on the layout of 2b6c9cd | clock skew by branch on the final layout: 13 small gated branches late | | | | | | | clock.rst |
+| ci-10 | f6dc209 | CI on a clean checkout, passed in 11 minutes | | | | | | | |
