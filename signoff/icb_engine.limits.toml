@@ -87,3 +87,9 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_cycles_per_patch"
 max = 12288
+
+# Outline fixed at RTL freeze: 52% starting utilization, width to height
+# 1.4, die 2,895.84 x 2,079.00 um; it never grows
+[[goal]]
+figure = "die_area_um2"
+max = 6020452
