@@ -9,6 +9,8 @@ kit=${PDK_ROOT:-/nonexistent}/ihp-sg13g2/libs.ref
 cells=$kit/sg13g2_stdcell/verilog
 memories=$kit/sg13g2_sram/verilog
 limit=${ICB_XSIM_TIMEOUT:-300}
+patch_case=${ICB_XSIM_CASE:-$root/tests/cases/workload}
+sim_limit=${ICB_XSIM_SIM_TIMEOUT:-900}
 
 fail() {
     echo "reset_xsim: FAIL $*"
@@ -61,17 +63,29 @@ grep -v 'sorry: ifnone with an edge-sensitive path' "$work/compile.log" | head -
 [ $status -eq 0 ] || fail "compile ended with status $status, see $work/compile.log"
 echo "reset_xsim: compiled in $((SECONDS - start)) s"
 
-# Simulate
+# Cut the first patch pair out of the case
+patch=$work/patch
+mkdir -p "$patch" || fail "cannot make $patch"
+for file in meta:2 cfg:3 lat:2 a:1024 b:1024 gap_a:1024 gap_b:1024 rec:648; do
+    name=${file%%:*}
+    count=${file##*:}
+    [ -f "$patch_case/$name.hex" ] || fail "case file $patch_case/$name.hex does not exist"
+    grep -v '^//' "$patch_case/$name.hex" | head -n "$count" > "$patch/$name.hex"
+    [ "$(wc -l < "$patch/$name.hex")" -eq "$count" ] || fail "case file $patch_case/$name.hex has fewer than $count values"
+done
+echo "reset_xsim: first patch pair of $patch_case cut to $patch"
+
+# Simulate the reset, then the patch through the enabled engine
 start=$SECONDS
-timeout "$limit" vvp -n "$work/reset_xsim.vvp" 2>&1 | tee "$work/sim.log"
+timeout "$sim_limit" vvp -n "$work/reset_xsim.vvp" "+patch=$patch" 2>&1 | tee "$work/sim.log"
 status=${PIPESTATUS[0]}
-[ $status -eq 124 ] && fail "simulation timed out after $limit s"
+[ $status -eq 124 ] && fail "simulation timed out after $sim_limit s"
 [ $status -eq 0 ] || fail "simulation ended with status $status"
 echo "reset_xsim: simulated in $((SECONDS - start)) s"
 
 # Judge by the testbench's own verdict
-if grep -q '^reset_xsim: RESULT PASS$' "$work/sim.log"; then
-    echo "reset_xsim: PASS control outputs known and idle after reset on $netlist"
+if grep -q '^reset_xsim: RESULT PASS$' "$work/sim.log" && grep -q '^reset_xsim: record done' "$work/sim.log"; then
+    echo "reset_xsim: PASS control outputs known and idle after reset, known through one patch, on $netlist"
     exit 0
 fi
 if grep -q '^reset_xsim: RESULT FAIL' "$work/sim.log"; then

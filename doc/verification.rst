@@ -90,13 +90,39 @@ run              what it shows                                                  
 Surviving mutants
 -----------------
 
-Three mutants that the testbench cannot catch are proved equivalent to
+Four mutants that the testbench cannot catch are proved equivalent to
 the RTL at module level (``make prove-mutants``, CI step
 ``prove-mutants``). Each mutant is a patch in
 ``tests/cases/mutants/``, applied to a copy of its module and compared
-with the RTL module in a SymbiYosys harness. The script fails on a failed, undecided or timed-out proof,
-and a second pass runs each harness on a copy that is not equivalent,
-which must end in a counterexample. The results and assumptions are in
+with the RTL module in a SymbiYosys harness. The script fails on a
+failed, undecided or timed-out proof, and a second pass runs each
+harness on a copy that is not equivalent, which must end in a
+counterexample. Both passes take less than 15 s together. The work folder
+is ``build/formal``, and ``ICB_FORMAL_WORK`` moves it.
+
+==============  ============================  ===========================================
+mutant          module                        what the harness assumes
+==============  ============================  ===========================================
+6               ``cordic_vector``             nothing beyond equal starting registers
+7               ``subpixel_fit``              start in reset
+14              ``cdc_sync``                  one clock edge inside every reset
+99              ``patch_store``               beats written in order, a buffer read only
+                                              while it holds a whole patch
+==============  ============================  ===========================================
+
+The harness of mutant 99 replaces each buffer macro by a model that
+keeps the word of one free address and gives a free value for any
+other read, so the proof holds for every address. It compares each
+capture register in the cycle after the third edge that follows a read
+(*Engine plan*, Patch buffers) and nowhere else, because the mutant also
+reads the second bank and the capture registers can then differ while
+no consumer takes them.
+
+Mutants 21 (unwrapper regions) and 95 (correlator start) are not
+proved. Their changes act only in cycles that the schedule rules out,
+but both units have long counters and a data path in the two copies,
+and a proof of the control condition alone on the correlator was still
+undecided after 400 s. You can find the results and the assumptions in
 the mutant record of ``runs/``.
 
 Project checks
@@ -113,7 +139,9 @@ time.
 check                      what it shows
 =========================  ====================================================
 ``reset_xsim.sh``          every control output is known and at its idle value
-                           from the assertion of its reset on
+                           from the assertion of its reset on, and known
+                           through one patch, whose record must match the
+                           model within a cycle budget
 ``buffer_read.py``         each of the eight buffer macros is read in exactly
                            three register stages
 ``withdrawn.py``           the withdrawn 1024 x 64 macro appears nowhere
@@ -134,25 +162,71 @@ cell models and the Verilog models of both macros, read from the kit at
 run time. It copies the cell models under ``build/`` and gives every
 flop output a delay of 0.1 ns there, because a flop behind a clock gate
 can otherwise see the gated edge a few delta cycles late and take a
-value that changed at the same edge. No flop has an initial value.
-Every input is held at a known value, with ``scan_en``, ``test_mode``
-and the valid inputs low and the AHB bus idle. The clocks run at
-8.474 ns, 20 ns and 10 ns. ``core_rst_n`` is held low for two
-``core_clk`` cycles, ``hresetn`` for one ``hclk`` cycle and
-``pass_rst_n`` for one ``pass_clk`` cycle, and the run goes on for 40
-``core_clk`` cycles after the release. The engine stays disabled, so
-the path that raises ``ready`` after an enable is not exercised.
+value that changed at the same edge. No flop has an initial value. The
+clocks run at 8.474 ns, 20 ns and 10 ns. The simulation has two
+phases, and the second runs only when the first has passed.
+
+In the reset phase every input is held at a known value, with
+``scan_en``, ``test_mode`` and the valid inputs low and the AHB bus
+idle. ``core_rst_n`` is held low for two ``core_clk`` cycles,
+``hresetn`` for one ``hclk`` cycle and ``pass_rst_n`` for one
+``pass_clk`` cycle, and the phase goes on for 40 ``core_clk`` cycles
+after the release.
+
+In the patch phase the testbench polls ``STATUS`` until ``BUSY`` is 0,
+reads ``ID``, writes ``CUT_CAP``, ``PHASE_OFFSET`` and ``FIT`` from the
+case and reads them back, and sets ``CTRL.ENABLE``. Every transfer must
+get OKAY. It then sends patch pair 0 of ``tests/cases/workload`` on
+both image streams under the stimulus rule of the case files, holds
+``res_ready`` high and compares the 648 record words and the latency
+with the model. The script cuts that pair out of the case into the work
+folder, and ``ICB_XSIM_CASE`` names another case. The phase stops at
+the first unknown control output and fails when the record is not
+complete within the budget below, counted in ``core_clk`` cycles from
+the write of ``ENABLE``:
+
+==================  ========  ===============================================
+term                cycles    source
+==================  ========  ===============================================
+enable crossing     10        synchronizer and ``ready``, with margin
+loading             1,024     one beat a cycle, plus the gaps of the case
+staging and commit  5         ``G = L + 2``, ``S_C = G + 3``
+stage C             8,749     ``T_C`` with the three lanes of the case
+stage R             2,176     ``T_R``
+stage U             5,635     ``T_U`` at most, see below
+trailer             9         ``W = E_U + 9``
+total               17,608
+==================  ========  ===============================================
+
+``T_U = 1 + 513 + T_cut + T_sweep`` (*Engine plan*, Unwrapper cycles) is
+bounded as follows. The scan finds at most one residue a cell of the
+512-cell map, so there are at most 256 pairs, and ``CUT_CAP`` stops the
+cut phase at 1,024 cells. This gives ``T_cut`` at most 2 x 256 + 1 + 1,024
+cycles. In the sweep each cell takes at most two slots for its read and
+decision and at most five slots as a filled cell, so ``T_sweep`` is at
+most 7 x 512. On the synthesized netlist the record completes 14,762
+cycles after the enable, with the latency of 13,735 cycles that the
+model gives.
 
 The control outputs are ``img_a_ready``, ``img_b_ready``,
 ``res_valid``, ``hreadyout``, ``hresp`` and ``pass_out_valid``, because
 the receiver acts on each of them in every cycle. The check samples
 each one at every rising edge of its own clock from the assertion of
-its reset on. It fails on an unknown value and on any value other than
-the idle one, which is low for the ready, valid and ``hresp`` outputs
-and high for ``hreadyout``. ``res_data``, ``hrdata`` and
-``pass_out_data`` are read only with their valid or in a data phase,
-and ``scan_out`` carries data only while shifting, so the check reports
-their unknown bits without failing on them.
+its reset on. It fails on an unknown value in both phases, and in the
+reset phase also on any value other than the idle one, which is low for
+the ready, valid and ``hresp`` outputs and high for ``hreadyout``.
+``res_data``, ``hrdata`` and ``pass_out_data`` are read only with their
+valid or in a data phase, and ``scan_out`` carries data only while
+shifting. The reset phase reports their unknown bits without failing on
+them, and the patch phase checks ``res_data`` through the record words.
+``pass_in_valid`` stays low in the patch phase as well, so the
+pass-through carries no beat.
+
+The netlist has about 160,000 cells. Icarus compiles it in 10 s and
+simulates both phases in about 185 s on one thread (3 min 15 s in all).
+The script stops the compile after ``ICB_XSIM_TIMEOUT`` (300 s) and the
+simulation after ``ICB_XSIM_SIM_TIMEOUT`` (900 s), and it fails when
+either ends early, crashes or gives no verdict.
 
 ``buffer_read.py`` takes the pin directions from the Liberty files. For
 each ``RM_IHPSG13_1P_512x64_c2_bm_bist`` it traces the address and
@@ -192,22 +266,29 @@ first, to show where the skew comes from.
 Each check has been seen to fail on a bad input, and ``make
 checks-bad`` repeats this on every run of CI. The inputs are in
 ``tests/cases/checks/``. ``make_cases.py`` writes the generated ones,
-and ``unreset_output.py`` writes a copy of the synthesized netlist whose
-``res_valid`` flop has no reset.
+``unreset_output.py`` writes a copy of the synthesized netlist whose
+``res_valid`` flop has no reset, and ``unknown_output.py`` writes a copy
+in which the D input of that flop passes an AND gate with a floating
+net. That output stays 0 through the reset phase and turns unknown when
+the first result word is due. With ``--low`` the gate takes 0 instead,
+so ``res_valid`` never rises. That copy was run once by hand, and the
+check failed on the budget after 17,608 cycles (2 min 17 s).
 
-=============================  =================  =============================================
-input                          check              outcome
-=============================  =================  =============================================
-``unreset_output.py``          ``reset_xsim.sh``  ``res_valid`` is unknown during the reset
-``buffer_read_extra.v``        ``buffer_read.py`` one data bit passes an extra register before
-                                                  the bank mux
-``withdrawn.v``                ``withdrawn.py``   one instance of the withdrawn macro
-``withdrawn.def``              ``withdrawn.py``   one component of the withdrawn macro
-``withdrawn.gds``              ``withdrawn.py``   a cell of that name with one reference
-``outline_square.def``         ``outline.py``     a width to height ratio of 1.0
-``--break cross``              ``scan_shift.sh``  chain 3 continues on chain 4 and shows the
-                                                  pattern of ``scan_in[4]``
-=============================  =================  =============================================
+=============================  ===================  =============================================
+input                          check                outcome
+=============================  ===================  =============================================
+``unreset_output.py``          ``reset_xsim.sh``    ``res_valid`` is unknown during the reset
+``unknown_output.py``          ``reset_xsim.sh``    ``res_valid`` is unknown at 84,837 ns,
+                                                    about 9,900 cycles after the enable
+``buffer_read_extra.v``        ``buffer_read.py``   one data bit passes an extra register before
+                                                    the bank mux
+``withdrawn.v``                ``withdrawn.py``     one instance of the withdrawn macro
+``withdrawn.def``              ``withdrawn.py``     one component of the withdrawn macro
+``withdrawn.gds``              ``withdrawn.py``     a cell of that name with one reference
+``outline_square.def``         ``outline.py``       a width to height ratio of 1.0
+``--break cross``              ``scan_shift.sh``    chain 3 continues on chain 4 and shows the
+                                                    pattern of ``scan_in[4]``
+=============================  ===================  =============================================
 
 ``buffer_read_good.v`` and ``outline_good.def`` are the same inputs
 without the fault, and both pass.

@@ -133,3 +133,95 @@ in the RTL and not proved.
 Mutants 21, 95 and 99 (unwrapper regions, correlator start, patch store
 bank enable) depend on the protocol of other units and remain reasoned,
 not proved.
+
+proofs-2: mutant 99 proved, mutants 21 and 95 still open
+---------------------------------------------------------
+
+The three open survivors were taken from the mutation report of
+signoff-6, which ran on the same RTL:
+
+======  ========================================================================
+mutant  change in the tool's netlist
+======  ========================================================================
+21      ``unwrapper.sv`` line 559, ``regions[0]`` stuck at 0 on the hold input
+        of ``if (start)``, so a clock edge in ``IDLE`` without ``start`` clears it
+95      ``correlator.sv`` line 651, ``start`` stuck at 0 as the condition of
+        ``if (start)`` for ``tile_zero``, so a tile is also recorded in a cycle
+        of ``start``
+99      ``patch_store.sv`` line 78, ``address[9]`` stuck at 1 in the enable of
+        the second bank of buffer 1, so that bank is enabled with every access
+        to the buffer
+======  ========================================================================
+
+Mutant 99 is proved with SymbiYosys (``patch_store_m99`` in
+``tests/prove_mutants.sh``). The harness instantiates the RTL module and
+the patched copy with the same inputs, and it replaces each of the
+eight buffer macros by a model of one word at a free address that is
+equal in all eight. The model writes under the bit mask and holds
+``A_DOUT`` on a write with ``A_REN`` low, as the kit model does. The
+assumptions come from *Interface*, Image streams and Where requests
+meet, and from *Engine plan*, Patch buffers:
+
+* the run starts in reset, with the registers that have no reset and the
+  macro words equal in both copies;
+* each buffer is written with beats 0 to 1023 in order, and a reset
+  starts every buffer again at beat 0;
+* a buffer is read only after its beat 1023 was written and before the
+  next write to it, and never in the cycle of a write to it.
+
+=============  ==================  ==================================  ======================
+mutant         engine, result      what is proved                      bad input, result
+=============  ==================  ==================================  ======================
+99             smtbmc k-induction  each capture register equal in the  first bank of buffer 1
+               depth 4, passed     cycle after the third edge that     enabled for reads
+               in 2 s              follows a read of the watched       only, fails at step 3
+                                   address
+=============  ==================  ==================================  ======================
+
+The induction needs helper assertions: the address, enable, write and
+bank registers and the write data register are equal, the words of the
+three other banks are equal, and the changed word is equal while
+buffer 1 holds a whole patch or once beat 512 plus the watched address
+has been written. The capture registers themselves can differ, because
+the mutant also reads the second bank and a read of any other address
+gives a free value, so they are compared only where a consumer takes
+them. That the correlator and the resampler take the word at the fourth
+edge is shown on the netlist by ``buffer_read.py`` and not here.
+
+To see that the harness is not vacuous, it was also run by hand on two
+more copies. In the mirror of the mutant the first bank of buffer 1 is
+enabled with every access, so beats 512 to 1023 overwrite the first
+half, and the changed-word assertion failed in the induction step. In
+the other copy the output mux of buffer 1 selects the wrong bank, and
+the compare of the capture register failed in the induction step. Both
+ended UNKNOWN, which the script counts as a failure. Their
+counterexamples lie more than 512 beats from reset, beyond the depth of
+the base case, so the committed bad input is the shallower one in the
+table.
+
+The two passes of ``tests/prove_mutants.sh`` (the commands of ``make
+prove-mutants``, with ``ICB_FORMAL_WORK`` set to a folder of its own)
+took 8 to 9 s for the four proofs and 4 to 5 s for their bad inputs,
+about 2 s more in each pass than before.
+
+Mutant 95 is not proved. A harness on the RTL correlator alone assumed
+``start`` only while ``free`` is high (the loader stages only on
+``free`` or ``take`` and commits three edges later, *Engine plan*, Unit
+interfaces) and ``take`` only while ``done`` is high, and asserted that
+``start`` never comes while the tile results are collected
+(``post_state`` is ``POST_TILE``). After Yosys had removed the logic
+that the assertion does not read, the harness held 28 registers and no
+clock gate, so the single-clock model is exact there. ABC's pdr was
+still undecided after 400 s, in its eleventh pass at frame 362, so it
+counts as a failure and was not committed. The condition depends on
+the last tile's results being collected within the 96-cycle tail that
+follows a step sequence of 8,640 cycles, which needs invariants on the
+step and tail counters that were not written.
+
+Mutant 21 was not tried. Its change acts only on an edge of the
+unwrapper's gated clock while the unwrapper is idle and not started.
+Showing that no such edge falls between a start and the push of trailer
+word 6 needs the gate modelled with more than one clock, and comparing
+``regions`` in two copies needs the other registers and both map
+macros of the two copies shown equal as well. Both mutants remain
+reasoned, as in the survivors list above.

@@ -4,7 +4,7 @@
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cases=$root/tests/cases/mutants
-work=$root/build/formal
+work=${ICB_FORMAL_WORK:-$root/build/formal}
 
 fail() {
     echo "prove_mutants: FAIL $*"
@@ -30,7 +30,7 @@ esac
 for tool in yosys sby yosys-smtbmc yices-smt2 yosys-abc timeout patch; do
     command -v "$tool" >/dev/null || fail "$tool is not on PATH"
 done
-proofs=(cordic_vector_m6 subpixel_fit_m7 cdc_sync_m14)
+proofs=(cordic_vector_m6 subpixel_fit_m7 cdc_sync_m14 patch_store_m99)
 for proof in "${proofs[@]}"; do
     [ -f "$cases/$proof.sby" ] || fail "proof $cases/$proof.sby does not exist"
 done
@@ -55,8 +55,13 @@ prove() {
     local proof=$1
     local dir=$work/${proof}_$task
     local start=$SECONDS
+    # Point the proof at the copies in the work folder
+    # The committed files name build/formal/src, which ICB_FORMAL_WORK can move.
+    sed -e "s#^\.\./\.\./\.\./build/formal/src/#$work/src/#" -e "s#^\.\./\.\./\.\./rtl/#$root/rtl/#" \
+        -e "s#^\([A-Za-z0-9_]*\.sv\)\$#$cases/\1#" "$cases/$proof.sby" > "$work/$proof.sby" \
+        || fail "cannot write $work/$proof.sby"
     echo "prove_mutants: $proof: sby $proof.sby $task"
-    (cd "$cases" && timeout -s INT -k 10 "$limit" sby -j 2 -f -d "$dir" "$proof.sby" "$task") > "$dir.log" 2>&1
+    (cd "$work" && timeout -s INT -k 10 "$limit" sby -j 2 -f -d "$dir" "$proof.sby" "$task") > "$dir.log" 2>&1
     local status=$?
     local verdict
     verdict=$(sed -n 's/.*DONE (\([A-Z]*\), rc=[0-9]*).*/\1/p' "$dir.log" | tail -n 1)

@@ -46,10 +46,16 @@ def main():
         ("outline, good twin", [python, "checks/outline.py", "--floorplan", case("outline_good.def")], True),
     ]
     if args.netlist:
-        bad = os.path.join(ROOT, "build", "checks-own", "cases", "unreset_res_valid.v")
+        work = os.environ.get("ICB_CHECKS_WORK", os.path.join(ROOT, "build", "checks-own"))
+        bad = os.path.join(work, "cases", "unreset_res_valid.v")
         subprocess.run([python, case("unreset_output.py"), "--netlist", args.netlist, "--out", bad],
                        cwd=ROOT, check=True)
         runs.append(("reset simulation, res_valid without reset", ["bash", "checks/reset_xsim.sh", bad], False))
+        unknown = os.path.join(work, "cases", "unknown_res_valid.v")
+        subprocess.run([python, case("unknown_output.py"), "--netlist", args.netlist, "--out", unknown],
+                       cwd=ROOT, check=True)
+        runs.append(("reset simulation, res_valid unknown in the patch", ["bash", "checks/reset_xsim.sh", unknown],
+                     False))
     if args.odb:
         runs.append(("scan shift, broken chain", ["bash", "checks/scan_shift.sh", "--break", "cross", args.odb], False))
 
