@@ -57,11 +57,14 @@ prove-mutants:
 	bash tests/prove_mutants.sh --bad
 
 # Whole sign-off
-# Run the project's checks and the sign-off command even where one of them fails
+# Run the project's checks and the sign-off command even where one of them
+# fails. After a change that moves the figures, give SIGNOFF_ARGS=--record
+# to renew runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff: finish
 	status=0; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 clean:

@@ -53,9 +53,38 @@ proc clock_gate_of {pin} {
     return root
 }
 
+# Return the tree cells between a clock pin and its port, nearest first
+proc clock_path_cells {pin} {
+    set cells {}
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {$net != "NULL" && [llength $cells] < 64} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver == ""} {
+            break
+        }
+        lappend cells [$driver getName]
+        set input [$driver findITerm CLK]
+        if {$input == "NULL"} {
+            set input [$driver findITerm A]
+        }
+        if {$input == "NULL"} {
+            break
+        }
+        set net [$input getNet]
+    }
+    return $cells
+}
+
 # Sort every register and macro clock pin by its clock
 set registers [dict create]
 set macros [dict create]
+set levels [dict create]
+set tree_cells [dict create]
 set missing 0
 foreach pin [sta::all_registers -clock_pins] {
     set master [[[$pin instance] cell] name]
@@ -72,10 +101,32 @@ foreach pin [sta::all_registers -clock_pins] {
     } else {
         dict lappend registers $clock [list [get_full_name $pin] $arrival [clock_gate_of $pin]]
     }
+    set cells [clock_path_cells $pin]
+    dict lappend levels $clock [llength $cells]
+    foreach cell $cells {
+        dict set tree_cells $clock $cell 1
+    }
 }
 if {$missing > 0} {
     puts "FAIL clocks: $missing clock pins without exactly one clock"
     exit 1
+}
+
+# Report the tree's size and depth per clock
+foreach clock [lsort [dict keys $levels]] {
+    set block [ord::get_db_block]
+    set buffers 0
+    set gates 0
+    foreach cell [dict keys [dict get $tree_cells $clock]] {
+        if {[string match *lgcp* [[[$block findInst $cell] getMaster] getName]]} {
+            incr gates
+        } else {
+            incr buffers
+        }
+    }
+    set depths [dict get $levels $clock]
+    puts [format "tree %-9s buffers %5d clock gates %3d levels min %d max %d from the port" \
+        $clock $buffers $gates [tcl::mathfunc::min {*}$depths] [tcl::mathfunc::max {*}$depths]]
 }
 
 # Report insertion delay and skew per clock and corner. Each register's

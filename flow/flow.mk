@@ -30,10 +30,11 @@ ICB_STAMPS = $(ICB_WORK)/stamps/$(ICB_VARIANT)
 .PHONY: platform icb-sources synth synth-units floorplan place cts route finish clock-report eco flow-ci flow-ci-place \
 	check-placed check-floorplan eco-pins
 
-platform: $(ICB_PLATFORM_CONFIG)
-
-$(ICB_PLATFORM_CONFIG): $(ICB_ROOT)/flow/setup_platform.sh
-	$(ICB_ROOT)/flow/setup_platform.sh
+# The copy is made again only when the set-up script's content changes,
+# because a new copy dates every library and would restart the whole flow
+platform:
+	$(ICB_STAMP) $(ICB_WORK)/stamps/platform.sum "$(ICB_PLATFORM_CONFIG)" $(ICB_ROOT)/flow/setup_platform.sh
+	[ -f $(ICB_PLATFORM_CONFIG) ] || $(ICB_ROOT)/flow/setup_platform.sh
 
 icb-sources:
 	@if [ -n "$(strip $(ICB_MISSING_FILES))" ]; then \
@@ -45,7 +46,7 @@ icb-sources:
 ICB_SYNTH_INPUTS = $(addprefix $(ICB_ROOT)/flow/,setup_platform.sh config.mk)
 ICB_FLOORPLAN_INPUTS = $(addprefix $(ICB_ROOT)/flow/,config.mk outline.tcl floorplan.tcl scan_swap.tcl \
 	macros.tcl make_tracks.tcl fastroute.tcl pdn.tcl pdn_check.tcl)
-ICB_PLACE_INPUTS = $(addprefix $(ICB_ROOT)/flow/,scan_stitch.tcl io_pins.tcl connect.tcl)
+ICB_PLACE_INPUTS = $(addprefix $(ICB_ROOT)/flow/,scan_stitch.tcl io_pins.tcl connect.tcl tie_share.tcl)
 ICB_CTS_INPUTS = $(addprefix $(ICB_ROOT)/flow/,backend.mk cts_repair.tcl cts_balance.tcl clock_arrival.tcl)
 ICB_ROUTE_INPUTS = $(addprefix $(ICB_ROOT)/flow/,backend.mk macro_diodes.tcl fastroute.tcl)
 
