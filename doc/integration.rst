@@ -1,51 +1,364 @@
 Integration notes
 =================
 
-The engine is delivered as one flat hard block of 2,896 by 2,079 um
-(run place-4) with its pins on Metal3 and Metal4 at the die edge and its
-supply pins on the TopMetal1 straps. This chapter lists what the chip
-must provide around it.
+You receive the engine as one flat hard block of 2,895.84 by 2,079.00 um
+(core 2,875.68 by 2,056.32 um) on IHP SG13G2. It holds ten SRAM macros
+of the kit and 117,750 standard cells besides the filler cells, runs
+three asynchronous clocks and has 538 signal pins on its four edges. The
+block routes signals on Metal1 to TopMetal1 and ends its supply grid in
+TopMetal1 straps, which are its supply pins. TopMetal2 is left to you.
 
-Power
------
+.. figure:: ../runs/placement.png
 
-The block's grid ends on TopMetal1, with vertical straps of 4 um every
-100.32 um alternating between ``VDD`` and ``VSS``. TopMetal2 is left to
-the chip. The block's drop is judged on the assumption that the chip
-runs horizontal TopMetal2 straps over it, one of each net every 200 um,
-with ``VDD`` straps 50 um and ``VSS`` straps 150 um above the bottom
-edge of the die and every 200 um from there, and joins them to every
-TopMetal1 strap of the same net that they cross. ``flow/power_sources.py``
-writes those crossings as the feed points of the sign-off configuration.
-If the chip's grid is coarser, the drop inside the block grows with the
-square of the feed pitch along the straps.
+   Final placement by unit, with the macros, the die outline and the
+   pins on their edges (``flow/unit_png.py`` on the final DEF of
+   signoff-7). Filler cells are left out.
 
-The SRAM supplies ``VDD!`` and ``VDDARRAY!`` are joined to ``VDD`` and
-``VSS!`` to ``VSS`` inside the block, on Metal5 straps over the macros.
-
-Clocks and resets
------------------
-
-The three clock ports are on the south edge (``core_clk``, ``hclk``) and
-the west edge (``pass_clk``). Each has its own tree inside the block, so
-the chip only drives the port. ``hresetn`` and ``pass_rst_n`` must be
-released on an edge of their own clocks, because the block has no
-synchronizer for them. ``core_rst_n`` may be released at any time.
+Every figure below gives the run it comes from. The runs are listed in
+*Runs*. Run signoff-7 was the whole sign-off on a clean build of commit
+2b6c9cd, and its layout is the one you receive until a release run
+replaces it. Runs clock-3 and ports-1 are static timing runs on that
+layout with the parasitics that sign-off extracted from it for the slow
+and the fast corner (signoff-6). Corners are named as in the kit: slow is 1.08 V and 125 C,
+typical 1.20 V and 25 C, fast 1.32 V and -40 C.
 
 Pins
 ----
 
-The image pins lie on the north edge between the two buffer columns
-(array A in the west half, B in the east half). Above the columns no
-pin is placed, because nets from there would have to cross the macros on
-Metal5 alone. Result, AHB-Lite, clock, reset and test pins lie on the
-south edge outside the span of the two map macros, ``pass_in_*`` on the
-west edge and ``pass_out_*`` on the east edge.
+Every signal pin is a 0.20 by 0.72 um rectangle at the die edge, on
+Metal2 on the north and south edges and on Metal3 on the west and east
+edges. Positions are in um from the lower left corner of the die.
+
+=====  ==========================================  =====  ======  ===============================  =========
+edge   ports                                       pins   layer   position                         run
+=====  ==========================================  =====  ======  ===============================  =========
+north  ``img_a_valid``, ``img_a_ready``,           66     Metal2  x 845.28 to 1,405.92             signoff-7
+       ``img_a_data``
+north  ``img_b_valid``, ``img_b_ready``,           66     Metal2  x 1,474.08 to 2,050.08           signoff-7
+       ``img_b_data``
+south  ``core_clk``, ``core_rst_n``, ``res_*``,    146    Metal2  x 2.40 to 2,777.76, none from    signoff-7
+       AHB-Lite with ``hclk`` and ``hresetn``,                    1,246.56 to 1,649.17
+       ``scan_en``, ``test_mode``, ``scan_in``,
+       ``scan_out``
+west   ``pass_clk``, ``pass_rst_n``,               131    Metal3  y 65.94 to 272.58                signoff-7
+       ``pass_in_valid``, ``pass_in_data``
+east   ``pass_out_valid``, ``pass_out_data``       129    Metal3  y 84.42 to 265.02                signoff-7
+=====  ==========================================  =====  ======  ===============================  =========
+
+The image pins lie between the two columns of buffer macros. No pin is
+placed above a column, because its net would have to cross the macros
+on Metal5 alone, and none under the phase map and fill queue macros in
+the south band. The exact position of each pin is in the LEF abstract.
+The ports themselves are specified in *Interface*, Ports.
+
+Port timing
+~~~~~~~~~~~
+
+The block was closed against these budgets in the functional mode. An
+input delay is the time that your logic takes after the clock edge, an
+output delay the time that it needs before the next edge. Both are
+counted from the mean clock arrival at the block's registers (see
+Clocks), so they hold only when your tree balances that arrival. Every
+minimum delay is 0 ns. Every input is driven by an ``sg13g2_buf_4`` and
+every output loaded with 20 fF.
+
+====================================  ==========  ===========  ============
+ports                                 clock       input delay  output delay
+====================================  ==========  ===========  ============
+image streams and ``res_ready``       core_clk    3.4 ns
+``img_*_ready`` and ``res_*``         core_clk                 3.8 ns
+AHB-Lite and ``hresetn``              hclk        10.0 ns      10.0 ns
+pass-through and ``pass_rst_n``       pass_clk    5.5 ns       5.0 ns
+``scan_in[i]``, ``scan_out[i]``       its chain   3.4 ns       3.8 ns
+====================================  ==========  ===========  ============
+
+The setup uncertainty is 0.25 ns on ``core_clk``, 0.4 ns on ``hclk`` and
+0.2 ns on ``pass_clk``, the hold uncertainty 0.05 ns, and cell and net
+delays are derated by 5% early and late. In the shift mode every port
+has 10 ns. ``core_rst_n`` is asynchronous and carries no budget.
+
+The worst slack on the ports at these budgets:
+
+=======================  ====================  ===================  =======
+ports                    setup, slow corner    hold, fast corner    run
+=======================  ====================  ===================  =======
+image streams in         +0.575 ns             +0.054 ns            ports-1
+results and ready out    +1.715 ns             +0.286 ns            ports-1
+AHB-Lite in              +7.646 ns             +0.111 ns            ports-1
+AHB-Lite out             +8.909 ns             +0.145 ns            ports-1
+pass-through in          +3.156 ns             +0.282 ns            ports-1
+pass-through out         +2.395 ns             +0.423 ns            ports-1
+=======================  ====================  ===================  =======
+
+The scan ports were not measured in ports-1. Sign-off met setup and
+hold in both modes at every corner (signoff-7).
+
+Pass-through bus
+~~~~~~~~~~~~~~~~
+
+The 128-bit raw element bus and its valid cross the block from the west
+edge to the east edge through two pipeline stages on ``pass_clk``
+(100 MHz). Each stage holds 129 registers. ``pass_out_valid`` and
+``pass_out_data`` follow ``pass_in_valid`` and ``pass_in_data`` two
+``pass_clk`` cycles later, and the data keep the last valid beat while
+``pass_out_valid`` is low (*Interface*, Pass-through). You have 5.5 ns
+of the 10 ns period ahead of the block and 5.0 ns after it.
+
+The floorplan planned stage 1 by the west pins and stage 2 by the east
+pins. In the final layout both stages are placed by the west edge, in
+the south-west corner of the die (x 34 to 280 um, y 76 to 257 um,
+signoff-7). Stage 2 therefore drives the east pins over about 2.6 mm of
+buffered wire. Its worst path takes 2.40 ns from the register's clock
+pin to ``pass_out_data[11]`` at the slow corner and still keeps 2.395 ns
+of the output budget (ports-1).
+
+Clocks
+------
+
+Each clock port feeds its own tree inside the block, so you only drive
+the port. The clocks are asynchronous to each other, and the block
+handles every crossing between them.
+
+============  ========  =====  ==================  =========  =======
+port          period    shift  edge, position      registers  run
+============  ========  =====  ==================  =========  =======
+``core_clk``  8.474 ns  40 ns  south, x 23.52      14,532     clock-3
+``hclk``      20.0 ns   40 ns  south, x 2,146.08   82         clock-3
+``pass_clk``  10.0 ns   40 ns  west, y 270.90      258        clock-3
+============  ========  =====  ==================  =========  =======
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+Balance each clock port into your tree with the mean insertion delay
+below, which is the arrival at the block's registers counted from the
+port. The port budgets are referred to the register whose arrival is
+nearest this mean at every corner. Each register's arrival is taken
+midway between its early and late arrival, so the derates do not count
+as skew.
+
+============  ======  =========  =========  =========  ========  =======
+clock         corner  min        mean       max        skew      run
+============  ======  =========  =========  =========  ========  =======
+``core_clk``  slow    3.227 ns   3.510 ns   3.960 ns   0.732 ns  clock-3
+``core_clk``  fast    1.468 ns   1.580 ns   1.768 ns   0.300 ns  clock-3
+``hclk``      slow    0.437 ns   0.443 ns   0.447 ns   0.010 ns  clock-3
+``hclk``      fast    0.186 ns   0.192 ns   0.195 ns   0.010 ns  clock-3
+``pass_clk``  slow    0.970 ns   0.981 ns   0.992 ns   0.021 ns  clock-3
+``pass_clk``  fast    0.418 ns   0.424 ns   0.434 ns   0.016 ns  clock-3
+============  ======  =========  =========  =========  ========  =======
+
+Sign-off reports the same mean for ``core_clk`` at the slow corner,
+3.51 ns (signoff-6, the same layout). No figure is available for the typical corner.
+
+Note that ``make clock-report`` estimates the wire parasitics from the
+placement rather than reading the extracted ones. On the same layout it
+gives later arrivals: a ``core_clk`` mean of 4.184 ns at the slow corner
+and 2.258 ns at the fast corner, 0.466 and 0.210 ns for ``hclk``, and
+1.021 and 0.456 ns for ``pass_clk`` (signoff-7). Use the figures of
+clock-3 for balancing.
+
+Port skew
+~~~~~~~~~
+
+Sign-off requires the registers on port paths to arrive within 0.5 ns
+of their clock's mean at every corner. For ``core_clk`` the largest
+distance is 0.34 ns (signoff-7). The spread over all ``core_clk``
+registers is larger, as the table above shows. It is an open item of
+the block, but it does not change the port budgets.
+
+Resets
+------
+
+Every reset is active low and asserted asynchronously. The three resets
+are independent and can be asserted in any combination.
+
+===============  ==========  =======================================  ===============
+reset            clock       release                                  minimum length
+===============  ==========  =======================================  ===============
+``core_rst_n``   core_clk    at any time, synchronized in the block   2 core_clk
+                                                                      cycles
+``hresetn``      hclk        on an ``hclk`` edge, within the AHB      1 hclk cycle
+                             input budget
+``pass_rst_n``   pass_clk    on a ``pass_clk`` edge, within the       1 pass_clk cycle
+                             pass-through input budget
+===============  ==========  =======================================  ===============
+
+``hresetn`` and ``pass_rst_n`` have no synchronizer in the block, so
+your reset controller must release them synchronously. What each reset
+clears is given in *Interface*, Resets.
+
+After power-up:
+
+#. Hold all three resets low with the clocks running, for at least their
+   minimum lengths.
+#. Release ``hresetn`` on an ``hclk`` edge, ``pass_rst_n`` on a
+   ``pass_clk`` edge and ``core_rst_n`` at any time, in any order.
+#. The core leaves reset two ``core_clk`` edges after its release.
+   ``img_a_ready``, ``img_b_ready`` and ``res_valid`` stay low until
+   then. ``STATUS.BUSY`` reads 1 until the first status transfer after
+   ``hresetn`` completes.
+#. Write ``CUT_CAP``, ``PHASE_OFFSET`` and ``FIT`` if you need other
+   than their reset values, then set ``CTRL.ENABLE``. The image
+   ``ready`` outputs rise once the enable has crossed, two ``core_clk``
+   edges later.
+#. Start both image sources at beat 0 of a patch. The pass-through
+   passes a beat from the first ``pass_clk`` cycle after the release of
+   ``pass_rst_n``.
+
+Supply grid
+-----------
+
+The block has one supply pair, ``VDD`` and ``VSS``. The SRAM supplies
+``VDD!`` and ``VDDARRAY!`` are joined to ``VDD`` and ``VSS!`` to ``VSS``
+inside the block.
+
+==========  ============  =========================  ==============================  =========
+layer       width         pitch                      extent                          run
+==========  ============  =========================  ==============================  =========
+Metal1      0.44 um       every cell row             the rows                        signoff-7
+Metal5      2.0 um        15.12 um                   over the SRAM macros only       signoff-7
+TopMetal1   4.0 um        100.32 um for each net,    vertical, y = 11 to 2,068 um    signoff-7
+                          50.16 um between nets
+TopMetal2                                            free for your grid
+==========  ============  =========================  ==============================  =========
+
+The 29 ``VSS`` straps on TopMetal1 are centred at x = 35.08 um +
+n x 100.32 um, up to 2,844.04 um, and the 28 ``VDD`` straps at
+x = 85.24 um + n x 100.32 um, up to 2,793.88 um.
+
+The TopMetal1 straps are the block's supply pins. Your TopMetal2 grid
+must cross them and join each of its straps to every TopMetal1 strap of
+the same net that it crosses.
+
+Sign-off assumed horizontal TopMetal2 straps, one of each net every
+200 um, with ``VDD`` centred at y = 50 um + n x 200 um and ``VSS`` at
+y = 150 um + n x 200 um from the bottom edge of the die. That gives 308
+crossings on ``VDD`` and 290 on ``VSS``, which were the feed points of
+the drop analysis (``flow/power_sources.py`` writes them from the final
+database). Keep at least that density. The drop inside the block grows
+with the square of the feed pitch along the straps, so a coarser grid
+raises the block's figures below.
+
+The specification allows a static drop of 3% per rail. The block's
+share, measured from the feed points at the power of the workload
+below, is:
+
+======  ===================  =========
+net     static drop          run
+======  ===================  =========
+VSS     0.11% (1.34 mV)      signoff-7
+VDD     0.08%                signoff-7
+======  ===================  =========
+
+The drop of your grid, from the pads to the crossings, adds to the
+block's share. With a 3% budget in all, your grid can take up to 2.89%
+on ``VSS`` and 2.92% on ``VDD``.
+
+Power
+-----
+
+Sign-off simulates the workload run of the testbench on the final
+netlist at the signed-off period and computes its power with the
+extracted parasitics at the typical corner.
+
+==========================  ========  =========
+figure                      value     run
+==========================  ========  =========
+power on the workload       79.3 mW   signoff-7
+of it, the clock network    33.7 mW   signoff-7
+==========================  ========  =========
+
+That is about 66 mA from the 1.20 V supply. No figure is available at
+the slow or the fast corner.
+
+Scan
+----
+
+The block has ten scan chains, stitched by the flow after placement.
+In the functional mode hold ``scan_en`` and ``test_mode`` at 0. With
+``test_mode`` high, the core reset bypasses its synchronizer and every
+clock gate is enabled. With ``scan_en`` high as well, the flip-flops
+shift from ``scan_in[i]`` to ``scan_out[i]``. Every clock runs at
+25 MHz from its own port in the shift mode.
+
+=======================  ============  ======  =========
+chains                   clock         flops   run
+=======================  ============  ======  =========
+0, 2, 4, 6               ``core_clk``  1,816   signoff-7
+1, 3, 5, 7               ``core_clk``  1,817   signoff-7
+8                        ``hclk``      82      signoff-7
+9                        ``pass_clk``  258     signoff-7
+=======================  ============  ======  =========
+
+The chains hold all 14,872 registers of the block. Each chain shifted
+1,024 bits end to end in a simulation of the final netlist (signoff-7).
+The flow writes the order of every chain to ``scan_chains.txt`` among
+its reports.
+
+``scan_en`` and ``test_mode`` are timed only at the shift period of
+40 ns, so change them only while the clocks run at the shift rate or
+are stopped. In test mode ``core_rst_n`` reaches every core register
+directly, and the tester must release it with the clocks stopped.
 
 Fill
 ----
 
 The block holds filler cells in every free row site but no metal or
-active fill. You must run the kit's fill on the chip, over the block as
-well, before the density rules are checked. The block's own DRC run
-does not include the density rules for that reason.
+active fill. You must run the kit's fill over the block as well before
+you check the density rules. The block's own DRC covered only part of
+the kit's rules:
+
+==========================  ======================================  ============
+rules                       result                                  run
+==========================  ======================================  ============
+main rules (590)            0 markers                               signoff-7
+additional rules            not run, two of their decks had not     signoff-1
+                            ended after 2 h 15 min on this die
+density rules               not run, because the block has no fill
+LVS                         clean, 0 opens and 0 shorts             signoff-7
+antenna                     0 violations                            signoff-7
+==========================  ======================================  ============
+
+Your chip-level DRC must therefore cover the additional rules and the
+density rules over the block.
+
+Views
+-----
+
+``make views`` builds what you receive into ``build/views/``:
+
+* the GDS of the final layout
+* a LEF abstract with the pins, obstructions on Metal1 to TopMetal1 and
+  TopMetal2 free
+* Liberty timing models at the slow, typical and fast corners
+* Verilog netlists with and without supply pins
+* SPEF for each corner
+* SDC for the functional and the shift mode
+
+The file names will be listed here with the release.
+
+Open items
+----------
+
+=============================  ==============================================  ============
+item                           figure                                          run
+=============================  ==============================================  ============
+``core_clk`` skew over the     0.683 ns slow, 0.471 ns fast against 0.35 ns    signoff-7
+plan's target                  (``make clock-report``), 0.732 ns and
+                               0.300 ns with extracted parasitics              clock-3
+setup margin                   +0.010 ns at the slow corner, from the fill     signoff-7
+                               queue's read data to the unwrapper's head
+                               register
+DRC scope                      additional rules and density rules not run      signoff-7
+rtl comparison                 105 multiplier compare points rest on random    signoff-7
+                               cycles, not a full proof
+size                           81,625 logic cells against the plan's           signoff-7
+                               estimate of about 32,000
+mutants                        of six survivors, 6, 7 and 14 are proved and    signoff-7,
+                               21, 95 and 99 only reasoned                     proofs-1
+CI time                        12.5 minutes on a clean checkout                ci-8
+=============================  ==============================================  ============
+
+A fix of the skew needs a new clock tree and a new build from the tree
+onwards, which would change the insertion delays above.
