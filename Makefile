@@ -21,6 +21,9 @@ bench:
 # Physical flow (platform, synth, floorplan, place, ...)
 -include flow/flow.mk
 
+# Hand-off views
+-include flow/views.mk
+
 # Constraints and taps on the placed database
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/results/ihp-sg13g2/icb_engine/base/3_place.odb --out build/signoff-early
@@ -61,11 +64,11 @@ prove-mutants:
 # fails. After a change that moves the figures, give SIGNOFF_ARGS=--record
 # to renew runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: finish
+signoff: finish views
 	status=0; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 clean:
-	rm -rf build/flow build/signoff*
+	rm -rf build/flow build/signoff* build/views

@@ -16,6 +16,23 @@ gds = "build/flow/results/ihp-sg13g2/icb_engine/$variant/6_final.gds"
 committed = "signoff/icb_engine.power.toml"
 built = "build/flow/power_sources/$variant.toml"
 
+# Hand-off abstract and timing models, written by make views
+[[rebuilt]]
+committed = "views/icb_engine.lef"
+built = "build/views/$variant/icb_engine.lef"
+
+[[rebuilt]]
+committed = "views/icb_engine_slow_1p08V_125C.lib"
+built = "build/views/$variant/icb_engine_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "views/icb_engine_typ_1p20V_25C.lib"
+built = "build/views/$variant/icb_engine_typ_1p20V_25C.lib"
+
+[[rebuilt]]
+committed = "views/icb_engine_fast_1p32V_m40C.lib"
+built = "build/views/$variant/icb_engine_fast_1p32V_m40C.lib"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 

@@ -1,0 +1,86 @@
+# Hand-off view sessions
+
+set platform $::env(ICB_PLATFORM)
+set views $::env(ICB_VIEWS)
+set corners {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
+set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist}
+
+# The SRAM views have no -40 C corner, so the fast corner takes their
+# -55 C view, as sign-off does.
+set macro_corners {
+    slow_1p08V_125C slow_1p08V_125C
+    typ_1p20V_25C typ_1p20V_25C
+    fast_1p32V_m40C fast_1p32V_m55C
+}
+
+# Warnings that a read-back may print, each with its reason
+set expected_warnings {
+    "input port missing set_input_delay"
+    "core_rst_n is asynchronous and is bounded by set_max_delay alone, with no port budget"
+}
+
+# Read the standard cell and SRAM Liberty of one corner
+proc read_corner_libraries {corner args} {
+    read_liberty {*}$args $::platform/lib/sg13g2_stdcell_$corner.lib
+    foreach macro $::macros {
+        read_liberty {*}$args $::platform/lib/${macro}_[dict get $::macro_corners $corner].lib
+    }
+}
+
+# Link the final netlist, with the cell LEFs in OpenROAD
+proc read_netlist {} {
+    if {[info commands ord::get_db] ne ""} {
+        read_lef $::platform/lef/sg13g2_tech.lef
+        read_lef $::platform/lef/sg13g2_stdcell.lef
+        foreach macro $::macros {
+            read_lef $::platform/lef/$macro.lef
+        }
+    }
+    puts "views: linking $::views/icb_engine.v"
+    read_verilog $::views/icb_engine.v
+    link_design icb_engine
+}
+
+# Run a read-back and stop on an error or on a warning not listed above
+proc read_back {what script} {
+    puts "views: reading back $what"
+    if {[info commands utl::redirectStringBegin] ne ""} {
+        utl::redirectStringBegin
+        set failed [catch {uplevel 1 $script} message]
+        set text [utl::redirectStringEnd]
+    } else {
+        sta::redirect_string_begin
+        set failed [catch {uplevel 1 $script} message]
+        set text [sta::redirect_string_end]
+    }
+    puts -nonewline $text
+    if {$failed} {
+        error "views: $what: $message"
+    }
+    foreach line [split $text \n] {
+        if {![regexp -nocase {warning|error} $line]} continue
+        set reason ""
+        dict for {pattern why} $::expected_warnings {
+            if {[string match -nocase *$pattern* $line]} {
+                set reason $why
+            }
+        }
+        if {$reason eq ""} {
+            error "views: $what: unexpected message: [string trim $line]"
+        }
+        puts "views: expected warning, $reason"
+    }
+}
+
+# Move a written view to its name, with a title comment as its first line
+proc add_title {raw path title} {
+    set file [open $raw]
+    set text [read $file]
+    close $file
+    set file [open $path w]
+    puts $file $title
+    puts -nonewline $file $text
+    close $file
+    file delete $raw
+    puts "views: wrote $path"
+}
