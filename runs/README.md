@@ -41,3 +41,11 @@ wire estimates and ideal clocks until a clock tree exists.
 | ci-9 | 01a24a8 | CI on a clean checkout, passed in 10.5 minutes | | | | | | | |
 | clock-1 | 9425b97 (script) on the layout of 2b6c9cd | clock skew by branch on the final layout: 13 small gated branches late | | | | | | | clock.rst |
 | ci-10 | f6dc209 | CI on a clean checkout, passed in 11 minutes | | | | | | | |
+| clock-3 | 2b6c9cd layout, clock report with sign-off's extracted parasitics | core_clk 3.227 to 3.960 ns slow, skew 0.732 slow and 0.300 fast; used by *Integration notes* | | | | | | | |
+| ports-1 | 2b6c9cd layout | worst slack per port group at the port budgets, extracted parasitics | +0.575 (image inputs) | | +0.054 | | | | |
+| proofs-2 | 676aa38 | module-level proof of mutant 99 passed, its bad input refuted; mutant 95 undecided after 400 s (counted as a failure, not committed); 21 not tried | | | | | | | mutants.rst |
+| clock-2 | cea5189 (variants t200 to plan) | tree trials at the tree stage: port beside the map macros, buffers every 300 um, leaves evened out, sg13g2_buf_8 leaves; core_clk 2.71 to 3.38 ns, skew 0.667 ns (placement estimate) | +0.079 after the tree (estimate) | | | | | | clock.rst |
+| place-5 | cea5189 (variant ties) | detailed placement with shared ties: 16,193 ties became 3,132 | -0.02 | -0.03 | not run | | | | |
+| route-7 | cea5189 (variant plan) | global route of the planned tree, stopped in detailed routing | -0.037 at global route | | -0.035 (pass_clk scan path) | none | | | |
+| ci-11 | cea5189 | CI on a clean checkout, passed in 16 minutes | | | | | | | |
+| views-1 | 6772099 on the route-6 layout | make views: every view read back; rebuilt check 5 of 5; the fully closed abstract fails the pin check | | | | | | | |
