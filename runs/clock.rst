@@ -112,3 +112,18 @@ old placement, the capture registers of ``store_b`` in their pin
 channel. 99% of the registers lie within 0.31 ns. The committed set-up
 gives up 0.06 ns of skew for 22% less clock power with the smaller leaf
 buffers.
+
+On the final layout of closure-1 (``make clock-report`` in that run, the
+placement estimate of the wires) ``core_clk`` has 3,522 buffers and 43
+gates, 11 to 21 levels from the port, and arrives at 2.711 to 3.311 ns
+(mean 2.860) at the slow corner, a skew of 0.600 ns, and at 1.360 to
+1.819 ns (mean 1.560) at the fast corner, 0.459 ns. Sign-off gives a
+mean arrival of 2.40 ns at the slow corner, against 3.51 ns for
+signoff-7. The run failed sign-off's fanout limit on ten gated-branch
+root buffers (runs/signoff.rst, closure-1), so this tree is not yet the
+base. The three attempts at the skew so far are the branch raising
+(0.773 to 0.698 ns on the old placement), the leaf evening (0.698 ns),
+and the moved port with the shorter trunk (0.600 ns on the final
+layout). None reaches 0.35 ns. What limits it is groups of registers
+that arrive late together, chiefly the image write and capture
+registers of the patch stores, with no leaf near them on time.

@@ -227,3 +227,67 @@ The skew figure of signoff-6's record (0.77 ns) was taken on the layout
 after the first ECO round. The second round removed the trunk buffer
 pair ahead of ``store_a.write_data``, the latest register, which
 brought it to 0.68 ns on the final layout of both route-6 and this run.
+
+closure-1: make signoff of the planned tree and shared ties
+-----------------------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone of commit
+cea5189 (branch ``closure``), beside the working copy so that the lock
+resolves, with an empty build folder and 8 threads, in 3 h 03 min. It
+rebuilt everything from synthesis with the tree of clock-2 and the
+shared ties, and ended in a failure of one check::
+
+    FAIL  electrical   11 of 19 items passed, 676 s
+        fail slew/func/slow_1p08V_125C: 9 pins over; worst resample.chain_gate.icg/SCE 1.598 ns (at most 1), ANTENNA_39/A 1.598 ns (at most 1)
+        fail fanout/func/slow_1p08V_125C: 10 pins over; worst clkbuf_0_cor.recent_clk/X 32 (at most 8), clkbuf_0_pass.first_clk/X 32 (at most 8)
+    SIGNOFF FAIL icb_engine (not signed off): 29 passed; failed: electrical; not applicable: frozen, levels, faults, record
+
+Lock passed (2 of 2), so the outline goal and the lock were compared in
+a whole run for the first time. The record check wrote the figures and
+did not compare them. Of the project's checks only the clock report
+failed, on its skew target.
+
+Two causes are read from the report. With buffers every 300 um, a gated
+branch that spans less than one buffer distance gets no branching level,
+and its root buffer drives every leaf cluster directly: 32 leaf buffers
+on ``clkbuf_0_cor.recent_clk`` and ``clkbuf_0_pass.first_clk``, against
+the fanout limit of 8. At 100 um these branches had levels of their own.
+The test-enable net of the resampler's chain gate (``test_mode`` to
+``resample.chain_gate.icg/SCE``, with its antenna diode) reaches 1.598 ns
+of slew. The ECO rounds repair slew on the flow's estimate of the
+routed wires, and this net passed there. Both need a change of the tree
+stage or an ECO round, and a new whole run.
+
+=================================  ===================  ===================
+figure                             signoff-7 (route-6)  closure-1
+=================================  ===================  ===================
+setup slack, slow corner           +0.010 ns            +0.064 ns
+hold slack, fast corner            +0.051 ns            +0.051 ns
+shift setup, slow corner           +24.98 ns            +24.60 ns
+core_clk mean arrival, slow        3.51 ns              2.40 ns
+core_clk insertion, own report     3.96 to 4.64 ns      2.71 to 3.31 ns
+core_clk skew, own report          0.683 / 0.471 ns     0.600 / 0.459 ns
+(slow / fast, placement estimate)
+clock buffers (core_clk)           not counted          3,522, 43 gates,
+                                                        11 to 21 levels
+hold buffers (tree, global route,  2,759, 311, 379      2,417, 1, 138
+first ECO)
+power on the workload              79.3 mW              68.3 mW
+of it, clock network               33.7 mW              22.7 mW
+tie cells                          16,193               3,136
+cell area                          2.054 mm2            1.878 mm2
+placed cells                       117,750              103,770
+final utilization                  58.0%                55.1%
+wire length                        5.19 m               5.10 m
+static drop                        0.11% VSS            0.14%
+DRC, LVS, antenna, router          0, clean, 0, 0       0, clean, 0, 0
+electrical                         pass                 fail (fanout, slew)
+verdict                            SIGNOFF PASS         SIGNOFF FAIL
+=================================  ===================  ===================
+
+The tie cells went from one per tied pin to one per group of up to
+eight loads within a 40 um square, which freed about 94,800 um2
+(13,057 cells of 7.26 um2). The outline stayed as fixed. Because the run
+failed, the planned tree and the shared ties stay on branch ``closure``
+and the base flow still builds the layout of signoff-7. The figures of
+``runs/signoff.csv`` are those of signoff-7.

@@ -48,4 +48,5 @@ wire estimates and ideal clocks until a clock tree exists.
 | place-5 | cea5189 (variant ties) | detailed placement with shared ties: 16,193 ties became 3,132 | -0.02 | -0.03 | not run | | | | |
 | route-7 | cea5189 (variant plan) | global route of the planned tree, stopped in detailed routing | -0.037 at global route | | -0.035 (pass_clk scan path) | none | | | |
 | ci-11 | cea5189 | CI on a clean checkout, passed in 16 minutes | | | | | | | |
+| closure-1 | cea5189 | `make signoff` from a fresh clone beside the working copy: SIGNOFF FAIL on electrical (fanout 32 on 10 gated-branch root buffers, slew 1.598 ns on a test-enable net); lock passed | +0.064 | 0 | +0.051 | none | 0 DRC, LVS clean | 1.88 mm2, 103,770 cells | signoff.rst |
 | views-1 | 6772099 on the route-6 layout | make views: every view read back; rebuilt check 5 of 5; the fully closed abstract fails the pin check | | | | | | | |
