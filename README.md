@@ -9,25 +9,34 @@ IHP SG13G2 at 118 MHz with ten SRAM macros of the kit (eight 512x64
 single-port buffers and two 512x16 two-port memories). The withdrawn
 1024x64 macro is not used anywhere.
 
-![Routed design](runs/routed.png)
+![Placement by unit](runs/placement.png)
 
-The picture shows the routed design of run route-6: the A buffer
-column in the west, the B column in the east with each buffer's banks
-facing across a pin channel, and the phase map and fill queue in the
-south.
+The picture shows the final placement of signoff-7 by unit
+(`flow/unit_png.py`): the A buffer column in the west and the B column in
+the east with each buffer's banks facing across a pin channel, the phase
+map and fill queue in the south, and the pins as ticks on their edges.
 
-**Status: signed off.** Run signoff-7 was `make signoff` from a clean
-checkout of commit 2b6c9cd. It rebuilt everything to GDS in 2 h 52 min,
-ECO rounds included, ran the project's checks and the whole sign-off
-command, and ended in SIGNOFF PASS with 30 checks passed and lock,
-frozen, levels and faults not applicable (runs/signoff.rst). Its
-figures equal those recorded in `runs/signoff.csv` from signoff-6, and
-its final netlist and DEF equal those of route-6. `make signoff` still
-exits with an error, because the project's own clock report misses the
-plan's skew target. That item and the rest of what is open are listed
-below. The later commits add tests, records and a listing in the clock
-report. They change no RTL, constraint or flow stage, so they build the
-same layout.
+**Status: signed off on the layout of signoff-7.** Run signoff-7 was
+`make signoff` from a clean checkout of commit 2b6c9cd. It rebuilt
+everything to GDS in 2 h 52 min, ECO rounds included, ran the project's
+checks and the whole sign-off command, and ended in SIGNOFF PASS with 30
+checks passed and lock, frozen, levels and faults not applicable
+(runs/signoff.rst). `make signoff` still exits with an error, because the
+project's own clock report misses the plan's skew target. The later
+commits on `main` add tests, the hand-off views, records and reports, and
+change no RTL, constraint or flow stage, so `make` builds the same layout.
+Release 1.0 has not been cut.
+
+A planned clock tree with shared tie cells is under trial on branch
+`closure` (commit cea5189). Its whole run closure-1, `make signoff` in a
+fresh clone beside the working copy, ended in SIGNOFF FAIL on one check:
+ten gated-branch root buffers drive 32 leaves against the fanout limit
+of 8, and one test-enable net has 1.598 ns of slew against 1 ns. It met
+everything else, with the lock compared: setup +0.064 ns, hold
++0.051 ns, 68.3 mW on the workload of which 22.7 mW clock (79.3 and
+33.7 mW on signoff-7), 3,136 tie cells instead of 16,193 and 1.878 mm2
+of cells instead of 2.054. That tree becomes the base only after a whole
+run passes on it.
 
 ## Targets and results
 
@@ -48,7 +57,7 @@ of that run.
 | outline | width to height 1.4 | 2,875.68 x 2,056.32 um core (1.398), die 2,895.84 x 2,079.00 um | signoff-7 |
 | patch-buffer read | exactly 3 cycles | 3 register stages for each of the eight buffer macros (`checks/buffer_read.py`) | signoff-7 synthesized netlist |
 | withdrawn 1024x64 macro | none in netlist, DEF, GDS | none in any (`checks/withdrawn.py`) | signoff-7 |
-| no unknown control output after reset | four-state simulation | all six control outputs known and idle (`checks/reset_xsim.sh`) | signoff-7 synthesized netlist |
+| no unknown control output after reset | four-state simulation | all six control outputs known and idle after reset, and known through one whole patch after enable, record equal to the model (`checks/reset_xsim.sh`) | closure-1 synthesized netlist (same RTL and synthesis as signoff-7) |
 | scan | ten chains, shifted end to end | chains of 1,816 or 1,817, 82 and 258 flops, all shift (`checks/scan_shift.sh`) | signoff-7 final database |
 | static IR drop | 3% per rail | 0.11% on VSS (1.34 mV), 0.08% on VDD, fed at the assumed chip grid of *Integration notes* | signoff-7 |
 | power | reported | 79.3 mW on the workload, 33.7 mW of it in the clock network | signoff-7 |
@@ -64,36 +73,57 @@ of that run.
   not run, because metal fill is left to the chip (*Integration notes*,
   Fill). The rtl comparison rests on random cycles for 105 multiplier
   points, as its note says.
-- **Setup margin.** The worst setup path keeps 10 ps at the slow corner,
-  from the fill queue's read data to the unwrapper's head register
-  (review row R17). A further ECO round or a register after the queue
-  read would be the next change if the margin must grow.
-- **Clock skew.** The planned tree (branch balancing and macro leads,
-  `flow/cts_balance.tcl`) keeps `core_clk` skew at 0.68 ns at the slow
-  corner, against the plan's own target of 0.35 ns, and
+- **Setup margin.** The worst setup path keeps 10 ps at the slow corner
+  on signoff-7, from the fill queue's read data to the unwrapper's head
+  register (review row R17), and +0.064 ns on closure-1. The 20 worst
+  setup paths of signoff-7 (`flow/worst_paths.tcl` with its extracted
+  SPEF) all but two start at the read data of the fill queue or the
+  phase map and end in the unwrapper. The cause is the read loop through
+  the map that the plan keeps unregistered. The plan lets the map's read
+  port lead by 0.5 ns and the other macro clocks by 0.3 ns, and the fill
+  queue's clock leads by only 0.06 ns today, so a larger lead target for
+  the fill queue in `flow/cts_balance.tcl` is the next change. It was
+  not made in this run.
+- **Planned tree (branch `closure`).** Fanout 32 on ten gated-branch root
+  buffers and 1.598 ns of slew on the test-enable net of
+  `resample.chain_gate` (closure-1). The first comes from the 300 um
+  buffer distance, under which a small branch gets no branching level.
+  The next change is to split those roots to at most eight loads after
+  the tree is built and to repair the slew of the test-enable nets, then
+  a new whole run.
+- **Clock skew.** The tree of signoff-7 keeps `core_clk` skew at 0.68 ns
+  at the slow corner against the plan's own target of 0.35 ns, and
   `flow/clock_report.tcl` fails on it (row `clock_skew` of
-  `signoff/pending`). Sign-off's port skew (0.34 ns against 0.5 ns),
-  clock slew and all slacks pass. The branch table of the clock report
-  (runs/clock.rst) shows 13 small gated branches of the resampler and
-  correlator 0.15 to 0.30 ns late on the mean, which the balancing step
-  cannot pull forward, since it only delays early branches. Hanging
-  those gates higher up the tree is the next change, and it needs a
-  new build from the tree onwards.
-- **Size.** No lane count brings the engine near the 32,000-cell
-  estimate (runs/synth-first.rst, review row R16). The number formats
-  of the specification fix wide arithmetic in the resampler and
-  interferogram. `LANES` is 3, the smallest count that meets the
-  throughput goal.
-- **Mutants.** Of six survivors, three are proved at module level by
-  `make prove-mutants`: mutant 6 is equivalent, mutant 7 gives the same
-  output whenever `ready` is high, which is when the correlator reads
-  it, and mutant 14 is equivalent after the first clock edge inside a
-  reset. The other three (21, 95, 99) are reasoned to be invisible at
-  the ports in functional mode, not proved (runs/mutants.rst).
-- **CI time.** CI on a clean checkout of commit aa4c646 passed in
-  12.5 minutes (run ci-8). The flow through placement took 7.3 minutes,
-  beside the testbench, mutants, coverage and the mutant proofs, and
-  the project's checks with their bad inputs 4 minutes more.
+  `signoff/pending`). Three attempts are recorded in runs/clock.rst
+  (clock-2): raising late gated branches, evening out single leaves, and
+  moving the clock port beside the map macros with buffers every 300 um.
+  The best, closure-1, has 0.600 ns (slow) and 0.459 ns (fast) with
+  insertion 2.71 to 3.31 ns against 3.96 to 4.64 ns. What limits it is
+  groups of registers that arrive late together, chiefly the image
+  write and capture registers of the patch stores. Sign-off's port skew
+  (0.34 ns against 0.5 ns), clock slew and all slacks pass.
+- **Pass-through placement.** Both pipeline stages of the pass-through
+  bus are placed by the west edge (runs/placement.png), where the plan
+  puts stage 2 by the east pins. The east outputs still keep 2.395 ns of
+  their budget (*Integration notes*, run ports-1). No placement
+  constraint holds stage 2 in the east yet.
+- **Clock report estimate.** `make clock-report` estimates wires from
+  the placement. With sign-off's extracted parasitics the same layout
+  gives a `core_clk` mean of 3.51 ns against 4.18 ns (clock-3).
+- **Mutants.** Of six survivors, four are proved at module level by
+  `make prove-mutants`: 6 is equivalent, 7 gives the same output
+  whenever `ready` is high, 14 is equivalent after the first clock edge
+  inside a reset, and 99 (patch store bank enable) is equivalent under
+  the write and read order of *Interface* (proofs-2). Mutant 95 was still
+  undecided after 400 s and is not committed; 21 needs the unwrapper's
+  gated clock modelled and was not tried. Both remain reasoned, not
+  proved (runs/mutants.rst).
+- **Views.** `make views` builds and reads back every hand-off view. The
+  committed abstract and models are those of the signoff-7 layout. The
+  abstract was read back in OpenROAD only, not in a chip-level router.
+- **CI time.** CI on a clean checkout of commit cea5189 passed in
+  16 minutes (run ci-11). The four-state simulation of one patch added
+  about 4 minutes to the project's checks and their bad inputs.
 
 ## RTL freeze
 
