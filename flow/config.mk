@@ -84,8 +84,9 @@ export POST_PDN_TCL = $(ICB_FLOW)/pdn_check.tcl
 # Chains are stitched once cells have a location, before the pins and the timing-driven pass
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ICB_FLOW)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(ICB_FLOW)/io_pins.tcl
-# Repair adds buffers whose supply pins the flow leaves open until routing
-export POST_GLOBAL_PLACE_TCL = $(ICB_FLOW)/connect.tcl
+# Tied pins share ties once placed. Repair adds buffers whose supply pins
+# the flow leaves open until routing.
+export POST_GLOBAL_PLACE_TCL = $(ICB_FLOW)/tie_share.tcl
 export POST_RESIZE_TCL = $(ICB_FLOW)/connect.tcl
 export POST_DETAIL_PLACE_TCL = $(ICB_FLOW)/connect.tcl
 # Cells fill about a third of the free area, so a low target keeps units compact but routable

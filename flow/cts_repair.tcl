@@ -47,8 +47,86 @@ foreach net [$block getNets] {
 }
 puts "cts: $trunk_buffers registers on trunk nets given their own buffer"
 
+# Split clock nets over Liberty's fanout limit. A gated branch that spans
+# less than one buffer distance gets no branching level, and its root
+# buffer drove up to 32 leaf buffers (closure-1). The loads are halved
+# along the longer side of their box until each part fits under the limit,
+# and each part gets a buffer at its centre.
+proc icb_split_loads {loads parts} {
+    if {$parts <= 1} {
+        return [list $loads]
+    }
+    set xs {}
+    set ys {}
+    foreach entry $loads {
+        lappend xs [lindex $entry 1]
+        lappend ys [lindex $entry 2]
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set index [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $index $loads]
+    set first_parts [expr {$parts / 2}]
+    set cut [expr {int(round([llength $sorted] * $first_parts / double($parts)))}]
+    return [concat [icb_split_loads [lrange $sorted 0 [expr {$cut - 1}]] $first_parts] \
+        [icb_split_loads [lrange $sorted $cut end] [expr {$parts - $first_parts}]]]
+}
+
+set fanout_limit 8
+set split_buffers 0
+set pending {}
+foreach net [$block getNets] {
+    if {[$net getSigType] == "CLOCK"} {
+        lappend pending $net
+    }
+}
+while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $x $y]
+    }
+    if {[llength $loads] <= $fanout_limit} {
+        continue
+    }
+    set parts [expr {min($fanout_limit, ([llength $loads] + $fanout_limit - 1) / $fanout_limit)}]
+    foreach group [icb_split_loads $loads $parts] {
+        set sum_x 0
+        set sum_y 0
+        set pins {}
+        foreach entry $group {
+            lassign $entry pin x y
+            lappend pins [sta::find_pin $pin]
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set units [expr {double([$block getDefUnits]) * [llength $group]}]
+        set name clkbuf_split_$split_buffers
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net [sta::find_net [$net getName]] -load_pins $pins \
+            -location [list [expr {$sum_x / $units}] [expr {$sum_y / $units}]] \
+            -buffer_name $name -net_name clknet_split_$split_buffers]
+        set output [[[sta::sta_to_db_inst $buffer] findITerm X] getNet]
+        $output setSigType CLOCK
+        lappend pending $output
+        incr split_buffers
+    }
+    puts "cts: [$net getName] of [llength $loads] loads split in $parts"
+}
+puts "cts: $split_buffers buffers split clock nets over the fanout limit"
+
 # Balance the gated branches and set the macro clock leads of the plan
 source $::env(ICB_ROOT)/flow/cts_balance.tcl
+
+# Repair the nets that the tree builder stretched. It moves each clock
+# gate to the middle of its registers, up to 450 um, which left the
+# test-enable and enable nets of the gates at up to 1.44 ns of slew.
+estimate_parasitics -placement
+repair_design_helper
 
 # Repair setup at the slow corner and hold at the fast corner
 estimate_parasitics -placement

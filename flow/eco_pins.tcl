@@ -8,19 +8,19 @@ set before [icb_pins]
 remove_fillers
 global_route -start_incremental
 
-# Upsize the buffers that drive a macro input over the flow's pin limit.
-# The first ECO's wire buffers are often the smallest size, and their
-# routed nets came out longer than estimated.
+# Upsize the buffers that drive a pin over the flow's slew limit. The
+# first ECO's wire buffers are often the smallest size, and their routed
+# nets came out longer than estimated. A test-enable net of eight clock
+# gates on the smallest buffer reached 1.598 ns at sign-off (closure-1),
+# so every cell's pins are read, not only the macros'.
 sta::redirect_string_begin
 report_check_types -max_slew -violators -corner slow -digits 3
 set violators [sta::redirect_string_end]
 set stronger {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8}
 set block [ord::get_db_block]
-set macros [dict create]
+set cells [dict create]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        dict set macros [string map {\\ {}} [$inst getName]] $inst
-    }
+    dict set cells [string map {\\ {}} [$inst getName]] $inst
 }
 set done [dict create]
 set resized 0
@@ -28,10 +28,11 @@ foreach line [split $violators "\n"] {
     if {![regexp {^(\S+)/(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name port limit slew]} {
         continue
     }
-    if {![dict exists $macros $name]} {
+    if {![dict exists $cells $name]} {
+        puts "eco_pins: $name/$port slew $slew ns over $limit, no such cell"
         continue
     }
-    set inst [dict get $macros $name]
+    set inst [dict get $cells $name]
     set net [[$inst findITerm $port] getNet]
     foreach driver [$net getITerms] {
         if {![$driver isOutputSignal]} {

@@ -41,6 +41,11 @@ if {$west_edge == 0 || $east_edge == $width} {
 }
 set margin 50.0
 
+# The core clock enters beside the map macros, the nearest point of the
+# south edge to the middle of its sinks, so that its trunk to the tree's
+# root is short. At the west end of the edge the trunk was 2.7 mm long and
+# took 1.3 ns (clock-2).
+
 # Sort the ports into sides by name
 set sides [dict create]
 foreach bterm [$block getBTerms] {
@@ -56,7 +61,9 @@ foreach bterm [$block getBTerms] {
         set side east
     } elseif {[regexp {^pass_(in_|clk$|rst_n$)} $name]} {
         set side west
-    } elseif {[regexp {^(res_|h|scan_|test_mode$|core_clk$|core_rst_n$)} $name]} {
+    } elseif {$name == "core_clk"} {
+        set side clock
+    } elseif {[regexp {^(res_|h|scan_|test_mode$|core_rst_n$)} $name]} {
         set side south
     } else {
         utl::error FLW 921 "pins: port $name has no side"
@@ -68,6 +75,7 @@ set regions [dict create \
     north_west "top:[format %.2f [expr {$west_edge + $margin}]]-[format %.2f $half]" \
     north_east "top:[format %.2f $half]-[format %.2f [expr {$east_edge - $margin}]]" \
     south "bottom:*" \
+    clock "bottom:[format %.2f [expr {$map_x1 - 40}]]-[format %.2f [expr {$map_x1 - 10}]]" \
     west "left:0-[format %.2f $band_top]" \
     east "right:0-[format %.2f $band_top]"]
 dict for {side names} $sides {

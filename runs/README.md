@@ -50,3 +50,4 @@ wire estimates and ideal clocks until a clock tree exists.
 | ci-11 | cea5189 | CI on a clean checkout, passed in 16 minutes | | | | | | | |
 | closure-1 | cea5189 | `make signoff` from a fresh clone beside the working copy: SIGNOFF FAIL on electrical (fanout 32 on 10 gated-branch root buffers, slew 1.598 ns on a test-enable net); lock passed | +0.064 | 0 | +0.051 | none | 0 DRC, LVS clean | 1.88 mm2, 103,770 cells | signoff.rst |
 | views-1 | 6772099 on the route-6 layout | make views: every view read back; rebuilt check 5 of 5; the fully closed abstract fails the pin check | | | | | | | |
+| ci-12 | 40b75b0 | CI on a clean checkout, passed in 15.5 minutes | | | | | | | |
