@@ -97,8 +97,9 @@ the RTL at module level (``make prove-mutants``, CI step
 with the RTL module in a SymbiYosys harness. The script fails on a
 failed, undecided or timed-out proof, and a second pass runs each
 harness on a copy that is not equivalent, which must end in a
-counterexample. Both passes take less than 15 s together. The work folder
-is ``build/formal``, and ``ICB_FORMAL_WORK`` moves it.
+counterexample. The first pass takes about 85 s and the second about
+22 s. The work folder is ``build/formal``, and ``ICB_FORMAL_WORK`` moves
+it.
 
 ==============  ============================  ===========================================
 mutant          module                        what the harness assumes
@@ -106,6 +107,12 @@ mutant          module                        what the harness assumes
 6               ``cordic_vector``             nothing beyond equal starting registers
 7               ``subpixel_fit``              start in reset
 14              ``cdc_sync``                  one clock edge inside every reset
+21              ``unwrapper``                 start in reset, ``test_mode`` low, the
+                                              trailer pushed after ``done`` with no map
+                                              write or ``start`` before its last word
+95              ``correlator``                start in reset, ``test_mode`` low,
+                                              ``start`` only while ``free`` and ``take``
+                                              only while ``done``
 99              ``patch_store``               beats written in order, a buffer read only
                                               while it holds a whole patch
 ==============  ============================  ===========================================
@@ -118,12 +125,19 @@ capture register in the cycle after the third edge that follows a read
 reads the second bank and the capture registers can then differ while
 no consumer takes them.
 
-Mutants 21 (unwrapper regions) and 95 (correlator start) are not
-proved. Their changes act only in cycles that the schedule rules out,
-but both units have long counters and a data path in the two copies,
-and a proof of the control condition alone on the correlator was still
-undecided after 400 s. You can find the results and the assumptions in
-the mutant record of ``runs/``.
+The unwrapper and the correlator run on gated clocks. Their harnesses
+model the kit's clock gate as a latch and an AND gate, and Yosys
+(``formalff -declockgate``) then clocks each gated register from
+``clk`` with its gate's enable, which is exact for a latch-based gate.
+The harness of mutant 21 replaces the phase map and the fill queue by a
+model whose reads give a free word, equal in both copies, since both
+copies are shown to send the macros the same requests. The harness of
+mutant 95 cuts the lane multipliers and adders, the lane tree and the
+squarer, and drives them with free values that are equal in both copies
+whenever their operands are. A cut only adds behaviour, so the proof
+still covers the RTL, but without the cuts the induction did not end
+within 5 minutes. You can find the helper invariants and the bad inputs
+in the mutant record of ``runs/``.
 
 Project checks
 --------------

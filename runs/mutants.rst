@@ -225,3 +225,94 @@ word 6 needs the gate modelled with more than one clock, and comparing
 ``regions`` in two copies needs the other registers and both map
 macros of the two copies shown equal as well. Both mutants remain
 reasoned, as in the survivors list above.
+
+proofs-3: mutants 21 and 95 proved
+----------------------------------
+
+Mutants 21 and 95 are now proved with SymbiYosys as well
+(``unwrapper_m21`` and ``correlator_m95`` in ``tests/prove_mutants.sh``),
+so all six survivors of the mutation run are proved at module level.
+Each harness instantiates the RTL module and the patched copy with the
+same inputs.
+
+Both units run on gated clocks. The harnesses model the kit's
+``sg13g2_slgcp_1`` as a latch that is open while the clock is low and an
+AND gate. Yosys (``formalff -declockgate``) then clocks every gated
+register from ``clk`` with the enable of its gate. This is exact for a
+latch-based gate, and the script checks that no latch is left. In the
+correlator the lag sums sit behind two gates, so the pass runs twice.
+
+======  ==================  ====================================  ==========================
+mutant  engine, result      what is proved                        bad input, result
+======  ==================  ====================================  ==========================
+21      smtbmc k-induction  ``regions`` equal while the           ``regions`` set to 1 at
+        depth 3, passed     unwrapper is busy and from ``done``   ``start``, fails at step 2
+        in 25 s             until the last trailer word is
+                            pushed, every other register equal
+95      smtbmc k-induction  ``tile_zero`` equal in every cycle,   tile zero flag recorded
+        depth 2, passed     every other register equal            at every ``start``, fails
+        in 45 to 51 s                                             at step 1
+======  ==================  ====================================  ==========================
+
+In ``IDLE`` the unwrapper's own gate passes an edge only with ``start``
+or a map write, because ``busy`` is low there. So mutant 21 differs only
+after a map write, and the next ``start`` clears ``regions`` in both
+copies. The phase map and the fill queue are replaced by a model whose
+reads return a free word, equal in both copies, and whose output holds
+between reads. Both copies give the macros the same requests, which the
+harness asserts, so only the read data had to be tied. The assumptions
+come from *Interface*, Test and Where requests meet, from *Engine plan*,
+Unit interfaces and Unwrapper and result stream, and from *Processing
+and number formats*, Result record:
+
+* the run starts in reset, with the registers that have no reset equal
+  in both copies;
+* ``test_mode`` is low;
+* the result stream pushes the eight trailer words after ``done``, one
+  in each cycle without ``stall``, and word 6 carries ``regions``;
+* no map write and no ``start`` arrive from ``done`` until the last
+  trailer word is pushed, because stage R of the next patch starts after
+  the trailer.
+
+The induction needs helper assertions. The state is a defined one,
+``busy`` is high exactly outside ``IDLE``, ``done_q`` is high only while
+the unit is busy, and the unwrapper stays in ``IDLE`` through the
+trailer. In a run by hand with map writes allowed during the trailer,
+the compare of ``regions`` failed in the induction step.
+
+For mutant 95 the correlator has three lanes, as in the engine. The
+assumptions come from *Interface*, Test, and from *Engine plan*, Unit
+interfaces:
+
+* the run starts in reset, with the registers that have no reset and
+  ``tile_zero`` equal in both copies;
+* ``test_mode`` is low;
+* ``start`` comes only while ``free`` is high, and ``take`` only while
+  ``done`` is high.
+
+The helper assertions state the invariants on the step and tail counters
+that the pdr attempt of proofs-2 lacked. Whenever ``free`` or ``done`` is
+high, the correlator is quiet: no step or tail runs, no lag report is in
+the pipeline and no tile result is being collected. In the step of tile
+4 the step counter follows the tail count (``base`` is three times the
+tail count), and the step ends at tail count 27. The report pipeline
+empties stage by stage from tail count 28 to 34. From then on, the tail
+count plus the edges still needed to collect the tile results is at most
+94, the count at which ``done`` rises. So ``start`` never meets
+``POST_TILE``.
+
+The adders and multipliers of the lanes, the lane tree and the squarer
+are cut in both copies and driven by free values, which are assumed
+equal in both copies whenever their operands are. A cut only adds
+behaviour, so the proof covers the RTL, but the equal-result assumption
+is a model of that logic and not a rule of the specification. Without
+the cuts the induction on the equal registers alone did not end within
+5 minutes with yices or z3. The counterexample of the bad input starts
+the correlator in the reset cycle, which the harness allows because
+``free`` is high in reset. In a run by hand without the assumption on
+``start``, the helper assertions failed in the induction step.
+
+The two passes of ``tests/prove_mutants.sh`` now take about 85 s for the
+six proofs and about 22 s for their bad inputs on an idle machine. The
+correlator's proof took 74 s beside a flow run of 8 threads, so the
+script now allows 300 s for each proof instead of 120 s.

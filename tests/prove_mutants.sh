@@ -30,7 +30,7 @@ esac
 for tool in yosys sby yosys-smtbmc yices-smt2 yosys-abc timeout patch; do
     command -v "$tool" >/dev/null || fail "$tool is not on PATH"
 done
-proofs=(cordic_vector_m6 subpixel_fit_m7 cdc_sync_m14 patch_store_m99)
+proofs=(cordic_vector_m6 subpixel_fit_m7 cdc_sync_m14 unwrapper_m21 correlator_m95 patch_store_m99)
 for proof in "${proofs[@]}"; do
     [ -f "$cases/$proof.sby" ] || fail "proof $cases/$proof.sby does not exist"
 done
@@ -48,8 +48,9 @@ echo "prove_mutants: $(yosys -V), task $task, each proof must end in $expect"
 
 # Run one proof and judge its verdict
 # A bad input passes only with a counterexample. A time-out, an error or an
-# undecided proof fails in both modes.
-limit=${ICB_PROOF_TIMEOUT:-120}
+# undecided proof fails in both modes. The correlator's proof took 45 to
+# 74 s beside a flow run, so each proof gets 300 s.
+limit=${ICB_PROOF_TIMEOUT:-300}
 failed=0
 prove() {
     local proof=$1
