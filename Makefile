@@ -46,7 +46,8 @@ checks-final:
 		--def $(CHECK_RESULTS)/6_final.def --gds $(CHECK_RESULTS)/6_final.gds
 	$(PYTHON) checks/outline.py --floorplan $(CHECK_RESULTS)/2_1_floorplan.odb --placed $(CHECK_RESULTS)/6_final.odb
 	bash checks/scan_shift.sh $(CHECK_RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory -f flow/flow.mk ICB_VARIANT=$(CHECK_VARIANT) ICB_CLOCK_ODB=$(CURDIR)/$(CHECK_RESULTS)/6_final.odb clock-report
+	$(MAKE) --no-print-directory -f flow/flow.mk ICB_VARIANT=$(CHECK_VARIANT) ICB_CLOCK_ODB=$(CURDIR)/$(CHECK_RESULTS)/6_final.odb \
+		ICB_CLOCK_SPEF_DIR=$(CURDIR)/build/views/$(CHECK_VARIANT) clock-report
 
 # Each check must fail on its bad input
 checks-bad:

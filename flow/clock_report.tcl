@@ -19,9 +19,24 @@ set ::env(TEST_MODE) 0
 set ::clock_tree_built 1
 source $::env(ICB_SDC)
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-estimate_parasitics -placement
 puts "clocks: read $odb"
+
+# Read the extracted wires of a final layout, or estimate them from the placement
+if {[info exists ::env(ICB_SPEF_DIR)]} {
+    foreach corner {slow fast} name {slow_1p08V_125C fast_1p32V_m40C} {
+        set spef [glob -nocomplain $::env(ICB_SPEF_DIR)/*$name.spef]
+        if {[llength $spef] != 1} {
+            puts "FAIL clocks: no single SPEF of corner $name in $::env(ICB_SPEF_DIR)"
+            exit 1
+        }
+        read_spef -corner $corner [lindex $spef 0]
+        puts "clocks: $corner wires from [lindex $spef 0]"
+    }
+} else {
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+    puts "clocks: wires estimated from the placement"
+}
 
 # Update arrivals everywhere before reading them pin by pin
 report_worst_slack -max -digits 3

@@ -125,13 +125,14 @@ finish: eco-pins
 	openroad -python -no_init -no_splash -exit $(ICB_ROOT)/flow/power_sources.py \
 		$(ICB_RESULTS)/6_final.odb $(ICB_WORK)/power_sources/$(ICB_VARIANT).toml
 
-# Clock skew, insertion delay and macro lead on the built tree
+# Clock skew, insertion delay and macro lead on the built tree, with the
+# wires of ICB_CLOCK_SPEF_DIR where it is given
 ICB_SKEW_LIMIT ?= 0.35
 ICB_CLOCK_ODB ?= $(ICB_RESULTS)/4_cts.odb
 clock-report:
 	mkdir -p $(ICB_REPORTS)
 	cd $(ICB_ROOT) && ICB_PLATFORM=$(ICB_WORK)/platform/ihp-sg13g2 ICB_ODB=$(ICB_CLOCK_ODB) \
-		ICB_SDC=$(ICB_ROOT)/flow/icb_engine.sdc ICB_SKEW_LIMIT=$(ICB_SKEW_LIMIT) \
+		ICB_SDC=$(ICB_ROOT)/flow/icb_engine.sdc ICB_SKEW_LIMIT=$(ICB_SKEW_LIMIT) $(if $(ICB_CLOCK_SPEF_DIR),ICB_SPEF_DIR=$(ICB_CLOCK_SPEF_DIR)) \
 		openroad -no_init -no_splash -threads 4 -exit flow/clock_report.tcl | tee $(ICB_REPORTS)/clock_report.txt; \
 		exit $${PIPESTATUS[0]}
 

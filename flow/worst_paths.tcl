@@ -1,4 +1,4 @@
-# Worst paths of one corner
+# Worst paths and port slack of one corner
 
 # Run as ICB_ODB=FILE ICB_SPEF=FILE ICB_CORNER=slow|fast ICB_PLATFORM=DIR
 # openroad -no_init -exit flow/worst_paths.tcl, one corner a session, so
@@ -45,3 +45,31 @@ foreach entry $ends {
 
 # Show the worst path in full
 report_checks -path_delay $check -format full_clock_expanded -digits 3
+
+# List the worst slack of each port group at its budget
+set groups {
+    "image streams in" from {img_a_valid img_a_data* img_b_valid img_b_data* res_ready}
+    "results and ready out" to {img_a_ready img_b_ready res_valid res_data*}
+    "AHB-Lite in" from {hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready}
+    "AHB-Lite out" to {hreadyout hrdata* hresp}
+    "pass-through in" from {pass_rst_n pass_in_valid pass_in_data*}
+    "pass-through out" to {pass_out_valid pass_out_data*}
+    "scan in" from {scan_in*}
+    "scan out" to {scan_out*}
+}
+foreach {group side patterns} $groups {
+    set ports [get_ports $patterns]
+    set path_ends [find_timing_paths -path_delay $check -$side $ports -group_path_count 1 -sort_by_slack]
+    if {[llength $path_ends] == 0} {
+        puts "paths: FAIL no timed path $side the $group ports"
+        exit 1
+    }
+    set worst {}
+    foreach path_end $path_ends {
+        lappend worst [list [$path_end slack] $path_end]
+    }
+    set path_end [lindex [lsort -real -index 0 $worst] 0 1]
+    puts [format "ports: %-22s %s slack %+.3f ns from %s to %s" $group $check \
+        [expr {[$path_end slack] * 1e9}] \
+        [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+}
