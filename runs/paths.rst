@@ -1,0 +1,135 @@
+Worst paths
+===========
+
+paths-1: setup and hold on the planned tree
+-------------------------------------------
+
+``flow/worst_paths.tcl`` was run on the final database of the base
+variant at commit 0985a5d (the planned tree of runs/clock.rst, clock-4),
+once for each corner with the SPEF that sign-off extracts (``make
+views``), in mode func. It lists the 20 worst endpoints, setup at the
+slow corner and hold at the fast corner, and the worst slack of each
+port group. The same script ran on the database before the first ECO
+round, with the parasitics that the round extracts.
+
+The earlier figures come from the records. The excerpts of signoff-7 and
+closure-1 were not kept, because the machine that held their build
+folders was replaced, so the table gives their worst slack and the
+grouping written down at the time.
+
+============================  ==============  ==============  ==============  ==============
+figure                        signoff-7       closure-1       this build,     this build,
+                              (route-6 tree)  (planned tree)  before ECO      final
+============================  ==============  ==============  ==============  ==============
+worst setup, slow corner      +0.010 ns       +0.064 ns       +0.137 ns       +0.138 ns
+worst hold, fast corner       +0.051 ns       +0.051 ns       -0.062 ns       +0.036 ns
+setup paths from macro read   18 of 20        18 of 20        15 of 20        15 of 20
+data into the unwrapper
+============================  ==============  ==============  ==============  ==============
+
+Setup at the slow corner
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 20 paths fall into three groups.
+
+* Map read port ``A_DOUT`` into the fill decision (6 paths, from +0.138
+  ns). The map's read port now leads the unwrapper's registers by 0.39 ns
+  (its target was 0.35 ns before), within the plan's 0.5 ns, and the read loop stays
+  unregistered as the plan requires (review row R17).
+* Map and queue port ``B_DOUT`` and queue ``A_DOUT`` into the head
+  registers (9 paths, from +0.139 ns). The fill queue's read port leads
+  by 0.20 ns, which took its paths from the top of the list (+0.010 ns
+  on signoff-7) to +0.312 ns. The ``B`` ports of both macros are not
+  led, because the same port writes the map and the queue. A lead there
+  is the next lever if more margin is wanted.
+* The resampler's azimuth taps into ``azimuth_back`` (5 paths, from
+  +0.189 ns), 6.7 ns of logic in one stage.
+
+The start arrival of a macro path holds the clock arrival and the
+macro's clock-to-output of about 6.3 ns, so about 1.3 ns is left for
+the logic after it.
+
+Hold at the fast corner
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Before the first ECO round the worst hold paths were the image inputs
+into the store write registers (-0.062 ns) and direct scan paths from a
+register's output to the next register's scan input (-0.057 to
+-0.030 ns). The round repairs hold on the extracted wires with a margin
+of 0.05 ns. In the final layout the image and ready inputs keep
++0.036 to +0.052 ns, since their registers' clock arrives up to 0.16 ns
+after the clock's mean, from which the input budgets count, and the
+rest are register-to-register paths at the repair margin.
+
+Excerpt of the final layout::
+
+    paths: slack +0.138 start arrival 8.742 capture clock 2.197 path 1.336 from unwrap.phase_map.macro/A_DOUT[1] to unwrap.state[12]$_DFF_PN0_/D
+    paths: slack +0.139 start arrival 9.184 capture clock 2.231 path 0.936 from unwrap.phase_map.macro/B_DOUT[2] to unwrap.head_residue$_DFFE_PP_/D
+    paths: slack +0.189 start arrival 3.088 capture clock 2.207 path 6.756 from resample.azimuth_taps[3]$_SDFF_PN0_/Q to resample.azimuth_back[44]$_DFF_P_/D
+    paths: slack +0.190 start arrival 9.166 capture clock 2.227 path 0.905 from unwrap.phase_map.macro/B_DOUT[5] to unwrap.head_w[1]$_DFFE_PP_/D
+    paths: slack +0.200 start arrival 9.163 capture clock 2.221 path 0.885 from unwrap.phase_map.macro/B_DOUT[4] to unwrap.head_w[0]$_DFFE_PP_/D
+    paths: slack +0.247 start arrival 9.155 capture clock 2.228 path 0.860 from unwrap.phase_map.macro/B_DOUT[6] to unwrap.head_w[2]$_DFFE_PP_/D
+    paths: slack +0.249 start arrival 8.742 capture clock 2.204 path 1.231 from unwrap.phase_map.macro/A_DOUT[1] to unwrap.head_valid$_DFF_PN0_/D
+    paths: slack +0.253 start arrival 9.221 capture clock 2.196 path 0.733 from unwrap.fill_queue.macro/B_DOUT[8] to unwrap.cut_end[8]$_DFFE_PP_/D
+    paths: slack +0.257 start arrival 8.622 capture clock 2.205 path 1.323 from unwrap.phase_map.macro/A_DOUT[1] to unwrap.tail_grow$_DFF_PN0_/D
+    paths: slack +0.268 start arrival 8.622 capture clock 2.198 path 1.328 from unwrap.phase_map.macro/A_DOUT[1] to unwrap.state[8]$_DFF_PN0_/D
+    paths: slack +0.292 start arrival 8.742 capture clock 2.231 path 1.211 from unwrap.phase_map.macro/A_DOUT[1] to unwrap.word_data[20]$_DFFE_PP_/D
+    paths: slack +0.294 start arrival 3.088 capture clock 2.207 path 6.673 from resample.azimuth_taps[3]$_SDFF_PN0_/Q to resample.azimuth_back[43]$_DFF_P_/D
+    paths: slack +0.304 start arrival 2.946 capture clock 2.207 path 6.778 from resample.azimuth_taps[2]$_DFF_P_/Q to resample.azimuth_back[40]$_DFF_P_/D
+    paths: slack +0.312 start arrival 8.953 capture clock 2.201 path 0.938 from unwrap.fill_queue.macro/A_DOUT[12] to unwrap.head_k[3]$_DFFE_PP_/D
+    paths: slack +0.342 start arrival 8.945 capture clock 2.201 path 0.923 from unwrap.fill_queue.macro/A_DOUT[7] to unwrap.head_cell[7]$_DFFE_PP_/D
+    paths: slack +0.354 start arrival 9.188 capture clock 2.228 path 0.709 from unwrap.phase_map.macro/B_DOUT[7] to unwrap.head_w[3]$_DFFE_PP_/D
+    paths: slack +0.379 start arrival 3.088 capture clock 2.179 path 6.638 from resample.azimuth_taps[3]$_SDFF_PN0_/Q to resample.azimuth_back[21]$_DFF_P_/D
+    paths: slack +0.406 start arrival 8.742 capture clock 2.205 path 1.074 from unwrap.phase_map.macro/A_DOUT[1] to unwrap.pend_valid$_DFF_PN0_/D
+    paths: slack +0.429 start arrival 2.946 capture clock 2.207 path 6.750 from resample.azimuth_taps[2]$_DFF_P_/Q to resample.azimuth_back[46]$_DFF_P_/D
+    paths: slack +0.430 start arrival 9.163 capture clock 2.185 path 0.631 from unwrap.fill_queue.macro/B_DOUT[6] to unwrap.cut_end[6]$_DFFE_PP_/D
+    ports: image streams in       max slack +0.595 ns from res_ready to results.store[146]$_DFFE_PP_/D
+    ports: results and ready out  max slack +2.015 ns from regs.enable_sync.out$_DFF_PN0_/Q to img_a_ready
+    ports: AHB-Lite in            max slack +4.923 ns from haddr[10] to regs.hrdata[1]$_DFFE_PN0P_/D
+    ports: AHB-Lite out           max slack +8.912 ns from regs.hrdata[18]$_DFFE_PN0P_/Q to hrdata[18]
+    ports: pass-through in        max slack +2.362 ns from pass_in_valid to pass.first_gate.icg/GATE
+    ports: pass-through out       max slack +2.464 ns from pass.out_data[62]$_DFF_P_/Q to pass_out_data[62]
+    ports: scan in                max slack +2.757 ns from scan_in[3] to resample.lines[66]$_DFF_P_/SCD
+    ports: scan out               max slack +2.985 ns from results.store[240]$_DFFE_PP_/Q to scan_out[6]
+
+    paths: slack +0.036 start arrival 0.996 capture clock 1.231 path 0.221 from res_ready to results.res_valid$_DFFE_PN0P_/D
+    paths: slack +0.037 start arrival 0.996 capture clock 1.191 path 0.190 from img_b_data[24] to store_b.write_data[24]$_DFFE_PP_/D
+    paths: slack +0.040 start arrival 0.996 capture clock 1.231 path 0.230 from img_a_data[9] to store_a.write_data[9]$_DFFE_PP_/D
+    paths: slack +0.042 start arrival 0.996 capture clock 1.230 path 0.231 from img_a_data[13] to store_a.write_data[13]$_DFFE_PP_/D
+    paths: slack +0.044 start arrival 0.996 capture clock 1.226 path 0.229 from img_a_data[3] to store_a.write_data[3]$_DFFE_PP_/D
+    paths: slack +0.046 start arrival 0.996 capture clock 1.231 path 0.231 from img_b_data[22] to store_b.write_data[22]$_DFFE_PP_/D
+    paths: slack +0.046 start arrival 0.996 capture clock 1.227 path 0.231 from img_a_data[16] to store_a.write_data[16]$_DFFE_PP_/D
+    paths: slack +0.046 start arrival 0.996 capture clock 1.227 path 0.232 from img_a_data[18] to store_a.write_data[18]$_DFFE_PP_/D
+    paths: slack +0.051 start arrival 1.189 capture clock 1.232 path 0.001 from cor.g_lane[1].u_lane.g_lag[4].lag_re[18]$_DFF_P_/Q to cor.tree_re_held[4]$_DFF_P_/SCD
+    paths: slack +0.052 start arrival 0.996 capture clock 1.224 path 0.233 from img_a_data[12] to store_a.write_data[12]$_DFFE_PP_/D
+    paths: slack +0.052 start arrival 0.996 capture clock 1.226 path 0.236 from img_a_data[19] to store_a.write_data[19]$_DFFE_PP_/D
+    paths: slack +0.052 start arrival 1.093 capture clock 1.122 path 0.001 from ifg.pixel_imag[19]$_DFF_P_/Q to ifg.even_imag[19]$_DFF_P_/D
+    paths: slack +0.052 start arrival 1.095 capture clock 1.124 path 0.001 from ifg.pixel_imag[28]$_DFF_P_/Q to ifg.even_imag[28]$_DFF_P_/D
+    paths: slack +0.052 start arrival 1.170 capture clock 1.243 path 0.061 from cor.out_seq[16]$_DFF_P_/Q to patch_seq[16]$_DFFE_PP_/D
+    paths: slack +0.053 start arrival 1.225 capture clock 1.239 path 0.002 from cor.b_next[129]$_DFF_P_/Q to store_b.cap_data0[1]$_DFF_P_/SCD
+    paths: slack +0.053 start arrival 1.208 capture clock 1.231 path 0.004 from cor.peak_y[0]$_DFF_P_/Q to cor.post_tile[1]$_DFFE_PN0P_/SCD
+    paths: slack +0.053 start arrival 1.157 capture clock 1.227 path 0.059 from cor.out_seq[10]$_DFF_P_/Q to patch_seq[10]$_DFFE_PP_/D
+    paths: slack +0.054 start arrival 1.180 capture clock 1.253 path 0.064 from cor.out_seq[23]$_DFF_P_/Q to patch_seq[23]$_DFFE_PP_/D
+    paths: slack +0.054 start arrival 1.172 capture clock 1.245 path 0.062 from cor.out_seq[0]$_DFF_P_/Q to patch_seq[0]$_DFFE_PP_/D
+    paths: slack +0.055 start arrival 1.159 capture clock 1.228 path 0.060 from cor.out_seq[11]$_DFF_P_/Q to patch_seq[11]$_DFFE_PP_/D
+    ports: image streams in       min slack +0.036 ns from res_ready to results.res_valid$_DFFE_PN0P_/D
+    ports: results and ready out  min slack +0.304 ns from results.res_data[0]$_DFFE_PP_/Q to res_data[0]
+    ports: AHB-Lite in            min slack +0.137 ns from hwdata[1] to regs.cfg_phase[1]$_DFF_PN0_/D
+    ports: AHB-Lite out           min slack +0.152 ns from regs.hresp$_DFF_PN0_/Q to hresp
+    ports: pass-through in        min slack +0.078 ns from pass_in_data[36] to pass.mid_data[36]$_DFF_P_/D
+    ports: pass-through out       min slack +0.387 ns from pass.out_data[109]$_DFF_P_/Q to pass_out_data[109]
+    ports: scan in                min slack +0.078 ns from scan_in[7] to results.store[234]$_DFFE_PP_/SCD
+    ports: scan out               min slack +0.136 ns from unwrap.visited[378]$_SDFFE_PP0P_/Q to scan_out[3]
+
+Excerpt before the first ECO round, hold at the fast corner (first ten)::
+
+    paths: slack -0.062 start arrival 0.996 capture clock 1.267 path 0.163 from img_b_data[36] to store_b.write_data[36]$_DFFE_PP_/D
+    paths: slack -0.058 start arrival 0.996 capture clock 1.267 path 0.167 from img_b_data[33] to store_b.write_data[33]$_DFFE_PP_/D
+    paths: slack -0.057 start arrival 1.124 capture clock 1.244 path 0.001 from resample.lines[2652]$_DFF_P_/Q to patch_offset_x[6]$_DFFE_PP_/SCD
+    paths: slack -0.054 start arrival 1.110 capture clock 1.224 path 0.001 from unwrap.line[177]$_DFFE_PP_/Q to results.store[214]$_DFFE_PP_/SCD
+    paths: slack -0.053 start arrival 1.119 capture clock 1.238 path 0.002 from ifg.cordic.tag[146]$_DFF_P_/Q to cor.post_state[2]$_DFF_PN0_/SCD
+    paths: slack -0.053 start arrival 1.120 capture clock 1.231 path 0.000 from unwrap.line[98]$_DFFE_PP_/Q to results.store[33]$_DFFE_PP_/SCD
+    paths: slack -0.051 start arrival 1.118 capture clock 1.228 path 0.000 from unwrap.line[151]$_DFFE_PP_/Q to results.store[129]$_DFFE_PP_/SCD
+    paths: slack -0.044 start arrival 1.127 capture clock 1.231 path 0.001 from unwrap.line[111]$_DFFE_PP_/Q to results.store[225]$_DFFE_PP_/SCD
+    paths: slack -0.043 start arrival 1.148 capture clock 1.253 path 0.001 from ifg.cordic.tag[242]$_DFF_P_/Q to cor.offset_x[1]$_SDFFCE_PP0P_/SCD
+    paths: slack -0.042 start arrival 1.145 capture clock 1.246 path 0.001 from ifg.cordic.tag[462]$_DFF_P_/Q to cor.total_x[2]$_SDFFE_PP0P_/SCD
