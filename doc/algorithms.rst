@@ -199,15 +199,15 @@ Unwrapping
 
 The phase map holds one 16-bit word per cell:
 
-=========  ==================================
-bits       content
-=========  ==================================
-``[15:4]`` wrapped phase ``w`` (2 pi = 4,096)
-``[3]``    mask
-``[2]``    residue
-``[1]``    cut
-``[0]``    reserved, written as 0
-=========  ==================================
+===========  ==================================
+bits         content
+===========  ==================================
+``[15:4]``   wrapped phase ``w`` (2 pi = 4,096)
+``[3]``      mask
+``[2]``      residue
+``[1]``      cut
+``[0]``      reserved, written as 0
+===========  ==================================
 
 The wrapped difference from phase ``a`` to phase ``b`` is::
 

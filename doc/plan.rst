@@ -18,30 +18,30 @@ clocking that follow from them.
 Units and data flow
 -------------------
 
-================  ==========  ===================================================
-unit              clock       function
-================  ==========  ===================================================
-``patch_loader``  core        accepts both image streams, writes the free buffer
-                              of each array, tracks buffer ownership, stages the
-                              configuration and starts each patch
-``patch_store``   core        one per array: four ``sram_512x64``, an address
-                  (x2)        register and a 64-bit capture register per buffer,
-                              the bank mux ahead of each capture register
-``correlator``    core        ``LANES`` x ``corr_lane``, lag sums, the squared
-                              magnitude table, peak pick, ``subpixel_fit``
-                              and the patch offset
-``resampler``     core        range filter, a line buffer of four filtered lines
-                              in registers, azimuth filter, one pixel pair a
-                              cycle to the interferogram
-``interferogram`` core        products, 2 by 2 multilook, ``cordic_vector``,
-                              coherence divider, phase map writes
-``unwrapper``     core        residues, branch cuts, flood fill and sweep, on the
-                              phase map and queue macros
-``result_stream`` core        result FIFO, trailer, ``res_*``
-``ahb_regs``      hclk        AHB-Lite slave, configuration and status,
-                              enable and status crossings
-``pass_pipe``     pass        two 129-bit stages of the receive front end
-================  ==========  ===================================================
+==================  ==========  ===================================================
+unit                clock       function
+==================  ==========  ===================================================
+``patch_loader``    core        accepts both image streams, writes the free buffer
+                                of each array, tracks buffer ownership, stages the
+                                configuration and starts each patch
+``patch_store``     core        one per array: four ``sram_512x64``, an address
+                    (x2)        register and a 64-bit capture register per buffer,
+                                the bank mux ahead of each capture register
+``correlator``      core        ``LANES`` x ``corr_lane``, lag sums, the squared
+                                magnitude table, peak pick, ``subpixel_fit``
+                                and the patch offset
+``resampler``       core        range filter, a line buffer of four filtered lines
+                                in registers, azimuth filter, one pixel pair a
+                                cycle to the interferogram
+``interferogram``   core        products, 2 by 2 multilook, ``cordic_vector``,
+                                coherence divider, phase map writes
+``unwrapper``       core        residues, branch cuts, flood fill and sweep, on the
+                                phase map and queue macros
+``result_stream``   core        result FIFO, trailer, ``res_*``
+``ahb_regs``        hclk        AHB-Lite slave, configuration and status,
+                                enable and status crossings
+``pass_pipe``       pass        two 129-bit stages of the receive front end
+==================  ==========  ===================================================
 
 The wrappers ``sram_512x64``, ``sram_2p_512x16``, ``clock_gate``,
 ``cdc_sync`` and ``reset_sync`` hold the macros, the kit's clock-gate
@@ -50,18 +50,18 @@ cell and the synchronizers.
 Memories
 --------
 
-=====================  ==================================  =====  ====================================
-use                    macro                               count  organization
-=====================  ==================================  =====  ====================================
-image buffers A and B  ``RM_IHPSG13_1P_512x64_c2_bm_bist`` 8      per array: buffers 0 and 1, each of
-                       (784.48 x 191.34 um)                       bank 0 (lines 0 to 31) and bank 1
-                                                                  (lines 32 to 63)
-phase map              ``RM_IHPSG13_2P_512x16_c2_bm_bist`` 1      one word per cell
+=====================  ====================================  =====  ====================================
+use                    macro                                 count  organization
+=====================  ====================================  =====  ====================================
+image buffers A and B  ``RM_IHPSG13_1P_512x64_c2_bm_bist``   8      per array: buffers 0 and 1, each of
+                       (784.48 x 191.34 um)                         bank 0 (lines 0 to 31) and bank 1
+                                                                    (lines 32 to 63)
+phase map              ``RM_IHPSG13_2P_512x16_c2_bm_bist``   1      one word per cell
                        (402.61 x 219.77 um)
-fill queue             ``RM_IHPSG13_2P_512x16_c2_bm_bist`` 1      residue list, then the fill queue:
-                                                                  cell in ``[8:0]``, ``k`` in
-                                                                  ``[15:9]``
-=====================  ==================================  =====  ====================================
+fill queue             ``RM_IHPSG13_2P_512x16_c2_bm_bist``   1      residue list, then the fill queue:
+                                                                    cell in ``[8:0]``, ``k`` in
+                                                                    ``[15:9]``
+=====================  ====================================  =====  ====================================
 
 The 1024 x 64 macro of the earlier memory release is withdrawn and is
 never instantiated. The BIST inputs of every macro are tied inactive,
@@ -275,21 +275,21 @@ port                   dir    meaning
 Correlator
 ~~~~~~~~~~
 
-=========================  =====  ===============================================
-port                       dir    meaning
-=========================  =====  ===============================================
-``start``, ``start_buf``   in     from the loader, with its copies and sequence
+===========================  =====  ===============================================
+port                         dir    meaning
+===========================  =====  ===============================================
+``start``, ``start_buf``     in     from the loader, with its copies and sequence
 ``cfg_fit`` ...
-``a_rd_en``, ``a_addr``    out    read requests to both stores (buffer
-``b_rd_en``, ``b_addr``           ``start_buf``)
-``a_word[63:0]``           in     selected capture register of A
-``b_word[63:0]``           in     selected capture register of B
-``free``                   out    high when no patch is held
-``done``                   out    high from ``E_C`` until ``take``
-``take``                   in     pulse: stage R starts with this patch
-``offset_x``, ``offset_y`` out    ``OX``, ``OY`` (signed 16 bits)
-``tile_edge[3:0]`` ...     out    trailer fields 2 and 7, and the patch's copies
-=========================  =====  ===============================================
+``a_rd_en``, ``a_addr``      out    read requests to both stores (buffer
+``b_rd_en``, ``b_addr``             ``start_buf``)
+``a_word[63:0]``             in     selected capture register of A
+``b_word[63:0]``             in     selected capture register of B
+``free``                     out    high when no patch is held
+``done``                     out    high from ``E_C`` until ``take``
+``take``                     in     pulse: stage R starts with this patch
+``offset_x``, ``offset_y``   out    ``OX``, ``OY`` (signed 16 bits)
+``tile_edge[3:0]`` ...       out    trailer fields 2 and 7, and the patch's copies
+===========================  =====  ===============================================
 
 ``corr_lane`` forms one complex product a cycle and keeps five complex
 accumulators, one for each ``dx``. Step ``(tile, dy, row)`` takes

@@ -54,43 +54,43 @@ Test runs
 The testbench selects a run with ``+test=NAME``. A pass-through
 scoreboard runs in every run.
 
-===============  =============================================================  ======================
-run              what it shows                                                  review rows
-===============  =============================================================  ======================
-``workload``     four pairs back to back, every record and latency against the  R1, throughput, power
+===============  ===============================================================  ======================
+run              what it shows                                                    review rows
+===============  ===============================================================  ======================
+``workload``     four pairs back to back, every record and latency against the    R1, throughput, power
                  model; prints ``FIGURE cycles_per_patch N``
-``stalls``       valid gaps on both image streams and random ``res_ready``;     
+``stalls``       valid gaps on both image streams and random ``res_ready``;       
                  records exact, latency at least the model's
-``ahb``          register access, reset values, ERROR cases, back-to-back       R5
+``ahb``          register access, reset values, ERROR cases, back-to-back         R5
                  transfers with no idle cycle
-``offsets``      offsets of 0, +1/16, +1.8, -1.8, +2.5 and -2.5 pixels on both  R8
+``offsets``      offsets of 0, +1/16, +1.8, -1.8, +2.5 and -2.5 pixels on both    R8
                  axes, records cell by cell
-``ramp``         azimuth phase ramp, each cell index exactly once               R7
-``corridor``     a residue-free patch and a patch whose cuts leave a one-cell   R2, silent tile
+``ramp``         azimuth phase ramp, each cell index exactly once                 R7
+``corridor``     a residue-free patch and a patch whose cuts leave a one-cell     R2, silent tile
                  corridor, fill cycles and latency; a patch with a silent tile
-``config``       phase offset, fit disabled and a small ``CUT_CAP``; a disable  staging, status
+``config``       phase offset, fit disabled and a small ``CUT_CAP``; a disable    staging, status
                  within three cycles of staging; status right after an enable
                  change
-``reset_core``   ``core_rst_n`` alone in mid-traffic with A and B at different  R3, misframing
+``reset_core``   ``core_rst_n`` alone in mid-traffic with A and B at different    R3, misframing
                  beats, sources restarted, a beat in the first cycle after
                  release
-``reset_ahb``    ``hresetn`` alone during loading, correlation, the             R3, R4
+``reset_ahb``    ``hresetn`` alone during loading, correlation, the               R3, R4
                  interferogram and the fill; in-flight records against the
                  model; a write and read-back in the first cycle after release
-``reset_pass``   ``pass_rst_n`` alone in mid-traffic, a beat in the first cycle R3
+``reset_pass``   ``pass_rst_n`` alone in mid-traffic, a beat in the first cycle   R3
                  after release
-``reset_min``    every reset at its minimum length, alone and together, from a  R6
+``reset_min``    every reset at its minimum length, alone and together, from a    R6
                  random start and in each cycle of a status transfer
-``corners``      a low-coherence patch with many residues and five regions, B    mutants
-                 equal to A with exactly real sums, half-turn phase stripes, a
-                 cut column that the fill passes at row 31; sixteen records
+``corners``      a low-coherence patch with many residues and five regions,       mutants
+                 B equal to A with exactly real sums, half-turn phase stripes,
+                 a cut column that the fill passes at row 31; sixteen records
                  without a reset and the STATUS record count
-===============  =============================================================  ======================
+===============  ===============================================================  ======================
 
 Surviving mutants
 -----------------
 
-Four mutants that the testbench cannot catch are proved equivalent to
+Six mutants that the testbench cannot catch are proved equivalent to
 the RTL at module level (``make prove-mutants``, CI step
 ``prove-mutants``). Each mutant is a patch in
 ``tests/cases/mutants/``, applied to a copy of its module and compared

@@ -127,3 +127,77 @@ and the moved port with the shorter trunk (0.600 ns on the final
 layout). None reaches 0.35 ns. What limits it is groups of registers
 that arrive late together, chiefly the image write and capture
 registers of the patch stores, with no leaf near them on time.
+
+clock-4: the planned tree with its electrical misses mended
+-----------------------------------------------------------
+
+The tree of clock-2 failed sign-off's fanout and slew limits in
+closure-1. Both causes were mended in the tree stage and the second ECO
+round (commit 9fbce92), and the layout was built again from synthesis in
+the working copy with 8 threads (runs/signoff.rst, closure-2):
+
+* After the tree is built, every clock net with more than eight loads is
+  split. Its loads are halved along the longer side of their box until
+  each part has at most eight, and each part gets an ``sg13g2_buf_8`` at
+  its centre. Ten gated-branch roots of 16 or 32 loads took 26 buffers::
+
+      cts: clknet_0_pass.first_clk of 32 loads split in 4
+      cts: clknet_0_cor.recent_clk of 32 loads split in 4
+      cts: clknet_0_hclk of 16 loads split in 2
+      cts: 26 buffers split clock nets over the fanout limit
+
+* The tree builder moves each clock gate to the middle of its registers,
+  up to 450 um (``cor.u_b_next_gate`` from x = 1,323 to 1,773 um), which
+  stretched the gates' test-enable and enable nets. Their slew reached
+  1.44 ns on the placement estimate, and repair after the tree only
+  repaired timing. ``repair_design`` now runs after the balancing, and
+  found 33 slew and 4 capacitance violations.
+* The second ECO round upsizes the driver of any pin over the slew limit
+  on the extracted wires, not only of macro pins. It took two buffers of
+  the test-enable tree from ``sg13g2_buf_1`` to ``sg13g2_buf_4``
+  (``place41499/A`` at 1.372 ns).
+
+The read ports of the map and the fill queue also lead by more, with
+targets of 0.4 and 0.2 ns in ``flow/cts_balance.tcl`` (runs/paths.rst).
+
+The table compares the final layouts with sign-off's extracted
+parasitics: signoff-7 by clock-3, and this build by ``make checks-final``,
+whose clock report now reads the SPEF of the hand-off views. Sign-off's
+own figures of both builds are in runs/signoff.rst.
+
+===============================  ======================  ======================
+figure                           signoff-7 (route-6)     planned tree
+===============================  ======================  ======================
+core_clk slow min, mean, max     3.227, 3.510, 3.960 ns  2.132, 2.412, 2.873 ns
+core_clk slow skew               0.732 ns                0.742 ns
+core_clk fast min, mean, max     1.468, 1.580, 1.768 ns  0.962, 1.065, 1.302 ns
+core_clk fast skew               0.300 ns                0.340 ns
+hclk slow, fast mean (skew)      0.443 (0.010),          0.529 (0.011),
+                                 0.192 (0.010) ns        0.225 (0.009) ns
+pass_clk slow, fast mean (skew)  0.981 (0.021),          1.052 (0.059),
+                                 0.424 (0.016) ns        0.448 (0.038) ns
+core_clk levels from the port    not counted             10 to 21
+core_clk clock buffers, gates    not counted             3,539, 43
+clock power on the workload      33.7 of 79.3 mW         22.8 of 68.3 mW
+hold buffers added, by stage     2,759, 311, 379         2,389, 599, 141, 1
+setup slack, slow corner         +0.010 ns               +0.138 ns
+hold slack, fast corner          +0.051 ns               +0.051 ns
+===============================  ======================  ======================
+
+Hold buffers are counted as the tree stage, global routing and each ECO
+round add them (signoff-7 had one ECO round).
+
+Insertion fell by 1.1 ns at the slow corner and by 0.5 ns at the fast
+one, and the clock network takes 10.9 mW less. The skew did not
+improve. At the slow corner it is 0.742 ns, and at the fast corner
+0.340 ns, within the plan's 0.35 ns. The earliest registers are the
+CORDIC stages of the interferogram unit and the latest the capture and
+write registers of ``store_a``, which sit in the pin channel of the
+buffer column, as in clock-2. This is the fourth attempt at the skew
+target, after the branch raising, the leaf evening and the moved port.
+None reached 0.35 ns at the slow corner, so the target stays open in
+``signoff/pending`` with this figure, while sign-off's port skew and all
+slacks pass.
+
+The global route added 599 hold buffers, against 1 in closure-1 and
+311 on signoff-7. Where they stand was not examined.
