@@ -291,3 +291,59 @@ eight loads within a 40 um square, which freed about 94,800 um2
 failed, the planned tree and the shared ties stay on branch ``closure``
 and the base flow still builds the layout of signoff-7. The figures of
 ``runs/signoff.csv`` are those of signoff-7.
+
+closure-2: sign-off of the planned tree in the working build
+------------------------------------------------------------
+
+The tree of closure-1 with its two misses mended (commit 9fbce92,
+runs/clock.rst, clock-4) was built from synthesis in the working copy,
+which sits beside the lock, with an empty build folder and 8 threads.
+The tree stage ran twice, because the first build showed the clock
+gates' stretched enable nets and was stopped in global routing. The
+views were built and copied into ``views/`` (``make views-commit``), and
+``signoff run signoff/icb_engine.toml --record`` ran at commit 0985a5d,
+whose flow is that of 9fbce92, in 28 minutes::
+
+    PASS  rebuilt      5 of 5 items passed, 1 s
+    PASS  electrical   19 of 19 items passed, 456 s
+    PASS  slack        42 of 42 items passed, 462 s
+    PASS  clocks       22 of 22 items passed, 737 s
+    PASS  ir           2 of 2 items passed, 966 s
+    PASS  lvs          11 of 11 items passed, 1301 s
+    PASS  drc          3 of 3 items passed, 1517 s
+    SIGNOFF PASS icb_engine: 30 passed; not applicable: frozen, levels, faults, record
+
+The lock and the outline goal passed. The record check wrote the
+figures of ``runs/signoff.csv`` and did not compare them. The project's
+checks passed (``make -k checks-synth checks-placed checks-bad
+checks-final``), except the clock report, which fails on its own skew
+target of 0.35 ns at the slow corner (``signoff/pending``).
+
+==================================  ===================  ==================  ==================
+figure                              signoff-7 (route-6)  closure-1           closure-2
+==================================  ===================  ==================  ==================
+setup, func, slow, typ, fast        +0.010 ns (slow)     +0.064 ns (slow)    +0.138, +2.297, +3.255 ns
+hold, func, slow, typ, fast         +0.051 ns (fast)     +0.051 ns (fast)    +0.080, +0.104, +0.051 ns
+setup, shift, slow                  +24.98 ns            +24.60 ns           +24.52 ns
+TNS, every mode and corner          0                    0                   0
+core_clk mean, slow, typ, fast      3.51 ns (slow)       2.40 ns (slow)      2.41, 1.55, 1.07 ns
+port skew, core_clk, slow           0.34 ns              not kept            0.417 ns
+power on the workload               79.3 mW              68.3 mW             68.3 mW
+of it, clock network                33.7 mW              22.7 mW             22.8 mW
+cell area                           2.054 mm2            1.878 mm2           1.876 mm2
+placed cells                        117,750              103,770             103,636
+final utilization                   58.0%                55.1%               55.0%
+wire length                         5.19 m               5.10 m              5.10 m
+static drop, VDD and VSS            0.08%, 0.11%         0.14%               0.135%, 0.090%
+DRC, LVS, antenna, router           0, clean, 0, 0       0, clean, 0, 0      0, clean, 0, 0
+electrical                          pass                 fanout, slew fail   pass
+verdict                             SIGNOFF PASS         SIGNOFF FAIL        SIGNOFF PASS
+==================================  ===================  ==================  ==================
+
+The electrical check passed with the split clock nets and the repaired
+gate nets. Setup gained 0.074 ns on closure-1 from the larger leads of
+the map's and the queue's read ports (runs/paths.rst). The core_clk
+port skew rose from 0.34 to 0.417 ns against sign-off's 0.5 ns, from the
+capture and write registers of ``store_a``, which are also the latest
+registers of the clock report. This build is the base of the release
+run.

@@ -11,61 +11,73 @@ single-port buffers and two 512x16 two-port memories). The withdrawn
 
 ![Placement by unit](runs/placement.png)
 
-The picture shows the final placement of signoff-7 by unit
+The picture shows the final placement of route-8 by unit
 (`flow/unit_png.py`): the A buffer column in the west and the B column in
 the east with each buffer's banks facing across a pin channel, the phase
 map and fill queue in the south, and the pins as ticks on their edges.
 
-**Status: signed off on the layout of signoff-7.** Run signoff-7 was
-`make signoff` from a clean checkout of commit 2b6c9cd. It rebuilt
-everything to GDS in 2 h 52 min, ECO rounds included, ran the project's
-checks and the whole sign-off command, and ended in SIGNOFF PASS with 30
-checks passed and lock, frozen, levels and faults not applicable
-(runs/signoff.rst). `make signoff` still exits with an error, because the
-project's own clock report misses the plan's skew target. The later
-commits on `main` add tests, the hand-off views, records and reports, and
-change no RTL, constraint or flow stage, so `make` builds the same layout.
-Release 1.0 has not been cut.
+**Status: signed off on the layout of route-8, with a planned clock
+tree.** The base flow builds the tree from the placement: the clock port
+beside the map macros, buffers every 300 um with `sg13g2_buf_16` trunks
+and `sg13g2_buf_8` leaves, gated branches raised or delayed to the
+clock's mean, clock nets split to at most eight loads, and the read ports
+of the map and the fill queue leading their unit (runs/clock.rst,
+clock-2 and clock-4). Ties are shared by up to eight loads in a 40 um
+square. Run closure-2, `signoff run --record` on the layout that the
+working copy built from synthesis (flow of commit 9fbce92, run at commit
+0985a5d), gave SIGNOFF PASS with 30 checks passed and the lock compared
+(runs/signoff.rst). Against signoff-7, setup slack rose from +0.010 to
++0.138 ns, `core_clk` insertion fell from 3.51 to 2.41 ns (mean, slow
+corner), power on the workload from 79.3 to 68.3 mW and the clock
+network's share from 33.7 to 22.8 mW. `make signoff` still exits with an
+error, because the project's own clock report misses the plan's skew
+target of 0.35 ns at the slow corner (0.742 ns), the one row of
+`signoff/pending`.
 
-A planned clock tree with shared tie cells is under trial on branch
-`closure` (commit cea5189). Its whole run closure-1, `make signoff` in a
-fresh clone beside the working copy, ended in SIGNOFF FAIL on one check:
-ten gated-branch root buffers drive 32 leaves against the fanout limit
-of 8, and one test-enable net has 1.598 ns of slew against 1 ns. It met
-everything else, with the lock compared: setup +0.064 ns, hold
-+0.051 ns, 68.3 mW on the workload of which 22.7 mW clock (79.3 and
-33.7 mW on signoff-7), 3,136 tie cells instead of 16,193 and 1.878 mm2
-of cells instead of 2.054. That tree becomes the base only after a whole
-run passes on it.
+Release 1.0 is being cut from commit c882e50 by run release-1, `make
+signoff`, `make views` and `signoff run --release` in a fresh clone
+beside the working copy. Its verdict is not recorded yet.
 
 ## Targets and results
 
 Figures of routed runs come from the sign-off run named, on the database
-of that run.
+of that run. closure-2 is `signoff run --record` at commit 0985a5d on
+the route-8 layout (flow of commit 9fbce92).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | at most 12,288 cycles per patch | 8,751 (`LANES` = 3) | signoff-7 |
-| per-patch latency | equal to the reference model | equal for every patch of all twelve runs | signoff-7 (bench) |
-| testbench | every run passes | 12 of 12, also on the synthesized and final netlists | signoff-7 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | signoff-7 |
-| coverage | 90% lines and branches | 98.1% lines, 97.1% branches | signoff-7 |
-| cells | about 32,000 (limit 64,000, synthesis at most 1.5 times) | 81,625 logic cells, 163,529 with buffers and ties (size check passed); 117,750 placed cells without fill, 14,872 registers | signoff-7 |
-| placed timing for the trial netlist | WNS no worse than -0.42 ns | -0.15 ns (place-3), +0.04 ns (place-4) | place-3, commit 6cbcadb; place-4, commit 5eb12e8 |
-| core_clk | 118 MHz, no setup or hold violation (slow corner, OCV) | setup +0.010 ns (slow), hold +0.051 ns (fast), both modes at all three corners | signoff-7 |
-| utilization | 52% at the floorplan | 52.0% at the floorplan, 58.0% in the final layout | signoff-7, `checks/outline.py` |
-| outline | width to height 1.4 | 2,875.68 x 2,056.32 um core (1.398), die 2,895.84 x 2,079.00 um | signoff-7 |
-| patch-buffer read | exactly 3 cycles | 3 register stages for each of the eight buffer macros (`checks/buffer_read.py`) | signoff-7 synthesized netlist |
-| withdrawn 1024x64 macro | none in netlist, DEF, GDS | none in any (`checks/withdrawn.py`) | signoff-7 |
-| no unknown control output after reset | four-state simulation | all six control outputs known and idle after reset, and known through one whole patch after enable, record equal to the model (`checks/reset_xsim.sh`) | closure-1 synthesized netlist (same RTL and synthesis as signoff-7) |
-| scan | ten chains, shifted end to end | chains of 1,816 or 1,817, 82 and 258 flops, all shift (`checks/scan_shift.sh`) | signoff-7 final database |
-| static IR drop | 3% per rail | 0.11% on VSS (1.34 mV), 0.08% on VDD, fed at the assumed chip grid of *Integration notes* | signoff-7 |
-| power | reported | 79.3 mW on the workload, 33.7 mW of it in the clock network | signoff-7 |
-| DRC, LVS | clean | 0 markers of the kit's main rules (590 rules), LVS clean (0 opens, 0 shorts), 0 router violations, 0 antenna violations | signoff-7 |
-| clock skew and insertion (own target) | 0.35 ns skew | core_clk 0.68 ns skew, 3.96 to 4.64 ns insertion at the slow corner (0.47 ns fast); hclk 0.009 ns; pass_clk 0.021 ns | signoff-7, `flow/clock_report.tcl` |
+| throughput | at most 12,288 cycles per patch | 8,751 (`LANES` = 3) | closure-2 |
+| per-patch latency | equal to the reference model | equal for every patch of all twelve runs | closure-2 (bench) |
+| testbench | every run passes | 12 of 12, also on the synthesized and final netlists from four start states | closure-2 |
+| mutants | 85% of all, 70% in control | 26 of 30 (86.7%), 18 of 20 in control (90%); the six survivors proved equivalent at module level (`make prove-mutants`) | closure-2, proofs-3 |
+| coverage | 90% lines and branches | 98.1% lines, 97.1% branches | closure-2 |
+| cells | about 32,000 (limit 64,000, synthesis at most 1.5 times) | 81,625 logic cells, 163,529 with buffers and ties (size check passed); 103,636 placed cells without fill, 14,872 registers | closure-2 |
+| core_clk | 118 MHz, no setup or hold violation (slow corner, OCV) | setup +0.138 ns (slow), +2.297 (typical), +3.255 (fast); hold +0.080 (slow), +0.051 ns (fast); TNS 0 in both modes at all three corners; shift setup +24.52 ns | closure-2 |
+| utilization | 52% at the floorplan | 52.0% at the floorplan, 55.0% in the final layout | closure-2, `checks/outline.py` |
+| outline | width to height 1.4, die at most 6,020,452 um2 | 2,875.68 x 2,056.32 um core (1.398), die 2,895.84 x 2,079.00 um (6,020,451 um2) | closure-2 |
+| patch-buffer read | exactly 3 cycles | 3 register stages for each of the eight buffer macros (`checks/buffer_read.py`) | route-8 synthesized netlist |
+| withdrawn 1024x64 macro | none in netlist, DEF, GDS | none in any (`checks/withdrawn.py`) | route-8 |
+| no unknown control output after reset | four-state simulation | all six control outputs known and idle after reset, and known through one whole patch after enable, record equal to the model (`checks/reset_xsim.sh`) | route-8 synthesized netlist |
+| scan | ten chains, shifted end to end | chains of 1,816 or 1,817, 82 and 258 flops, all shift (`checks/scan_shift.sh`) | route-8 final database |
+| static IR drop | 3% per rail | 0.135% on VDD (1.62 mV), 0.090% on VSS, fed at the assumed chip grid of *Integration notes* | closure-2 |
+| power | reported | 68.3 mW on the workload, 22.8 mW of it in the clock network | closure-2 |
+| DRC, LVS | clean | 0 markers of the kit's main rules (590 rules), LVS clean (0 opens, 0 shorts), 0 router violations, 0 antenna violations | closure-2 |
+| port skew | at most 0.5 ns from the clock's mean | core_clk 0.417 ns (slow), pass_clk 0.048 ns, hclk 0.006 ns | closure-2 |
+| clock skew and insertion (own target) | 0.35 ns skew | core_clk 0.742 ns skew, 2.13 to 2.87 ns insertion at the slow corner, 0.340 ns at the fast corner; hclk 0.011 ns; pass_clk 0.059 ns (extracted wires) | clock-4, `flow/clock_report.tcl` |
 
 ## What is open
 
+- **Clock skew.** `core_clk` skew is 0.742 ns at the slow corner against
+  the plan's own target of 0.35 ns, and `flow/clock_report.tcl` fails on
+  it (row `clock_skew` of `signoff/pending`). At the fast corner it is
+  0.340 ns, within the target. Four attempts are recorded in
+  runs/clock.rst: raising late gated branches, evening out single
+  leaves, the moved clock port with buffers every 300 um, and the split
+  roots of clock-4. What limits it is groups of registers that arrive
+  late together, chiefly the capture and write registers of `store_a`
+  in the buffer column's pin channel, while the CORDIC stages arrive
+  early. Sign-off's port skew (0.417 ns against 0.5 ns), clock slew and
+  all slacks pass.
 - **Sign-off scope.** The DRC ran the kit's main rules. The additional
   rules are left out (`[decks] extra_rules = false`), as the command
   does at a release above 10,000 cells, since two of their decks had not
@@ -73,57 +85,26 @@ of that run.
   not run, because metal fill is left to the chip (*Integration notes*,
   Fill). The rtl comparison rests on random cycles for 105 multiplier
   points, as its note says.
-- **Setup margin.** The worst setup path keeps 10 ps at the slow corner
-  on signoff-7, from the fill queue's read data to the unwrapper's head
-  register (review row R17), and +0.064 ns on closure-1. The 20 worst
-  setup paths of signoff-7 (`flow/worst_paths.tcl` with its extracted
-  SPEF) all but two start at the read data of the fill queue or the
-  phase map and end in the unwrapper. The cause is the read loop through
-  the map that the plan keeps unregistered. The plan lets the map's read
-  port lead by 0.5 ns and the other macro clocks by 0.3 ns, and the fill
-  queue's clock leads by only 0.06 ns today, so a larger lead target for
-  the fill queue in `flow/cts_balance.tcl` is the next change. It was
-  not made in this run.
-- **Planned tree (branch `closure`).** Fanout 32 on ten gated-branch root
-  buffers and 1.598 ns of slew on the test-enable net of
-  `resample.chain_gate` (closure-1). The first comes from the 300 um
-  buffer distance, under which a small branch gets no branching level.
-  The next change is to split those roots to at most eight loads after
-  the tree is built and to repair the slew of the test-enable nets, then
-  a new whole run.
-- **Clock skew.** The tree of signoff-7 keeps `core_clk` skew at 0.68 ns
-  at the slow corner against the plan's own target of 0.35 ns, and
-  `flow/clock_report.tcl` fails on it (row `clock_skew` of
-  `signoff/pending`). Three attempts are recorded in runs/clock.rst
-  (clock-2): raising late gated branches, evening out single leaves, and
-  moving the clock port beside the map macros with buffers every 300 um.
-  The best, closure-1, has 0.600 ns (slow) and 0.459 ns (fast) with
-  insertion 2.71 to 3.31 ns against 3.96 to 4.64 ns. What limits it is
-  groups of registers that arrive late together, chiefly the image
-  write and capture registers of the patch stores. Sign-off's port skew
-  (0.34 ns against 0.5 ns), clock slew and all slacks pass.
+- **Setup margin.** +0.138 ns at the slow corner. 15 of the 20 worst
+  setup paths start at the read data of the phase map or the fill queue
+  and end in the unwrapper, and 5 are the resampler's azimuth filter
+  (runs/paths.rst). The `B` ports of the two macros are not led, because
+  they also write.
 - **Pass-through placement.** Both pipeline stages of the pass-through
   bus are placed by the west edge (runs/placement.png), where the plan
-  puts stage 2 by the east pins. The east outputs still keep 2.395 ns of
-  their budget (*Integration notes*, run ports-1). No placement
-  constraint holds stage 2 in the east yet.
-- **Clock report estimate.** `make clock-report` estimates wires from
-  the placement. With sign-off's extracted parasitics the same layout
-  gives a `core_clk` mean of 3.51 ns against 4.18 ns (clock-3).
-- **Mutants.** Of six survivors, four are proved at module level by
-  `make prove-mutants`: 6 is equivalent, 7 gives the same output
-  whenever `ready` is high, 14 is equivalent after the first clock edge
-  inside a reset, and 99 (patch store bank enable) is equivalent under
-  the write and read order of *Interface* (proofs-2). Mutant 95 was still
-  undecided after 400 s and is not committed; 21 needs the unwrapper's
-  gated clock modelled and was not tried. Both remain reasoned, not
-  proved (runs/mutants.rst).
-- **Views.** `make views` builds and reads back every hand-off view. The
-  committed abstract and models are those of the signoff-7 layout. The
-  abstract was read back in OpenROAD only, not in a chip-level router.
-- **CI time.** CI on a clean checkout of commit cea5189 passed in
-  16 minutes (run ci-11). The four-state simulation of one patch added
-  about 4 minutes to the project's checks and their bad inputs.
+  puts stage 2 by the east pins. The east outputs still keep 2.464 ns of
+  their budget (paths-1). No placement constraint holds stage 2 in the
+  east yet.
+- **Clock report estimate at the tree stage.** `make clock-report` on
+  the tree stage's database estimates wires from the placement. On the
+  final layout `make checks-final` gives it the extracted SPEF of the
+  views.
+- **Views.** The committed abstract and models are those of the route-8
+  layout. The abstract was read back in OpenROAD only, not in a
+  chip-level router.
+- **CI time.** CI on a clean checkout of commit c882e50 passed in 16
+  minutes (run ci-13), beside a whole run and with the flow at 6
+  threads. The two new mutant proofs added about 1.5 minutes.
 
 ## RTL freeze
 
@@ -157,8 +138,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in
 | `make cts`, `make route`, `make finish` | clock trees, routing, the two ECO rounds (`flow/eco.tcl`, `flow/eco_pins.tcl`) on the extracted layout, and the final database, DEF and GDS |
 | `make views` | the hand-off views of the final layout into `build/views/base/`: GDS, netlists with and without supply pins, LEF abstract, Liberty and SPEF at the slow, typical and fast corners, SDC of the `func` and `shift` modes, each read back (views/README.md); `make views-commit` copies the abstract and the models into `views/` |
 | `make signoff` | rebuilds everything to GDS and the views, then runs the project's checks and the whole sign-off run, in about 3 hours with 8 threads; it exits non-zero while the own clock skew target is missed, though sign-off passes. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `make clock-report` | insertion delay, skew, tree size and levels per clock, and the macro clock leads, on `ICB_CLOCK_ODB` (placement estimate of the wires) |
-| `openroad -exit flow/worst_paths.tcl` | the 20 worst setup paths at the slow corner or hold paths at the fast corner of a final database with its SPEF (variables in the script's header) |
+| `make clock-report` | insertion delay, skew, tree size and levels per clock, and the macro clock leads, on `ICB_CLOCK_ODB`, with the SPEF files of `ICB_CLOCK_SPEF_DIR` where given and the placement estimate of the wires otherwise |
+| `openroad -exit flow/worst_paths.tcl` | the 20 worst setup paths at the slow corner or hold paths at the fast corner of a final database with its SPEF, and the worst slack of each port group (variables in the script's header) |
 | `$PYTHON_EXE flow/unit_png.py` | the placement picture by unit, `runs/placement.png` |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from

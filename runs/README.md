@@ -51,3 +51,10 @@ wire estimates and ideal clocks until a clock tree exists.
 | closure-1 | cea5189 | `make signoff` from a fresh clone beside the working copy: SIGNOFF FAIL on electrical (fanout 32 on 10 gated-branch root buffers, slew 1.598 ns on a test-enable net); lock passed | +0.064 | 0 | +0.051 | none | 0 DRC, LVS clean | 1.88 mm2, 103,770 cells | signoff.rst |
 | views-1 | 6772099 on the route-6 layout | make views: every view read back; rebuilt check 5 of 5; the fully closed abstract fails the pin check | | | | | | | |
 | ci-12 | 40b75b0 | CI on a clean checkout, passed in 15.5 minutes | | | | | | | |
+| route-8 | 9fbce92 | final layout of the planned tree with split clock nets and repaired gate nets, built from synthesis in the working copy | +0.138 | 0 | +0.051 | none | 0 router | 1.876 mm2, 103,636 cells | clock.rst |
+| proofs-3 | 5f24a60 | module-level proofs of mutants 21 and 95 passed, their bad inputs refuted; all six survivors proved | | | | | | | mutants.rst |
+| views-2 | 0985a5d on the route-8 layout | make views-commit: views of the planned tree, every view read back | | | | | | | |
+| closure-2 | 0985a5d on route-8 | `signoff run --record`: SIGNOFF PASS, 30 checks passed, lock compared, rebuilt 5 of 5 | +0.138 | 0 | +0.051 | none | 0 DRC, LVS clean | 1.876 mm2, 103,636 cells | signoff.rst |
+| clock-4 | route-8 | clock report with extracted wires: core_clk 2.132 to 2.873 ns slow, skew 0.742 slow and 0.340 fast | | | | | | | clock.rst |
+| paths-1 | route-8 | 20 worst setup and hold paths and port slack, before the first ECO and final | +0.138 | | +0.036 (image input, own script) | | | | paths.rst |
+| ci-13 | c882e50 | CI on a clean checkout, passed in 16 minutes (956 s), beside a whole run, flow with 6 threads | | | | | | | |
