@@ -3,7 +3,7 @@ Integration notes
 
 You receive the engine as one flat hard block of 2,895.84 by 2,079.00 um
 (core 2,875.68 by 2,056.32 um) on IHP SG13G2. It holds ten SRAM macros
-of the kit and 117,750 standard cells besides the filler cells, runs
+of the kit and 103,636 standard cells besides the filler cells, runs
 three asynchronous clocks and has 538 signal pins on its four edges. The
 block routes signals on Metal1 to TopMetal1 and ends its supply grid in
 TopMetal1 straps, which are its supply pins. TopMetal2 is left to you.
@@ -12,14 +12,14 @@ TopMetal1 straps, which are its supply pins. TopMetal2 is left to you.
 
    Final placement by unit, with the macros, the die outline and the
    pins on their edges (``flow/unit_png.py`` on the final DEF of
-   signoff-7). Filler cells are left out.
+   route-8). Filler cells are left out.
 
 Every figure below gives the run it comes from. The runs are listed in
-*Runs*. Run signoff-7 was the whole sign-off on a clean build of commit
-2b6c9cd, and its layout is the one you receive until a release run
-replaces it. Runs clock-3 and ports-1 are static timing runs on that
-layout with the parasitics that sign-off extracted from it for the slow
-and the fast corner (signoff-6). Corners are named as in the kit: slow is 1.08 V and 125 C,
+*Runs*. The layout you receive is route-8, built from synthesis at the
+flow of commit 9fbce92, and run closure-2 is the whole sign-off on it.
+Runs clock-4 and paths-1 are static timing runs on that layout with the
+parasitics that sign-off extracts from it for each corner (``make
+views``). Corners are named as in the kit: slow is 1.08 V and 125 C,
 typical 1.20 V and 25 C, fast 1.32 V and -40 C.
 
 Pins
@@ -32,17 +32,17 @@ edges. Positions are in um from the lower left corner of the die.
 =====  ==========================================  =====  ======  ===============================  =========
 edge   ports                                       pins   layer   position                         run
 =====  ==========================================  =====  ======  ===============================  =========
-north  ``img_a_valid``, ``img_a_ready``,           66     Metal2  x 845.28 to 1,405.92             signoff-7
+north  ``img_a_valid``, ``img_a_ready``,           66     Metal2  x 845.28 to 1,405.92             route-8
        ``img_a_data``
-north  ``img_b_valid``, ``img_b_ready``,           66     Metal2  x 1,474.08 to 2,050.08           signoff-7
+north  ``img_b_valid``, ``img_b_ready``,           66     Metal2  x 1,474.08 to 2,050.08           route-8  
        ``img_b_data``
-south  ``core_clk``, ``core_rst_n``, ``res_*``,    146    Metal2  x 2.40 to 2,777.76, none from    signoff-7
-       AHB-Lite with ``hclk`` and ``hresetn``,                    1,246.56 to 1,649.17
+south  ``core_clk``, ``core_rst_n``, ``res_*``,    146    Metal2  x 2.40 to 2,777.76, none from    route-8  
+       AHB-Lite with ``hclk`` and ``hresetn``,                    1,246.56 to 1,718.88
        ``scan_en``, ``test_mode``, ``scan_in``,
        ``scan_out``
-west   ``pass_clk``, ``pass_rst_n``,               131    Metal3  y 65.94 to 272.58                signoff-7
+west   ``pass_clk``, ``pass_rst_n``,               131    Metal3  y 65.94 to 272.58                route-8  
        ``pass_in_valid``, ``pass_in_data``
-east   ``pass_out_valid``, ``pass_out_data``       129    Metal3  y 84.42 to 265.02                signoff-7
+east   ``pass_out_valid``, ``pass_out_data``       129    Metal3  y 84.42 to 265.02                route-8  
 =====  ==========================================  =====  ======  ===============================  =========
 
 The image pins lie between the two columns of buffer macros. No pin is
@@ -77,21 +77,27 @@ The setup uncertainty is 0.25 ns on ``core_clk``, 0.4 ns on ``hclk`` and
 delays are derated by 5% early and late. In the shift mode every port
 has 10 ns. ``core_rst_n`` is asynchronous and carries no budget.
 
-The worst slack on the ports at these budgets:
+The worst slack on the ports at these budgets, from
+``flow/worst_paths.tcl`` with the project's constraints:
 
 =======================  ====================  ===================  =======
 ports                    setup, slow corner    hold, fast corner    run
 =======================  ====================  ===================  =======
-image streams in         +0.575 ns             +0.054 ns            ports-1
-results and ready out    +1.715 ns             +0.286 ns            ports-1
-AHB-Lite in              +7.646 ns             +0.111 ns            ports-1
-AHB-Lite out             +8.909 ns             +0.145 ns            ports-1
-pass-through in          +3.156 ns             +0.282 ns            ports-1
-pass-through out         +2.395 ns             +0.423 ns            ports-1
+image streams in         +0.595 ns             +0.036 ns            paths-1
+results and ready out    +2.015 ns             +0.304 ns            paths-1
+AHB-Lite in              +4.923 ns             +0.137 ns            paths-1
+AHB-Lite out             +8.912 ns             +0.152 ns            paths-1
+pass-through in          +2.362 ns             +0.078 ns            paths-1
+pass-through out         +2.464 ns             +0.387 ns            paths-1
+scan in                  +2.757 ns             +0.078 ns            paths-1
+scan out                 +2.985 ns             +0.136 ns            paths-1
 =======================  ====================  ===================  =======
 
-The scan ports were not measured in ports-1. Sign-off met setup and
-hold in both modes at every corner (signoff-7).
+Sign-off met setup and hold in both modes at every corner, with a worst
+hold slack of +0.051 ns at the fast corner on a register path
+(closure-2). The image inputs keep the least hold margin, because their
+registers' clock arrives up to 0.16 ns after the clock's mean at the
+fast corner.
 
 Pass-through bus
 ~~~~~~~~~~~~~~~~
@@ -106,11 +112,10 @@ of the 10 ns period ahead of the block and 5.0 ns after it.
 
 The floorplan planned stage 1 by the west pins and stage 2 by the east
 pins. In the final layout both stages are placed by the west edge, in
-the south-west corner of the die (x 34 to 280 um, y 76 to 257 um,
-signoff-7). Stage 2 therefore drives the east pins over about 2.6 mm of
-buffered wire. Its worst path takes 2.40 ns from the register's clock
-pin to ``pass_out_data[11]`` at the slow corner and still keeps 2.395 ns
-of the output budget (ports-1).
+the south-west corner of the die (stage 1 at x 71 to 298 um, stage 2 at
+x 96 to 336 um, y 76 to 265 um, route-8). Stage 2 therefore drives the
+east pins over about 2.6 mm of buffered wire, and its worst output path
+still keeps 2.464 ns of the output budget (paths-1).
 
 Clocks
 ------
@@ -122,10 +127,14 @@ handles every crossing between them.
 ============  ========  =====  ==================  =========  =======
 port          period    shift  edge, position      registers  run
 ============  ========  =====  ==================  =========  =======
-``core_clk``  8.474 ns  40 ns  south, x 23.52      14,532     clock-3
-``hclk``      20.0 ns   40 ns  south, x 2,146.08   82         clock-3
-``pass_clk``  10.0 ns   40 ns  west, y 270.90      258        clock-3
+``core_clk``  8.474 ns  40 ns  south, x 1,207.20   14,532     route-8
+``hclk``      20.0 ns   40 ns  south, x 2,146.08   82         route-8
+``pass_clk``  10.0 ns   40 ns  west, y 270.90      258        route-8
 ============  ========  =====  ==================  =========  =======
+
+The ``core_clk`` port stands beside the phase map and fill queue macros,
+the point of the south edge nearest the middle of its registers, so that
+the wire to the tree's root is short.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -140,30 +149,27 @@ as skew.
 ============  ======  =========  =========  =========  ========  =======
 clock         corner  min        mean       max        skew      run
 ============  ======  =========  =========  =========  ========  =======
-``core_clk``  slow    3.227 ns   3.510 ns   3.960 ns   0.732 ns  clock-3
-``core_clk``  fast    1.468 ns   1.580 ns   1.768 ns   0.300 ns  clock-3
-``hclk``      slow    0.437 ns   0.443 ns   0.447 ns   0.010 ns  clock-3
-``hclk``      fast    0.186 ns   0.192 ns   0.195 ns   0.010 ns  clock-3
-``pass_clk``  slow    0.970 ns   0.981 ns   0.992 ns   0.021 ns  clock-3
-``pass_clk``  fast    0.418 ns   0.424 ns   0.434 ns   0.016 ns  clock-3
+``core_clk``  slow    2.132 ns   2.412 ns   2.873 ns   0.742 ns  clock-4
+``core_clk``  fast    0.962 ns   1.065 ns   1.302 ns   0.340 ns  clock-4
+``hclk``      slow    0.523 ns   0.529 ns   0.534 ns   0.011 ns  clock-4
+``hclk``      fast    0.219 ns   0.225 ns   0.228 ns   0.009 ns  clock-4
+``pass_clk``  slow    1.041 ns   1.052 ns   1.099 ns   0.059 ns  clock-4
+``pass_clk``  fast    0.442 ns   0.448 ns   0.481 ns   0.038 ns  clock-4
 ============  ======  =========  =========  =========  ========  =======
 
-Sign-off reports the same mean for ``core_clk`` at the slow corner,
-3.51 ns (signoff-6, the same layout). No figure is available for the typical corner.
-
-Note that ``make clock-report`` estimates the wire parasitics from the
-placement rather than reading the extracted ones. On the same layout it
-gives later arrivals: a ``core_clk`` mean of 4.184 ns at the slow corner
-and 2.258 ns at the fast corner, 0.466 and 0.210 ns for ``hclk``, and
-1.021 and 0.456 ns for ``pass_clk`` (signoff-7). Use the figures of
-clock-3 for balancing.
+Sign-off reports the same means, and at the typical corner a mean of
+1.552 ns for ``core_clk``, 0.338 ns for ``hclk`` and 0.674 ns for
+``pass_clk`` (closure-2). The clock report gives no minimum, maximum or
+skew at the typical corner.
 
 Port skew
 ~~~~~~~~~
 
 Sign-off requires the registers on port paths to arrive within 0.5 ns
 of their clock's mean at every corner. For ``core_clk`` the largest
-distance is 0.34 ns (signoff-7). The spread over all ``core_clk``
+distance is 0.417 ns at the slow corner, 0.268 ns at the typical and
+0.209 ns at the fast corner (closure-2), for the write registers of
+``store_a``. The spread over all ``core_clk``
 registers is larger, as the table above shows. It is an open item of
 the block, but it does not change the port budgets.
 
@@ -216,9 +222,9 @@ inside the block.
 ==========  ============  =========================  ==============================  =========
 layer       width         pitch                      extent                          run
 ==========  ============  =========================  ==============================  =========
-Metal1      0.44 um       every cell row             the rows                        signoff-7
-Metal5      2.0 um        15.12 um                   over the SRAM macros only       signoff-7
-TopMetal1   4.0 um        100.32 um for each net,    vertical, y = 11 to 2,068 um    signoff-7
+Metal1      0.44 um       every cell row             the rows                        route-8  
+Metal5      2.0 um        15.12 um                   over the SRAM macros only       route-8  
+TopMetal1   4.0 um        100.32 um for each net,    vertical, y = 11 to 2,068 um    route-8  
                           50.16 um between nets
 TopMetal2                                            free for your grid
 ==========  ============  =========================  ==============================  =========
@@ -247,13 +253,13 @@ below, is:
 ======  ===================  =========
 net     static drop          run
 ======  ===================  =========
-VSS     0.11% (1.34 mV)      signoff-7
-VDD     0.08%                signoff-7
+VSS     0.090% (1.08 mV)     closure-2
+VDD     0.135% (1.62 mV)     closure-2
 ======  ===================  =========
 
 The drop of your grid, from the pads to the crossings, adds to the
-block's share. With a 3% budget in all, your grid can take up to 2.89%
-on ``VSS`` and 2.92% on ``VDD``.
+block's share. With a 3% budget in all, your grid can take up to 2.91%
+on ``VSS`` and 2.86% on ``VDD``.
 
 Power
 -----
@@ -265,11 +271,11 @@ extracted parasitics at the typical corner.
 ==========================  ========  =========
 figure                      value     run
 ==========================  ========  =========
-power on the workload       79.3 mW   signoff-7
-of it, the clock network    33.7 mW   signoff-7
+power on the workload       68.3 mW   closure-2
+of it, the clock network    22.8 mW   closure-2
 ==========================  ========  =========
 
-That is about 66 mA from the 1.20 V supply. No figure is available at
+That is about 57 mA from the 1.20 V supply. No figure is available at
 the slow or the fast corner.
 
 Scan
@@ -285,14 +291,14 @@ shift from ``scan_in[i]`` to ``scan_out[i]``. Every clock runs at
 =======================  ============  ======  =========
 chains                   clock         flops   run
 =======================  ============  ======  =========
-0, 2, 4, 6               ``core_clk``  1,816   signoff-7
-1, 3, 5, 7               ``core_clk``  1,817   signoff-7
-8                        ``hclk``      82      signoff-7
-9                        ``pass_clk``  258     signoff-7
+0, 2, 4, 6               ``core_clk``  1,816   route-8  
+1, 3, 5, 7               ``core_clk``  1,817   route-8  
+8                        ``hclk``      82      route-8  
+9                        ``pass_clk``  258     route-8  
 =======================  ============  ======  =========
 
 The chains hold all 14,872 registers of the block. Each chain shifted
-1,024 bits end to end in a simulation of the final netlist (signoff-7).
+1,024 bits end to end in a simulation of the final netlist (route-8).
 The flow writes the order of every chain to ``scan_chains.txt`` among
 its reports.
 
@@ -312,12 +318,12 @@ the kit's rules:
 ==========================  ======================================  ============
 rules                       result                                  run
 ==========================  ======================================  ============
-main rules (590)            0 markers                               signoff-7
+main rules (590)            0 markers                               closure-2
 additional rules            not run, two of their decks had not     signoff-1
                             ended after 2 h 15 min on this die
 density rules               not run, because the block has no fill
-LVS                         clean, 0 opens and 0 shorts             signoff-7
-antenna                     0 violations                            signoff-7
+LVS                         clean, 0 opens and 0 shorts             closure-2
+antenna                     0 violations                            closure-2
 ==========================  ======================================  ============
 
 Your chip-level DRC must therefore cover the additional rules and the
@@ -326,17 +332,28 @@ density rules over the block.
 Views
 -----
 
-``make views`` builds what you receive into ``build/views/``:
+``make views`` builds what you receive into ``build/views/base/``. The
+abstract and the three timing models are also committed in ``views/``,
+and sign-off holds them equal to the ones just built.
 
-* the GDS of the final layout
-* a LEF abstract with the pins, obstructions on Metal1 to TopMetal1 and
-  TopMetal2 free
-* Liberty timing models at the slow, typical and fast corners
-* Verilog netlists with and without supply pins
-* SPEF for each corner
-* SDC for the functional and the shift mode
+======================================  ==============================================
+file                                    content
+======================================  ==============================================
+``icb_engine.gds``                      the final layout
+``icb_engine.lef``                      abstract with the pins, obstructions on Metal1
+                                        to TopMetal1 and TopMetal2 free
+``icb_engine_slow_1p08V_125C.lib``      timing model at the slow corner
+``icb_engine_typ_1p20V_25C.lib``        timing model at the typical corner
+``icb_engine_fast_1p32V_m40C.lib``      timing model at the fast corner
+``icb_engine.v``, ``icb_engine.pg.v``   netlist without and with supply pins
+``icb_engine_CORNER.spef``              parasitics of each of the three corners
+``icb_engine_func.sdc``                 constraints of the functional mode
+``icb_engine_shift.sdc``                constraints of the shift mode
+======================================  ==============================================
 
-The file names will be listed here with the release.
+Each model is written in mode func with the block's clock trees
+propagated, so its clock arcs include the insertion delays above. The
+views' own notes are in ``views/README.md``.
 
 Open items
 ----------
@@ -344,21 +361,17 @@ Open items
 =============================  ==============================================  ============
 item                           figure                                          run
 =============================  ==============================================  ============
-``core_clk`` skew over the     0.683 ns slow, 0.471 ns fast against 0.35 ns    signoff-7
-plan's target                  (``make clock-report``), 0.732 ns and
-                               0.300 ns with extracted parasitics              clock-3
-setup margin                   +0.010 ns at the slow corner, from the fill     signoff-7
-                               queue's read data to the unwrapper's head
-                               register
-DRC scope                      additional rules and density rules not run      signoff-7
-rtl comparison                 105 multiplier compare points rest on random    signoff-7
+``core_clk`` skew over the     0.742 ns at the slow corner against 0.35 ns,    clock-4
+plan's target                  0.340 ns at the fast corner, with extracted
+                               parasitics
+pass-through stage 2           placed by the west pins, not the east ones,     route-8,
+                               2.464 ns left of the output budget              paths-1
+DRC scope                      additional rules and density rules not run      closure-2
+rtl comparison                 105 multiplier compare points rest on random    closure-2
                                cycles, not a full proof
-size                           81,625 logic cells against the plan's           signoff-7
+size                           81,625 logic cells against the plan's           closure-2
                                estimate of about 32,000
-mutants                        of six survivors, 6, 7 and 14 are proved and    signoff-7,
-                               21, 95 and 99 only reasoned                     proofs-1
-CI time                        12.5 minutes on a clean checkout                ci-8
 =============================  ==============================================  ============
 
-A fix of the skew needs a new clock tree and a new build from the tree
-onwards, which would change the insertion delays above.
+The skew does not change your budgets, which count from the mean
+arrival, and sign-off's port skew of 0.5 ns holds (0.417 ns).
