@@ -268,7 +268,10 @@ includes the buffers that repair adds and is only reported, and the
 placed core must equal the floorplan's.
 
 ``flow/clock_report.tcl`` reads a database with both corners and the
-func mode. It takes each register's arrival as the middle of its early
+func mode. On the final layout ``make checks-final`` gives it the
+extracted SPEF of each corner from the views, and it fails when one is
+missing. On the tree stage's database it estimates the wires from the
+placement. It takes each register's arrival as the middle of its early
 and late arrival, reports the earliest, mean and latest arrival per
 clock and corner, and fails when the skew exceeds 0.35 ns or a macro
 clock pin leads the mean register arrival by more than its limit
