@@ -178,6 +178,7 @@ pass_clk slow, fast mean (skew)  0.981 (0.021),          1.052 (0.059),
                                  0.424 (0.016) ns        0.448 (0.038) ns
 core_clk levels from the port    not counted             10 to 21
 core_clk clock buffers, gates    not counted             3,539, 43
+hclk, pass_clk buffers (levels)  not counted             19 (3), 88 (6 to 10)
 clock power on the workload      33.7 of 79.3 mW         22.8 of 68.3 mW
 hold buffers added, by stage     2,759, 311, 379         2,389, 599, 141, 1
 setup slack, slow corner         +0.010 ns               +0.138 ns

@@ -332,6 +332,7 @@ power on the workload               79.3 mW              68.3 mW             68.
 of it, clock network                33.7 mW              22.7 mW             22.8 mW
 cell area                           2.054 mm2            1.878 mm2           1.876 mm2
 placed cells                        117,750              103,770             103,636
+tie cells                           16,193               3,136               3,136
 final utilization                   58.0%                55.1%               55.0%
 wire length                         5.19 m               5.10 m              5.10 m
 static drop, VDD and VSS            0.08%, 0.11%         0.14%               0.135%, 0.090%
@@ -341,8 +342,14 @@ verdict                             SIGNOFF PASS         SIGNOFF FAIL        SIG
 ==================================  ===================  ==================  ==================
 
 The electrical check passed with the split clock nets and the repaired
-gate nets. Setup gained 0.074 ns on closure-1 from the larger leads of
-the map's and the queue's read ports (runs/paths.rst). The core_clk
+gate nets. The shared ties (``flow/tie_share.tcl``) left 3,136 tie cells
+of 16,193, so 13,057 cells of 7.26 um2 were removed, about 94,800 um2,
+within the outline fixed at RTL freeze::
+
+    ties: sg13g2_tiehi 14798 before, 2911 after for 2206 squares, 11887 removed, 0 on ports kept
+    ties: sg13g2_tielo 1395 before, 221 after for 193 squares, 1174 removed, 4 on ports kept
+
+Setup gained 0.074 ns on closure-1 from the larger leads of the map's and the queue's read ports (runs/paths.rst). The core_clk
 port skew rose from 0.34 to 0.417 ns against sign-off's 0.5 ns, from the
 capture and write registers of ``store_a``, which are also the latest
 registers of the clock report. This build is the base of the release
