@@ -93,10 +93,11 @@ the route-8 layout (flow of commit 9fbce92).
 - **Pass-through placement.** Both pipeline stages of the pass-through
   bus are placed by the west edge (runs/placement.png), where the plan
   puts stage 2 by the east pins. The east outputs still keep 2.464 ns of
-  their budget (paths-1). A trial with a placement region for stage 2
-  in the east end of the south band stopped in global placement, which
-  diverged (GPL-0305, place-6, branch `east`), so no placement
-  constraint holds stage 2 in the east yet.
+  their budget (paths-1). Two trials with a placement region for stage
+  2 in the east end of the south band failed: global placement diverged
+  with the cells in a group of the region (GPL-0305), and ignored the
+  region with the cells added to it alone (place-6, branch `east`). No
+  placement constraint holds stage 2 in the east yet.
 - **Clock report estimate at the tree stage.** `make clock-report` on
   the tree stage's database estimates wires from the placement. On the
   final layout `make checks-final` gives it the extracted SPEF of the

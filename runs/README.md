@@ -58,4 +58,4 @@ wire estimates and ideal clocks until a clock tree exists.
 | clock-4 | route-8 | clock report with extracted wires: core_clk 2.132 to 2.873 ns slow, skew 0.742 slow and 0.340 fast | | | | | | | clock.rst |
 | paths-1 | route-8 | 20 worst setup and hold paths and port slack, before the first ECO and final | +0.138 | | +0.036 (image input, own script) | | | | paths.rst |
 | ci-13 | c882e50 | CI on a clean checkout, passed in 16 minutes (956 s), beside a whole run, flow with 6 threads | | | | | | | |
-| place-6 | 809ced0 (branch east) | placement trial with an inclusive region for pass-through stage 2 by the east pins: global placement without pins diverged (GPL-0305, region overflow held at 1.43 from iteration 330); stage 2 stays in the west | | | | | | | |
+| place-6 | 809ced0 and the next commit (branch east) | two placement trials with an inclusive region for pass-through stage 2 by the east pins: with the cells in a group of the region, global placement without pins diverged (GPL-0305, region overflow held at 1.43 from iteration 330); with the cells added to the region alone, the placer ignored it and stage 2 stayed at x 96 to 336 um | | | | | | | |
