@@ -15,8 +15,10 @@ TopMetal1 straps, which are its supply pins. TopMetal2 is left to you.
    route-8). Filler cells are left out.
 
 Every figure below gives the run it comes from. The runs are listed in
-*Runs*. The layout you receive is route-8, built from synthesis at the
-flow of commit 9fbce92, and run closure-2 is the whole sign-off on it.
+*Runs*. The layout you receive is that of release 1.0, run release-1,
+which rebuilt it from a clean checkout of commit c882e50 and passed
+sign-off with the release bars. It is byte for byte the layout of
+route-8, the working build of the same flow.
 Runs clock-4 and paths-1 are static timing runs on that layout with the
 parasitics that sign-off extracts from it for each corner (``make
 views``). Corners are named as in the kit: slow is 1.08 V and 125 C,
@@ -95,7 +97,7 @@ scan out                 +2.985 ns             +0.136 ns            paths-1
 
 Sign-off met setup and hold in both modes at every corner, with a worst
 hold slack of +0.051 ns at the fast corner on a register path
-(closure-2). The image inputs keep the least hold margin, because their
+(release-1). The image inputs keep the least hold margin, because their
 registers' clock arrives up to 0.16 ns after the clock's mean at the
 fast corner.
 
@@ -159,7 +161,7 @@ clock         corner  min        mean       max        skew      run
 
 Sign-off reports the same means, and at the typical corner a mean of
 1.552 ns for ``core_clk``, 0.338 ns for ``hclk`` and 0.674 ns for
-``pass_clk`` (closure-2). The clock report gives no minimum, maximum or
+``pass_clk`` (release-1). The clock report gives no minimum, maximum or
 skew at the typical corner.
 
 Port skew
@@ -168,7 +170,7 @@ Port skew
 Sign-off requires the registers on port paths to arrive within 0.5 ns
 of their clock's mean at every corner. For ``core_clk`` the largest
 distance is 0.417 ns at the slow corner, 0.268 ns at the typical and
-0.209 ns at the fast corner (closure-2), for the write registers of
+0.209 ns at the fast corner (release-1), for the write registers of
 ``store_a``. The spread over all ``core_clk``
 registers is larger, as the table above shows. It is an open item of
 the block, but it does not change the port budgets.
@@ -253,8 +255,8 @@ below, is:
 ======  ===================  =========
 net     static drop          run
 ======  ===================  =========
-VSS     0.090% (1.08 mV)     closure-2
-VDD     0.135% (1.62 mV)     closure-2
+VSS     0.090% (1.08 mV)     release-1
+VDD     0.135% (1.62 mV)     release-1
 ======  ===================  =========
 
 The drop of your grid, from the pads to the crossings, adds to the
@@ -271,8 +273,8 @@ extracted parasitics at the typical corner.
 ==========================  ========  =========
 figure                      value     run
 ==========================  ========  =========
-power on the workload       68.3 mW   closure-2
-of it, the clock network    22.8 mW   closure-2
+power on the workload       68.3 mW   release-1
+of it, the clock network    22.8 mW   release-1
 ==========================  ========  =========
 
 That is about 57 mA from the 1.20 V supply. No figure is available at
@@ -318,12 +320,12 @@ the kit's rules:
 ==========================  ======================================  ============
 rules                       result                                  run
 ==========================  ======================================  ============
-main rules (590)            0 markers                               closure-2
+main rules (590)            0 markers                               release-1
 additional rules            not run, two of their decks had not     signoff-1
                             ended after 2 h 15 min on this die
 density rules               not run, because the block has no fill
-LVS                         clean, 0 opens and 0 shorts             closure-2
-antenna                     0 violations                            closure-2
+LVS                         clean, 0 opens and 0 shorts             release-1
+antenna                     0 violations                            release-1
 ==========================  ======================================  ============
 
 Your chip-level DRC must therefore cover the additional rules and the
@@ -366,10 +368,10 @@ plan's target                  0.340 ns at the fast corner, with extracted
                                parasitics
 pass-through stage 2           placed by the west pins, not the east ones,     route-8,
                                2.464 ns left of the output budget              paths-1
-DRC scope                      additional rules and density rules not run      closure-2
-rtl comparison                 105 multiplier compare points rest on random    closure-2
+DRC scope                      additional rules and density rules not run      release-1
+rtl comparison                 105 multiplier compare points rest on random    release-1
                                cycles, not a full proof
-size                           81,625 logic cells against the plan's           closure-2
+size                           81,625 logic cells against the plan's           release-1
                                estimate of about 32,000
 =============================  ==============================================  ============
 

@@ -34,15 +34,21 @@ error, because the project's own clock report misses the plan's skew
 target of 0.35 ns at the slow corner (0.742 ns), the one row of
 `signoff/pending`.
 
-Release 1.0 is being cut from commit c882e50 by run release-1, `make
-signoff`, `make views` and `signoff run --release` in a fresh clone
-beside the working copy. Its verdict is not recorded yet.
+**Release 1.0: commit c882e50, SIGNOFF PASS with the release bars.**
+Run release-1 made `make signoff`, `make views` and `signoff run
+--release` in a fresh clone beside the working copy, with an empty build
+folder and 8 threads, in 3 h 14 min. It rebuilt the layout of route-8
+byte for byte, and both sign-off runs passed 31 checks with the lock, the
+committed views and the recorded figures compared (runs/signoff.rst,
+release-1). `make signoff` exited with an error only because of the own
+skew target above. The later commits change records and documents only.
 
 ## Targets and results
 
 Figures of routed runs come from the sign-off run named, on the database
 of that run. closure-2 is `signoff run --record` at commit 0985a5d on
-the route-8 layout (flow of commit 9fbce92).
+the route-8 layout (flow of commit 9fbce92). The release run release-1
+at commit c882e50 rebuilt the same layout and gave the same figures.
 
 | target | specification | measured | run |
 |---|---|---|---|

@@ -59,3 +59,4 @@ wire estimates and ideal clocks until a clock tree exists.
 | paths-1 | route-8 | 20 worst setup and hold paths and port slack, before the first ECO and final | +0.138 | | +0.036 (image input, own script) | | | | paths.rst |
 | ci-13 | c882e50 | CI on a clean checkout, passed in 16 minutes (956 s), beside a whole run, flow with 6 threads | | | | | | | |
 | place-6 | 809ced0 and the next commit (branch east) | two placement trials with an inclusive region for pass-through stage 2 by the east pins: with the cells in a group of the region, global placement without pins diverged (GPL-0305, region overflow held at 1.43 from iteration 330); with the cells added to the region alone, the placer ignored it and stage 2 stayed at x 96 to 336 um | | | | | | | |
+| release-1 | c882e50 | release 1.0: `make signoff`, `make views` and `signoff run --release` in a fresh clone beside the working copy, 3 h 14 min; SIGNOFF PASS with the release bars (31 passed, record compared); the same layout as route-8; `make signoff` exits with an error on the own skew target | +0.138 | 0 | +0.051 | none | 0 DRC, LVS clean | 1.876 mm2, 103,636 cells | signoff.rst |
