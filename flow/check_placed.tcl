@@ -160,6 +160,57 @@ if {$open_pins > 10} {
 }
 puts "check_placed: $supply_pins supply pins, $open_pins not on a supply net"
 
+# Check the pass-through stages against their bands by the west and east
+# edges, and each register against the row of its pin
+source flow/pass_common.tcl
+set band ""
+set stream [open flow/config.mk]
+foreach line [split [read $stream] "\n"] {
+    regexp {^export ICB_PASS_BAND = ([0-9.]+)} $line -> band
+}
+close $stream
+if {$band == ""} {
+    fail "ICB_PASS_BAND not found in flow/config.mk"
+    set band 0
+}
+set reach_west [expr {[$core xMin] + round($band * $dbu)}]
+set reach_east [expr {[$core xMax] - round($band * $dbu)}]
+set stages [::icb_pass_stages]
+set counts [dict create 1 0 2 0]
+set outside 0
+foreach entry $stages {
+    lassign $entry inst stage slot port
+    if {![$inst isPlaced]} {
+        fail "pass-through cell [$inst getName] is not placed"
+        continue
+    }
+    dict incr counts $stage
+    set box [$inst getBBox]
+    set pin [lindex [[$block findBTerm $port] getBPins] 0]
+    set pin_y [expr {([[$pin getBBox] yMin] + [[$pin getBBox] yMax]) / 2}]
+    set error ""
+    if {$stage == 1 && [$box xMax] > $reach_west} {
+        set error "lies [format %.2f [expr {([$box xMax] - [$core xMin]) / double($dbu)}]] um from the west edge"
+    } elseif {$stage == 2 && [$box xMin] < $reach_east} {
+        set error "lies [format %.2f [expr {([$core xMax] - [$box xMin]) / double($dbu)}]] um from the east edge"
+    } elseif {$pin_y < [$box yMin] || $pin_y > [$box yMax]} {
+        set error "is not in the row of pin $port"
+    }
+    if {$error != ""} {
+        incr outside
+        if {$outside <= 10} {
+            fail "pass-through stage $stage cell [$inst getName] $error, band $band um"
+        }
+    }
+}
+if {[dict get $counts 1] != 130 || [dict get $counts 2] != 130} {
+    fail "pass-through: [dict get $counts 1] stage 1 and [dict get $counts 2] stage 2 cells, not 130 each"
+}
+if {$outside > 10} {
+    fail "[expr {$outside - 10}] more pass-through cells lie outside their bands"
+}
+puts "check_placed: [llength $stages] pass-through cells, $outside outside their band of $band um or their pin's row"
+
 if {[llength $failures] > 0} {
     puts "check_placed: [llength $failures] failures"
     exit 1

@@ -79,6 +79,10 @@ export MACRO_PLACE_HALO = 10 10
 export ICB_CHANNEL = 90
 export PDN_TCL = $(ICB_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(ICB_FLOW)/pdn_check.tcl
+# Pass-through stages by the west and east edges: a lane of 19.2 um at the
+# core edge for the port buffers, and each register within 40 um of the edge
+export ICB_PASS_LANE = 19.2
+export ICB_PASS_BAND = 40
 
 # Placement
 # Chains are stitched once cells have a location, before the pins and the timing-driven pass

@@ -134,3 +134,6 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 global_connect
+
+# Check that the pass-through stages kept their sites
+source $::env(ICB_ROOT)/flow/pass_kept.tcl

@@ -27,7 +27,7 @@ ICB_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 ICB_STAMP = $(ICB_ROOT)/flow/stamp.sh
 ICB_STAMPS = $(ICB_WORK)/stamps/$(ICB_VARIANT)
 
-.PHONY: platform icb-sources synth synth-units floorplan place cts route finish clock-report eco flow-ci flow-ci-place \
+.PHONY: platform icb-sources synth synth-units floorplan place cts grt route finish clock-report eco flow-ci flow-ci-place \
 	check-placed check-floorplan eco-pins
 
 # The copy is made again only when the set-up script's content changes,
@@ -45,8 +45,8 @@ icb-sources:
 # Each stage's results go when the content of its settings or hooks changes
 ICB_SYNTH_INPUTS = $(addprefix $(ICB_ROOT)/flow/,setup_platform.sh config.mk)
 ICB_FLOORPLAN_INPUTS = $(addprefix $(ICB_ROOT)/flow/,config.mk outline.tcl floorplan.tcl scan_swap.tcl \
-	macros.tcl make_tracks.tcl fastroute.tcl pdn.tcl pdn_check.tcl)
-ICB_PLACE_INPUTS = $(addprefix $(ICB_ROOT)/flow/,scan_stitch.tcl io_pins.tcl connect.tcl tie_share.tcl)
+	macros.tcl make_tracks.tcl fastroute.tcl pdn.tcl pdn_check.tcl pass_stages.tcl pass_common.tcl)
+ICB_PLACE_INPUTS = $(addprefix $(ICB_ROOT)/flow/,scan_stitch.tcl io_pins.tcl connect.tcl tie_share.tcl pass_kept.tcl)
 ICB_CTS_INPUTS = $(addprefix $(ICB_ROOT)/flow/,backend.mk cts_repair.tcl cts_balance.tcl clock_arrival.tcl)
 ICB_ROUTE_INPUTS = $(addprefix $(ICB_ROOT)/flow/,backend.mk macro_diodes.tcl fastroute.tcl)
 
@@ -86,6 +86,11 @@ place: floorplan synth-units
 cts: place
 	$(ICB_STAMP) $(ICB_STAMPS)/cts.sum "$(ICB_RESULTS)/[4-6]_*" $(ICB_CTS_INPUTS)
 	$(ICB_ORFS) cts
+
+# Global route alone, to judge a change before detailed routing
+grt: cts
+	$(ICB_STAMP) $(ICB_STAMPS)/route.sum "$(ICB_RESULTS)/[56]_*" $(ICB_ROUTE_INPUTS)
+	$(ICB_ORFS) $(ICB_RESULTS)/5_1_grt.odb
 
 route: cts
 	$(ICB_STAMP) $(ICB_STAMPS)/route.sum "$(ICB_RESULTS)/[56]_*" $(ICB_ROUTE_INPUTS)

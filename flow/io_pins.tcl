@@ -53,6 +53,11 @@ foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
         continue
     }
+
+    # Skip the pass-through pins, which the floorplan has placed
+    if {[$bterm getFirstPinPlacementStatus] in {FIRM LOCKED}} {
+        continue
+    }
     if {[string match img_a_* $name]} {
         set side north_west
     } elseif {[string match img_b_* $name]} {

@@ -110,7 +110,13 @@ lappend chains [dict get $domains hclk] [dict get $domains pass_clk]
 # Stitch each chain from scan_in to scan_out
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
-    set order [icb_order [lindex $chains $chain] $band_height]
+    # Take the pass-through chain one row at a time, so that it follows the
+    # bit order up stage 1 and down stage 2
+    set band $band_height
+    if {$chain == [llength $chains] - 1} {
+        set band 3.78
+    }
+    set order [icb_order [lindex $chains $chain] $band]
     if {[llength $order] == 0} {
         utl::error FLW 941 "scan: chain $chain is empty"
     }
@@ -158,3 +164,6 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     puts "scan: chain $chain has [llength $order] flops, ends on [[lindex $order end] getName]"
 }
 close $report
+
+# Check that the pass-through stages kept their sites
+source $::env(ICB_ROOT)/flow/pass_kept.tcl

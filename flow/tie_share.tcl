@@ -82,3 +82,6 @@ foreach {master_name port} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
 
 # Connect the supplies of the buffers that repair has added
 global_connect
+
+# Check that the pass-through stages kept their sites
+source $::env(ICB_ROOT)/flow/pass_kept.tcl

@@ -57,19 +57,7 @@ set groups {
     "scan in" from {scan_in*}
     "scan out" to {scan_out*}
 }
+source flow/worst_common.tcl
 foreach {group side patterns} $groups {
-    set ports [get_ports $patterns]
-    set path_ends [find_timing_paths -path_delay $check -$side $ports -group_path_count 1 -sort_by_slack]
-    if {[llength $path_ends] == 0} {
-        puts "paths: FAIL no timed path $side the $group ports"
-        exit 1
-    }
-    set worst {}
-    foreach path_end $path_ends {
-        lappend worst [list [$path_end slack] $path_end]
-    }
-    set path_end [lindex [lsort -real -index 0 $worst] 0 1]
-    puts [format "ports: %-22s %s slack %+.3f ns from %s to %s" $group $check \
-        [expr {[$path_end slack] * 1e9}] \
-        [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+    ::icb_worst ports "$group ports" $check [list -$side [get_ports $patterns]]
 }

@@ -129,3 +129,45 @@ every endpoint::
 
 It placed 105,986 cells (8,942 buffers) on 1.77 mm2, and the scan
 shift simulation passed on all ten chains of its database.
+
+place-6
+-------
+
+Two placement trials (variant ``east``, on a branch that was not
+merged) tried to move pass-through stage 2 from the west of the south
+band to the east pins with a placement region, as the plan's floorplan
+section places it. Both started from the same floorplan, in which the
+258 stage 2 cells were assigned to a region of 300 by 400 um
+(120,000 um2) at the east end of the south band.
+
+In the first trial the cells were also members of a group on the
+region. Global placement without pins then initialized the region with
+more fixed area than the region has::
+
+    [INFO GPL-0015] Region area:                120000.000 um^2
+    [INFO GPL-0017] Fixed instances area:       366414.451 um^2
+    [INFO GPL-0019] Utilization:                    -3.388 %
+    [WARNING GPL-0302] Target density 0.5000 is too low for the available free area.
+    Automatically adjusting to uniform density -0.0300.
+
+The fixed area counted for the region is that of the whole core's
+blockages and fixed cells, so the free area and the target density came
+out negative. The top level converged (overflow 0.099 at iteration
+325), while the region's overflow stayed at 1.4312 from iteration 250
+on, and its step length grew by a factor of 1.6 every ten iterations
+until the placer stopped::
+
+    410 |   1.4312 |  3.503470e+06 |   +0.00% |  5.66e-01 |  (pass_stage2)
+    [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, ...
+
+In the second trial the cells were added to the region without a group.
+Global placement then initialized no region at all (only
+``Initialize Region: Top-level``), detailed placement reported
+``Found 0 cells in wrong regions``, and stage 2 stayed at x 96 to
+336 um.
+
+A region is the wrong tool here. The stage registers have exactly one
+right place each, beside the row of their own pin, so they need no
+placer. The next run (place-7) places them by script at the floorplan,
+FIRM, as the capture registers of the buffers are, and the placer builds
+the rest around them.

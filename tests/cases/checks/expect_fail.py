@@ -58,6 +58,14 @@ def main():
                      False))
     if args.odb:
         runs.append(("scan shift, broken chain", ["bash", "checks/scan_shift.sh", "--break", "cross", args.odb], False))
+        work = os.environ.get("ICB_CHECKS_WORK", os.path.join(ROOT, "build", "checks-own"))
+        moved = os.path.join(work, "cases", "pass_moved.odb")
+        os.makedirs(os.path.dirname(moved), exist_ok=True)
+        subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", case("pass_moved.tcl")], cwd=ROOT, check=True,
+                       env=dict(os.environ, ICB_ODB=args.odb, ICB_OUT=moved))
+        placed = ["make", "--no-print-directory", "-f", "flow/flow.mk", "check-placed"]
+        runs.append(("placed check, stage 2 register in the middle", placed + ["ICB_CHECK_ODB=" + moved], False))
+        runs.append(("placed check, good twin", placed + ["ICB_CHECK_ODB=" + os.path.abspath(args.odb)], True))
 
     failures = [name for name, command, expect in runs if not run(name, command, expect)]
     if failures:
