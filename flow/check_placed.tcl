@@ -215,4 +215,4 @@ if {[llength $failures] > 0} {
     puts "check_placed: [llength $failures] failures"
     exit 1
 }
-puts "check_placed: all checks passed"
+puts "check_placed: PASS all checks passed"

@@ -18,6 +18,8 @@ if {$port != "pass_out_data\[5\]"} {
 }
 set x [expr {[$core xMin] + (([$core dx] / 2) / 480) * 480}]
 set y [expr {[$core yMin] + (([$core dy] / 2) / 3780) * 3780}]
+$inst setPlacementStatus PLACED
 $inst setLocation $x $y
+$inst setPlacementStatus FIRM
 write_db $::env(ICB_OUT)
 puts "pass_moved: [$inst getName] moved to $x $y, written to $::env(ICB_OUT)"
