@@ -384,6 +384,50 @@ south band, pins facing, with the unwrapper between them. The
 pass-through crosses the south band: stage 1 by the west edge and stage
 2 by the east edge, with a full pass_clk period between them.
 
+Pass-through stages
+~~~~~~~~~~~~~~~~~~~
+
+The pass-through pins and both stages are placed by script at the
+floorplan (``flow/pass_stages.tcl``), before global placement, and kept
+FIRM through placement, the clock tree and routing. Each bit has one
+row of the south band, the same row at both edges, so its crossing runs
+straight along the row from stage 1 to stage 2.
+
+The band is derived from the pins and the rows. The west and east pins
+take the core edge from its bottom (y 11.34 um) to the top of the phase
+map (y 582.65 um), which holds 151 rows of 3.78 um. The 131 west slots
+(128 data bits, the valid, ``pass_clk`` and ``pass_rst_n``) are centred
+in it, in rows 10 to 140 (y 49.14 to 548.10 um), from the bottom:
+
+=========  ==========================  ==========================
+rows       west edge                   east edge
+=========  ==========================  ==========================
+10 to 73   ``pass_in_data[0:63]``      ``pass_out_data[0:63]``
+74         ``pass_in_valid``           ``pass_out_valid``
+75         ``pass_clk``                (stage 2 clock gate)
+76         ``pass_rst_n``              none
+77 to 140  ``pass_in_data[64:127]``    ``pass_out_data[64:127]``
+=========  ==========================  ==========================
+
+Each pin sits on the Metal3 track 2.10 um above its row's bottom. Each
+register stands in the row of its own pin, and the clock gate of each
+stage in the ``pass_clk`` row. A lane of 19.2 um (40 sites) at the core
+edge is left for the port buffer of each row, the shared tie cells and
+the leaf clock buffers, so stage 1 starts at x 29.28 um and stage 2
+ends at x 2,866.56 um. A register is 16.8 um wide (17.28 um at drive
+2), so every stage register lies within 36.5 um of its edge. The plan's
+band is 40 um from the core edge (``ICB_PASS_BAND``), which leaves room
+for a register to be resized, and the placed check fails if a stage
+register lies farther in, or outside the row of its pin.
+
+The crossing takes 128 of the 1,179 horizontal tracks that Metal3 and
+Metal5 each have across the 495 um of the band. The phase map
+and fill queue block Metal1 to Metal4 between x 1,246 and 1,649 um, so
+the bits route over them on Metal5 or around them. The stage 2
+registers are the output registers, so the east pins are driven from
+the east lane, and the 2.6 mm crossing lies inside the 10 ns between
+the stages instead of inside the chip's output budget.
+
 Image pins are on the north edge (A in the west half, B in the east
 half), the result stream, AHB-Lite, clocks, resets and test ports on
 the south edge, ``pass_in_*`` on the west edge and ``pass_out_*`` on

@@ -171,3 +171,108 @@ right place each, beside the row of their own pin, so they need no
 placer. The next run (place-7) places them by script at the floorplan,
 FIRM, as the capture registers of the buffers are, and the placer builds
 the rest around them.
+
+place-7
+-------
+
+Run place-7 (commit fce88b7, 8 threads, through global route) places
+the pass-through stages by script. At the floorplan,
+``flow/pass_stages.tcl`` finds the stage registers by their
+connectivity (a data input that leads back to a ``pass_in_*`` port, or
+an output that leads to a ``pass_out_*`` port) and the clock gate of
+each stage through its registers' clock pins. It places the 260 pins
+and 260 cells of both stages as the plan's floorplan section derives
+them, and sets the cells FIRM. Each later step checks them against the
+floorplan's record (``flow/pass_kept.tcl``) and stops the flow if one
+has moved. The logs of the steps that can move cells show::
+
+    2_1_floorplan.log         pass: 260 pins in rows 10 to 140
+    2_1_floorplan.log         pass: stage 1 at x 29.28 and stage 2 at x 2866.56 um, 130 cells each, FIRM
+    3_1_place_gp_skip_io.log  pass: 260 of 260 stage cells kept at their sites, FIRM
+    3_3_place_gp.log          pass: 260 of 260 stage cells kept at their sites, FIRM
+    3_4_place_resized.log     pass: 260 of 260 stage cells kept at their sites, FIRM
+    3_5_place_dp.log          pass: 260 of 260 stage cells kept at their sites, FIRM
+    4_1_cts.log               pass: 260 of 260 stage cells kept at their sites, FIRM
+
+The database itself refuses to move a FIRM cell (``ODB-0359 Attempt to
+change the origin of FIRM instance``), which the bad input of the
+placed check had to work around. The ``pass_clk`` chain is stitched one
+row at a time, so it runs up stage 1 in bit order, crosses once at the
+top and runs down stage 2 (chain 9, 258 flops, ending on
+``pass.out_data[0]``).
+
+``flow/pass_report.tcl`` judged the stages on the placed database with
+placement wire estimates and ideal clocks, and on the globally routed
+database with global-route wires and the built tree, one corner a
+session. "Before" is the layout of route-8 (commit 5329225), with both
+stages in the south-west corner. Setup is at the slow corner and hold
+at the fast corner.
+
+===================================  ==========  ==========  ==========  ==========
+figure                               placed,     placed,     global      global
+                                     before      place-7     route,      route,
+                                                             before      place-7
+===================================  ==========  ==========  ==========  ==========
+pass-through in, setup               +3.505 ns   +2.164 ns   +2.847 ns   +2.681 ns
+pass-through in, hold                +0.051 ns   +0.029 ns   +0.098 ns   +0.121 ns
+pass-through out, setup              +2.404 ns   +4.268 ns   +2.786 ns   +3.057 ns
+pass-through out, hold               +0.732 ns   +0.142 ns   +0.396 ns   +0.239 ns
+stage 1 to stage 2, setup            +8.949 ns   +7.112 ns   +8.852 ns   +7.163 ns
+stage 1 to stage 2, hold             +0.171 ns   +0.993 ns   +0.125 ns   +0.414 ns
+``pass_clk`` insertion, slow         ideal       ideal       1.152 ns    2.082 ns
+``pass_clk`` insertion, fast         ideal       ideal       0.506 ns    1.093 ns
+``pass_clk`` port skew, slow         ideal       ideal       0.021 ns    0.154 ns
+``pass_clk`` port skew, fast         ideal       ideal       0.012 ns    0.186 ns
+overflow, south band and total       not run     not run     0           0
+``core_clk`` worst setup             +0.026 ns   +0.033 ns   -0.054 ns   -0.165 ns
+``core_clk`` worst hold              -0.233 ns   -0.232 ns   +0.049 ns   +0.023 ns
+global-route wire length                                     6.889 m     6.918 m
+===================================  ==========  ==========  ==========  ==========
+
+Port skew here is the largest distance of a stage register's clock
+arrival from the mean of all 258, each arrival taken midway between
+early and late. Overflow is that of the flow's final congestion report
+after global route, which is 0 on every layer in both runs; during its
+iterations the router listed one gcell over capacity by one track in
+the south band in each run. The worst pass-through input path is now
+``pass_rst_n`` into the reset pin of ``pass.out_valid``, 2.6 mm away at
+the east edge, where it was a data input before. The output paths
+gained 1.9 ns at placement and 0.27 ns at global route. On the crossing
+from stage 1 to stage 2 the data take 2.2 ns of the 10 ns period, with
+three buffers on the way::
+
+    Startpoint: pass.mid_data[91]$_DFF_P_
+    Endpoint: pass.out_data[91]$_DFF_P_
+       2.126 ^ pass.mid_data[91]$_DFF_P_/CLK (sg13g2_sdfrbpq_2)
+       2.795 ^ pass.mid_data[91]$_DFF_P_/Q (sg13g2_sdfrbpq_2)
+       3.297 ^ place39361/X (sg13g2_buf_2)
+       3.692 ^ place39360/X (sg13g2_buf_4)
+       4.217 ^ place39359/X (sg13g2_buf_4)
+       4.339 ^ pass.out_data[91]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+      12.046 ^ pass.out_data[91]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+      11.502   data required time
+       7.163   slack (MET)
+
+The ``pass_clk`` tree now spans the die. The tree builder roots it at
+the middle of its sinks, about 1.45 mm from the west pin, and balances
+the two stages through that root, so the stage 2 registers arrive
+0.13 ns (slow) and 0.10 ns (fast) after stage 1. The two valid
+registers hang on the root branch and arrive up to 0.23 ns before the
+gated data registers, which sets the port skew. Both stay inside
+sign-off's 300 ps. The insertion grows by 0.93 ns (slow), of which
+about 0.4 ns is the wire from the pin to the root. That wire is the
+port's own net, which the tree builder left unbuffered: the placement
+estimate gives 0.82 ns of slew at the root buffer's input at the slow
+corner, under the constraints' 1.0 ns limit. Running
+``repair_clock_nets`` after the tree would buffer it, but it buffered
+145 long wires of all three trees (221 buffers) in a trial session on
+this database, and a single buffer at the pin still left 0.66 ns (in a
+session without the constraints' port driver), so the flow was not
+changed. It is an open item.
+
+``core_clk`` lost 0.11 ns of setup at global route on the resampler's
+azimuth paths (6.7 ns of logic in one stage), which moved with the
+placement of the rest of the design, not with the stages. On route-8
+the same paths gained 0.24 ns from global route to sign-off (paths-1),
+so detailed routing was started on this database. Every pass-through
+figure was met at both stages.
