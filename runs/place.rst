@@ -153,9 +153,9 @@ more fixed area than the region has::
 The fixed area counted for the region is that of the whole core's
 blockages and fixed cells, so the free area and the target density came
 out negative. The top level converged (overflow 0.099 at iteration
-325), while the region's overflow stayed at 1.4312 from iteration 250
-on, and its step length grew by a factor of 1.6 every ten iterations
-until the placer stopped::
+325), while the region's overflow stayed at 1.4312 from the first
+iteration on, and its step length grew from 1.6e-09 to 0.57 until the
+placer stopped::
 
     410 |   1.4312 |  3.503470e+06 |   +0.00% |  5.66e-01 |  (pass_stage2)
     [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, ...

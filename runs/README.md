@@ -58,6 +58,6 @@ wire estimates and ideal clocks until a clock tree exists.
 | clock-4 | route-8 | clock report with extracted wires: core_clk 2.132 to 2.873 ns slow, skew 0.742 slow and 0.340 fast | | | | | | | clock.rst |
 | paths-1 | route-8 | 20 worst setup and hold paths and port slack, before the first ECO and final | +0.138 | | +0.036 (image input, own script) | | | | paths.rst |
 | ci-13 | c882e50 | CI on a clean checkout, passed in 16 minutes (956 s), beside a whole run, flow with 6 threads | | | | | | | |
-| place-6 | 809ced0 and the next commit (branch east, not merged) | two placement trials with an inclusive region for pass-through stage 2 by the east pins: with the cells in a group of the region, global placement without pins diverged (GPL-0305, region overflow held at 1.43 from iteration 250); with the cells added to the region alone, the placer ignored it and stage 2 stayed at x 96 to 336 um | | | | | | | place.rst |
+| place-6 | 809ced0 and the next commit (branch east, not merged) | two placement trials with an inclusive region for pass-through stage 2 by the east pins: with the cells in a group of the region, global placement without pins diverged (GPL-0305, region overflow held at 1.43 from the first iteration); with the cells added to the region alone, the placer ignored it and stage 2 stayed at x 96 to 336 um | | | | | | | place.rst |
 | release-1 | c882e50 | release 1.0: `make signoff`, `make views` and `signoff run --release` in a fresh clone beside the working copy, 3 h 14 min; SIGNOFF PASS with the release bars (31 passed, record compared); the same layout as route-8; `make signoff` exits with an error on the own skew target | +0.138 | 0 | +0.051 | none | 0 DRC, LVS clean | 1.876 mm2, 103,636 cells | signoff.rst |
 | place-7 | fce88b7 | pass-through stages and pins placed FIRM by script at the floorplan, through global route in the working copy; stage cells kept in every step; pass-through slack, pass_clk insertion and port skew judged before and after | -0.165 (global route) | | +0.023 (global route) | 0 | | | place.rst |
