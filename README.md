@@ -43,6 +43,19 @@ committed views and the recorded figures compared (runs/signoff.rst,
 release-1). `make signoff` exited with an error only because of the own
 skew target above. The later commits change records and documents only.
 
+**Release 1.1 in progress: pass-through stage 2 by the east pins.**
+Main now places the pins and both stages of the pass-through bus by
+script at the floorplan, stage 1 by the west pins and stage 2 by the
+east pins, each register in the row of its own pin, FIRM through
+placement, the tree and routing (doc/plan.rst, Pass-through stages).
+Run place-7 judged it at placement and global route (runs/place.rst):
+every pass-through slack is met, the output paths gained 0.27 ns at
+global route, and `pass_clk` port skew is 0.154 ns (slow) and 0.186 ns
+(fast) against sign-off's 0.3 ns. Run release-2, the whole release
+flow on commit 9a26adf in a fresh clone, had not ended when this was
+written. Until it is recorded, the figures below are those of release
+1.0, whose layout has both stages in the west.
+
 ## Targets and results
 
 Figures of routed runs come from the sign-off run named, on the database
@@ -96,14 +109,13 @@ at commit c882e50 rebuilt the same layout and gave the same figures.
   and end in the unwrapper, and 5 are the resampler's azimuth filter
   (runs/paths.rst). The `B` ports of the two macros are not led, because
   they also write.
-- **Pass-through placement.** Both pipeline stages of the pass-through
-  bus are placed by the west edge (runs/placement.png), where the plan
-  puts stage 2 by the east pins. The east outputs still keep 2.464 ns of
-  their budget (paths-1). Two trials with a placement region for stage
-  2 in the east end of the south band failed: global placement diverged
-  with the cells in a group of the region (GPL-0305), and ignored the
-  region with the cells added to it alone (place-6, branch `east`). No
-  placement constraint holds stage 2 in the east yet.
+- **Pass-through clock port.** The `pass_clk` tree now spans the die,
+  and the tree builder roots it at the middle of its sinks, 1.45 mm from
+  the west pin. That wire is the port's own net, unbuffered, with an
+  estimated 0.82 ns of slew at the root buffer at the slow corner
+  (limit 1.0 ns) and about 0.4 ns of the 2.08 ns insertion (place-7).
+  `repair_clock_nets` would buffer it but rebuffered 145 nets of all
+  three trees in a trial, so the flow leaves it.
 - **Clock report estimate at the tree stage.** `make clock-report` on
   the tree stage's database estimates wires from the placement. On the
   final layout `make checks-final` gives it the extracted SPEF of the
@@ -144,6 +156,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in
 | `make prove-mutants` | formal proofs of the six surviving mutants against the RTL, then the same proofs on bad inputs, which must fail |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place` | set-up, synthesis, floorplan, power grid, scan and placement under `build/flow/` |
+| `make -f flow/flow.mk grt` | the flow through global route, to judge a change before detailed routing |
+| `openroad -exit flow/pass_report.tcl` | pass-through port and stage slack, `core_clk` worst slack, and `pass_clk` insertion and port skew of a placed, globally routed or final database at one corner (variables in the script's header) |
 | `make cts`, `make route`, `make finish` | clock trees, routing, the two ECO rounds (`flow/eco.tcl`, `flow/eco_pins.tcl`) on the extracted layout, and the final database, DEF and GDS |
 | `make views` | the hand-off views of the final layout into `build/views/base/`: GDS, netlists with and without supply pins, LEF abstract, Liberty and SPEF at the slow, typical and fast corners, SDC of the `func` and `shift` modes, each read back (views/README.md); `make views-commit` copies the abstract and the models into `views/` |
 | `make signoff` | rebuilds everything to GDS and the views, then runs the project's checks and the whole sign-off run, in about 3 hours with 8 threads; it exits non-zero while the own clock skew target is missed, though sign-off passes. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
