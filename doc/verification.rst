@@ -164,12 +164,21 @@ check                      what it shows
 ``scan_shift.sh``          a pattern shifts through each of the ten chains
 ``flow/clock_report.tcl``  skew and insertion delay of each clock, and the lead
                            of each macro clock pin
+``flow/check_placed.tcl``  the placed database has no SDC name that matches
+                           nothing, no check_setup problem, its macros legal,
+                           no cell in a macro halo, every supply pin connected,
+                           and each pass-through stage register within its
+                           band at its own edge and in the row of its pin
 =========================  ====================================================
 
 ``make checks-synth`` runs the first three on the synthesized netlist,
 ``make checks-placed`` runs the outline check on the placed database,
 and ``make checks-final`` runs them on the final netlist, DEF, GDS and
-database. CI runs the first two on its own placement.
+database. CI runs the first two on its own placement. The flow runs
+``flow/check_placed.tcl`` after every placement (``make place``, and CI's
+own). It finds the stage registers by their connectivity, as the
+floorplan script does, and reads the band of 40 um from
+``flow/config.mk`` (``ICB_PASS_BAND``).
 
 The reset simulation runs the netlist in Icarus Verilog with the kit's
 cell models and the Verilog models of both macros, read from the kit at
@@ -305,10 +314,15 @@ input                          check                outcome
 ``outline_square.def``         ``outline.py``       a width to height ratio of 1.0
 ``--break cross``              ``scan_shift.sh``    chain 3 continues on chain 4 and shows the
                                                     pattern of ``scan_in[4]``
+``pass_moved.tcl``             ``check_placed.tcl`` the stage 2 register of ``pass_out_data[5]``
+                                                    lies 1,438.08 um from the east edge
 =============================  ===================  =============================================
 
 ``buffer_read_good.v`` and ``outline_good.def`` are the same inputs
-without the fault, and both pass.
+without the fault, and both pass, as does the placed database that
+``pass_moved.tcl`` copies. ``pass_moved.tcl`` moves the register to the
+middle of the core in a copy of the placed database, and has to free it
+first, since the database refuses to move a FIRM cell.
 
 Scan shift
 ~~~~~~~~~~
