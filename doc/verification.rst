@@ -300,23 +300,23 @@ the first result word is due. With ``--low`` the gate takes 0 instead,
 so ``res_valid`` never rises. That copy was run once by hand, and the
 check failed on the budget after 17,608 cycles (2 min 17 s).
 
-=============================  ===================  =============================================
-input                          check                outcome
-=============================  ===================  =============================================
-``unreset_output.py``          ``reset_xsim.sh``    ``res_valid`` is unknown during the reset
-``unknown_output.py``          ``reset_xsim.sh``    ``res_valid`` is unknown at 84,837 ns,
-                                                    about 9,900 cycles after the enable
-``buffer_read_extra.v``        ``buffer_read.py``   one data bit passes an extra register before
-                                                    the bank mux
-``withdrawn.v``                ``withdrawn.py``     one instance of the withdrawn macro
-``withdrawn.def``              ``withdrawn.py``     one component of the withdrawn macro
-``withdrawn.gds``              ``withdrawn.py``     a cell of that name with one reference
-``outline_square.def``         ``outline.py``       a width to height ratio of 1.0
-``--break cross``              ``scan_shift.sh``    chain 3 continues on chain 4 and shows the
-                                                    pattern of ``scan_in[4]``
-``pass_moved.tcl``             ``check_placed.tcl`` the stage 2 register of ``pass_out_data[5]``
-                                                    lies 1,438.08 um from the east edge
-=============================  ===================  =============================================
+=============================  ====================  =============================================
+input                          check                 outcome
+=============================  ====================  =============================================
+``unreset_output.py``          ``reset_xsim.sh``     ``res_valid`` is unknown during the reset
+``unknown_output.py``          ``reset_xsim.sh``     ``res_valid`` is unknown at 84,837 ns,
+                                                     about 9,900 cycles after the enable
+``buffer_read_extra.v``        ``buffer_read.py``    one data bit passes an extra register before
+                                                     the bank mux
+``withdrawn.v``                ``withdrawn.py``      one instance of the withdrawn macro
+``withdrawn.def``              ``withdrawn.py``      one component of the withdrawn macro
+``withdrawn.gds``              ``withdrawn.py``      a cell of that name with one reference
+``outline_square.def``         ``outline.py``        a width to height ratio of 1.0
+``--break cross``              ``scan_shift.sh``     chain 3 continues on chain 4 and shows the
+                                                     pattern of ``scan_in[4]``
+``pass_moved.tcl``             ``check_placed.tcl``  the stage 2 register of ``pass_out_data[5]``
+                                                     lies 1,438.08 um from the east edge
+=============================  ====================  =============================================
 
 ``buffer_read_good.v`` and ``outline_good.def`` are the same inputs
 without the fault, and both pass, as does the placed database that
