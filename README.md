@@ -51,8 +51,15 @@ placement, the tree and routing (doc/plan.rst, Pass-through stages).
 Run place-7 judged it at placement and global route (runs/place.rst):
 every pass-through slack is met, the output paths gained 0.27 ns at
 global route, and `pass_clk` port skew is 0.154 ns (slow) and 0.186 ns
-(fast) against sign-off's 0.3 ns. Run release-2, the whole release
-flow on commit 9a26adf in a fresh clone, had not ended when this was
+(fast) against sign-off's 0.3 ns. On the first final database of the
+new layout, setup missed by 0.007 ns on the B read ports of the phase
+map and the fill queue, which are not led, so the first ECO round now
+also repairs setup with a margin of 0.05 ns (commit f1f183d). In run
+release-2, the first round resized five cells and reached +0.052 ns on
+its estimate, and the second round started from +0.016 ns on the
+extracted wires. Run release-2 started from commit 9a26adf in a fresh
+clone and was fast-forwarded to f1f183d before its ECO stage, which is
+the first stage that the change reads. It had not ended when this was
 written. Until it is recorded, the figures below are those of release
 1.0, whose layout has both stages in the west.
 
