@@ -34,23 +34,28 @@ edges. Positions are in um from the lower left corner of the die.
 =====  ==========================================  =====  ======  ===============================  =========
 edge   ports                                       pins   layer   position                         run
 =====  ==========================================  =====  ======  ===============================  =========
-north  ``img_a_valid``, ``img_a_ready``,           66     Metal2  x 845.28 to 1,405.92             route-8
+north  ``img_a_valid``, ``img_a_ready``,           66     Metal2  x 845.28 to 1,426.08             release-2
        ``img_a_data``
-north  ``img_b_valid``, ``img_b_ready``,           66     Metal2  x 1,474.08 to 2,050.08           route-8  
+north  ``img_b_valid``, ``img_b_ready``,           66     Metal2  x 1,452.00 to 2,050.08           release-2
        ``img_b_data``
-south  ``core_clk``, ``core_rst_n``, ``res_*``,    146    Metal2  x 2.40 to 2,777.76, none from    route-8  
-       AHB-Lite with ``hclk`` and ``hresetn``,                    1,246.56 to 1,718.88
+south  ``core_clk``, ``core_rst_n``, ``res_*``,    146    Metal2  x 2.40 to 2,882.40, none from    release-2
+       AHB-Lite with ``hclk`` and ``hresetn``,                    1,246.56 to 1,649.76
        ``scan_en``, ``test_mode``, ``scan_in``,
        ``scan_out``
-west   ``pass_clk``, ``pass_rst_n``,               131    Metal3  y 65.94 to 272.58                route-8  
+west   ``pass_clk``, ``pass_rst_n``,               131    Metal3  y 51.24 to 542.64, one a row     release-2
        ``pass_in_valid``, ``pass_in_data``
-east   ``pass_out_valid``, ``pass_out_data``       129    Metal3  y 84.42 to 265.02                route-8  
+east   ``pass_out_valid``, ``pass_out_data``       129    Metal3  y 51.24 to 542.64, one a row     release-2
 =====  ==========================================  =====  ======  ===============================  =========
 
 The image pins lie between the two columns of buffer macros. No pin is
 placed above a column, because its net would have to cross the macros
 on Metal5 alone, and none under the phase map and fill queue macros in
-the south band. The exact position of each pin is in the LEF abstract.
+the south band. The pass-through pins take one row of 3.78 um each, in
+bit order from the bottom, and bit ``i`` of ``pass_in_data`` and
+``pass_out_data`` lie at the same height (y 51.24 + 3.78 i um for bits 0
+to 63, and three rows higher for bits 64 to 127). ``pass_in_valid`` and
+``pass_out_valid`` lie at y 293.16 um, ``pass_clk`` at 296.94 and
+``pass_rst_n`` at 300.72. The exact position of each pin is in the LEF abstract.
 The ports themselves are specified in *Interface*, Ports.
 
 Port timing
@@ -129,9 +134,9 @@ handles every crossing between them.
 ============  ========  =====  ==================  =========  =======
 port          period    shift  edge, position      registers  run
 ============  ========  =====  ==================  =========  =======
-``core_clk``  8.474 ns  40 ns  south, x 1,207.20   14,532     route-8
-``hclk``      20.0 ns   40 ns  south, x 2,146.08   82         route-8
-``pass_clk``  10.0 ns   40 ns  west, y 270.90      258        route-8
+``core_clk``  8.474 ns  40 ns  south, x 1,207.20   14,532     release-2
+``hclk``      20.0 ns   40 ns  south, x 2,133.60   82         release-2
+``pass_clk``  10.0 ns   40 ns  west, y 296.94      258        release-2
 ============  ========  =====  ==================  =========  =======
 
 The ``core_clk`` port stands beside the phase map and fill queue macros,
