@@ -12,14 +12,13 @@ TopMetal1 straps, which are its supply pins. TopMetal2 is left to you.
 
    Final placement by unit, with the macros, the die outline and the
    pins on their edges (``flow/unit_png.py`` on the final DEF of
-   route-8). Filler cells are left out.
+   release-2). Filler cells are left out.
 
 Every figure below gives the run it comes from. The runs are listed in
-*Runs*. The layout you receive is that of release 1.0, run release-1,
-which rebuilt it from a clean checkout of commit c882e50 and passed
-sign-off with the release bars. It is byte for byte the layout of
-route-8, the working build of the same flow.
-Runs clock-4 and paths-1 are static timing runs on that layout with the
+*Runs*. The layout you receive is that of release 1.1, run release-2,
+which rebuilt it from a clean checkout (commit 9a26adf, fast-forwarded
+to f1f183d before its ECO stage) and judged it with the release bars.
+Runs clock-5 and paths-2 are static timing runs on that layout with the
 parasitics that sign-off extracts from it for each corner (``make
 views``). Corners are named as in the kit: slow is 1.08 V and 125 C,
 typical 1.20 V and 25 C, fast 1.32 V and -40 C.
@@ -90,14 +89,14 @@ The worst slack on the ports at these budgets, from
 =======================  ====================  ===================  =======
 ports                    setup, slow corner    hold, fast corner    run
 =======================  ====================  ===================  =======
-image streams in         +0.595 ns             +0.036 ns            paths-1
-results and ready out    +2.015 ns             +0.304 ns            paths-1
-AHB-Lite in              +4.923 ns             +0.137 ns            paths-1
-AHB-Lite out             +8.912 ns             +0.152 ns            paths-1
-pass-through in          +2.362 ns             +0.078 ns            paths-1
-pass-through out         +2.464 ns             +0.387 ns            paths-1
-scan in                  +2.757 ns             +0.078 ns            paths-1
-scan out                 +2.985 ns             +0.136 ns            paths-1
+image streams in         +0.722 ns             +0.062 ns            paths-2
+results and ready out    +1.929 ns             +0.276 ns            paths-2
+AHB-Lite in              +5.695 ns             +0.137 ns            paths-2
+AHB-Lite out             +8.874 ns             +0.152 ns            paths-2
+pass-through in          +1.999 ns             +0.211 ns            paths-2
+pass-through out         +2.866 ns             +0.146 ns            paths-2
+scan in                  +3.090 ns             +0.096 ns            paths-2
+scan out                 +3.520 ns             +0.073 ns            paths-2
 =======================  ====================  ===================  =======
 
 Sign-off met setup and hold in both modes at every corner, with a worst
@@ -117,12 +116,17 @@ edge to the east edge through two pipeline stages on ``pass_clk``
 ``pass_out_valid`` is low (*Interface*, Pass-through). You have 5.5 ns
 of the 10 ns period ahead of the block and 5.0 ns after it.
 
-The floorplan planned stage 1 by the west pins and stage 2 by the east
-pins. In the final layout both stages are placed by the west edge, in
-the south-west corner of the die (stage 1 at x 71 to 298 um, stage 2 at
-x 96 to 336 um, y 76 to 265 um, route-8). Stage 2 therefore drives the
-east pins over about 2.6 mm of buffered wire, and its worst output path
-still keeps 2.464 ns of the output budget (paths-1).
+Stage 1 stands by the west pins and stage 2 by the east pins, each
+register in the row of its own pin, stage 1 from x 29.28 um and stage 2
+up to x 2,866.56 um (release-2). The 2.6 mm crossing lies between the
+stages, where the data take about 2.2 ns of the 10 ns period (stage 1 to
+stage 2 keeps +7.206 ns of setup at the slow corner and +0.454 ns of
+hold at the fast corner, paths-2). Your input paths end at stage 1
+beside the west pins and your output paths start at stage 2 beside the
+east pins. The worst input path is ``pass_rst_n`` into the reset of
+``pass.out_valid`` at the east edge (+1.999 ns), and the worst data
+paths keep more. Both stages are placed by script and kept FIRM
+(*Engine plan*, Pass-through stages).
 
 Clocks
 ------
@@ -156,13 +160,19 @@ as skew.
 ============  ======  =========  =========  =========  ========  =======
 clock         corner  min        mean       max        skew      run
 ============  ======  =========  =========  =========  ========  =======
-``core_clk``  slow    2.132 ns   2.412 ns   2.873 ns   0.742 ns  clock-4
-``core_clk``  fast    0.962 ns   1.065 ns   1.302 ns   0.340 ns  clock-4
-``hclk``      slow    0.523 ns   0.529 ns   0.534 ns   0.011 ns  clock-4
-``hclk``      fast    0.219 ns   0.225 ns   0.228 ns   0.009 ns  clock-4
-``pass_clk``  slow    1.041 ns   1.052 ns   1.099 ns   0.059 ns  clock-4
-``pass_clk``  fast    0.442 ns   0.448 ns   0.481 ns   0.038 ns  clock-4
+``core_clk``  slow    2.196 ns   2.472 ns   2.948 ns   0.751 ns  clock-5
+``core_clk``  fast    0.977 ns   1.082 ns   1.301 ns   0.324 ns  clock-5
+``hclk``      slow    0.523 ns   0.533 ns   0.538 ns   0.015 ns  clock-5
+``hclk``      fast    0.215 ns   0.225 ns   0.232 ns   0.017 ns  clock-5
+``pass_clk``  slow    1.611 ns   1.644 ns   1.754 ns   0.142 ns  clock-5
+``pass_clk``  fast    0.687 ns   0.702 ns   0.744 ns   0.057 ns  clock-5
 ============  ======  =========  =========  =========  ========  =======
+
+The ``pass_clk`` tree spans the die, from the west pin to both stages.
+The tree builder roots it at the middle of its registers, so the port's
+own net runs 1.45 mm to the root buffer, where its slew is 0.352 ns at
+the slow corner with the extracted wires (release-2). Its insertion is
+0.59 ns longer than in release 1.0, whose stages were both in the west.
 
 Sign-off reports the same means, and at the typical corner a mean of
 1.552 ns for ``core_clk``, 0.338 ns for ``hclk`` and 0.674 ns for
@@ -368,11 +378,16 @@ Open items
 =============================  ==============================================  ============
 item                           figure                                          run
 =============================  ==============================================  ============
-``core_clk`` skew over the     0.742 ns at the slow corner against 0.35 ns,    clock-4
-plan's target                  0.340 ns at the fast corner, with extracted
+``core_clk`` skew over the     0.751 ns at the slow corner against 0.35 ns,    clock-5
+plan's target                  0.324 ns at the fast corner, with extracted
                                parasitics
-pass-through stage 2           placed by the west pins, not the east ones,     route-8,
-                               2.464 ns left of the output budget              paths-1
+macro clock lead over the      ``store_b`` buffer 0 bank 1 leads its           clock-5
+plan's 0.3 ns                  registers by 0.332 ns at the slow corner,
+                               0.145 ns at the fast corner
+``pass_clk`` port net          1.45 mm from the pin to the tree's root, no     release-2
+                               buffer, 0.352 ns of slew at the root
+setup margin                   +0.015 ns at the slow corner, on the B read     paths-2
+                               port of the fill queue, which is not led
 DRC scope                      additional rules and density rules not run      release-1
 rtl comparison                 105 multiplier compare points rest on random    release-1
                                cycles, not a full proof
