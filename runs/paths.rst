@@ -133,3 +133,58 @@ Excerpt before the first ECO round, hold at the fast corner (first ten)::
     paths: slack -0.044 start arrival 1.127 capture clock 1.231 path 0.001 from unwrap.line[111]$_DFFE_PP_/Q to results.store[225]$_DFFE_PP_/SCD
     paths: slack -0.043 start arrival 1.148 capture clock 1.253 path 0.001 from ifg.cordic.tag[242]$_DFF_P_/Q to cor.offset_x[1]$_SDFFCE_PP0P_/SCD
     paths: slack -0.042 start arrival 1.145 capture clock 1.246 path 0.001 from ifg.cordic.tag[462]$_DFF_P_/Q to cor.total_x[2]$_SDFFE_PP0P_/SCD
+
+paths-2: setup and hold of the east-stage layout
+------------------------------------------------
+
+Run paths-2 is ``flow/worst_paths.tcl`` at each corner on the final
+database of release-2 (commit f1f183d) with the SPEF of its views, and
+on the first final database of the same layout before the ECO rounds
+(with the parasitics that the first round extracts).
+
+With both pass-through stages moved to their edges, the placement of
+the rest of the design moved too, and the B read ports of the phase map
+and the fill queue, which are not led, came to the top of the list.
+Before the ECO rounds two of them missed setup::
+
+    paths: slack -0.007 start arrival 9.274 capture clock 2.209 path 0.976 from unwrap.phase_map.macro/B_DOUT[4] to unwrap.head_w[0]$_DFFE_PP_/D
+    paths: slack -0.007 start arrival 9.154 capture clock 2.224 path 1.073 from unwrap.fill_queue.macro/B_DOUT[6] to unwrap.cut_end[6]$_DFFE_PP_/D
+    paths: slack +0.021 start arrival 9.313 capture clock 2.263 path 0.950 from unwrap.phase_map.macro/B_DOUT[2] to unwrap.head_residue$_DFFE_PP_/D
+    paths: slack +0.050 start arrival 9.264 capture clock 2.231 path 0.938 from unwrap.phase_map.macro/B_DOUT[7] to unwrap.head_w[3]$_DFFE_PP_/D
+
+The first ECO round now repairs setup on the extracted wires with a
+margin of 0.05 ns (``flow/eco.tcl``). It found four endpoints, resized
+five cells and swapped the pins of one, and reached +0.052 ns on its
+estimate. The final layout keeps the same paths at the top, all met
+(first five)::
+
+    paths: slack +0.015 start arrival 9.159 capture clock 2.229 path 1.070 from unwrap.fill_queue.macro/B_DOUT[6] to unwrap.cut_end[6]$_DFFE_PP_/D
+    paths: slack +0.058 start arrival 9.318 capture clock 2.272 path 0.917 from unwrap.phase_map.macro/B_DOUT[2] to unwrap.head_residue$_DFFE_PP_/D
+    paths: slack +0.069 start arrival 9.269 capture clock 2.240 path 0.923 from unwrap.phase_map.macro/B_DOUT[7] to unwrap.head_w[3]$_DFFE_PP_/D
+    paths: slack +0.074 start arrival 9.284 capture clock 2.215 path 0.890 from unwrap.phase_map.macro/B_DOUT[4] to unwrap.head_w[0]$_DFFE_PP_/D
+    paths: slack +0.149 start arrival 9.347 capture clock 2.215 path 0.755 from unwrap.phase_map.macro/B_DOUT[5] to unwrap.head_w[1]$_DFFE_PP_/D
+
+The worst slack of each port group, setup at the slow corner and hold
+at the fast corner::
+
+    ports: image streams in ports max slack +0.722 ns from res_ready to results.store[15]$_DFFE_PP_/D
+    ports: results and ready out ports max slack +1.929 ns from regs.enable_sync.out$_DFF_PN0_/Q to img_a_ready
+    ports: AHB-Lite in ports      max slack +5.695 ns from haddr[10] to regs.hrdata[4]$_DFFE_PN0P_/D
+    ports: AHB-Lite out ports     max slack +8.874 ns from regs.hrdata[16]$_DFFE_PN0P_/Q to hrdata[16]
+    ports: pass-through in ports  max slack +1.999 ns from pass_rst_n to pass.out_valid$_DFF_PN0_/RESET_B
+    ports: pass-through out ports max slack +2.866 ns from pass.out_valid$_DFF_PN0_/Q to pass_out_valid
+    ports: scan in ports          max slack +3.090 ns from scan_in[0] to resample.lines[919]$_DFF_P_/SCD
+    ports: scan out ports         max slack +3.520 ns from unwrap.line[143]$_DFFE_PP_/Q to scan_out[2]
+    ports: image streams in ports min slack +0.062 ns from img_a_data[10] to store_a.write_data[10]$_DFFE_PP_/D
+    ports: results and ready out ports min slack +0.276 ns from results.res_data[12]$_DFFE_PP_/Q to res_data[12]
+    ports: AHB-Lite in ports      min slack +0.137 ns from hwdata[10] to regs.cfg_phase[10]$_DFF_PN0_/D
+    ports: AHB-Lite out ports     min slack +0.152 ns from regs.hresp$_DFF_PN0_/Q to hresp
+    ports: pass-through in ports  min slack +0.211 ns from pass_rst_n to pass.mid_valid$_DFF_PN0_/RESET_B
+    ports: pass-through out ports min slack +0.146 ns from pass.out_data[0]$_DFF_P_/Q to pass_out_data[0]
+    ports: scan in ports          min slack +0.096 ns from scan_in[7] to results.store[42]$_DFFE_PP_/SCD
+    ports: scan out ports         min slack +0.073 ns from resample.lines[802]$_DFF_P_/Q to scan_out[1]
+
+The setup margin is +0.015 ns, against +0.138 ns on route-8. Leading
+the B clock pins of the two macros, as their A pins are led, is the
+lever that is left. It was not tried, because it changes the tree and
+needs a new release run.
