@@ -360,8 +360,9 @@ buffer macro's clock pin up its branch to lead its unit's registers by
 about 0.15 ns, and the map's read port by about 0.35 ns. Timing repair
 follows. The skew of the registers of one clock
 (latest minus earliest arrival) should stay within 0.35 ns at each
-corner, about 4% of the period. The registers on port paths are held
-closer, within 300 ps of the mean, by sign-off. ``make cts`` measures both with
+corner, about 4% of the period. Sign-off holds the registers on port
+paths within 0.5 ns of their clock's mean (0.6 ns on ``hclk``, 3% of
+its period), the bar for a block with macros. ``make cts`` measures both with
 ``flow/clock_report.tcl``.
 
 Floorplan

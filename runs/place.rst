@@ -259,7 +259,7 @@ the two stages through that root, so the stage 2 registers arrive
 0.13 ns (slow) and 0.10 ns (fast) after stage 1. The two valid
 registers hang on the root branch and arrive up to 0.23 ns before the
 gated data registers, which sets the port skew. Both stay inside
-sign-off's 300 ps. The insertion grows by 0.93 ns (slow), of which
+sign-off's 0.5 ns. The insertion grows by 0.93 ns (slow), of which
 about 0.4 ns is the wire from the pin to the root. That wire is the
 port's own net, which the tree builder left unbuffered: the placement
 estimate gives 0.82 ns of slew at the root buffer's input at the slow

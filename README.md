@@ -51,7 +51,7 @@ placement, the tree and routing (doc/plan.rst, Pass-through stages).
 Run place-7 judged it at placement and global route (runs/place.rst):
 every pass-through slack is met, the output paths gained 0.27 ns at
 global route, and `pass_clk` port skew is 0.154 ns (slow) and 0.186 ns
-(fast) against sign-off's 0.3 ns. On the first final database of the
+(fast) against sign-off's 0.5 ns. On the first final database of the
 new layout, setup missed by 0.007 ns on the B read ports of the phase
 map and the fill queue, which are not led, so the first ECO round now
 also repairs setup with a margin of 0.05 ns (commit f1f183d). In run
