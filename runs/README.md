@@ -61,3 +61,6 @@ wire estimates and ideal clocks until a clock tree exists.
 | place-6 | 809ced0 and the next commit (branch east, not merged) | two placement trials with an inclusive region for pass-through stage 2 by the east pins: with the cells in a group of the region, global placement without pins diverged (GPL-0305, region overflow held at 1.43 from the first iteration); with the cells added to the region alone, the placer ignored it and stage 2 stayed at x 96 to 336 um | | | | | | | place.rst |
 | release-1 | c882e50 | release 1.0: `make signoff`, `make views` and `signoff run --release` in a fresh clone beside the working copy, 3 h 14 min; SIGNOFF PASS with the release bars (31 passed, record compared); the same layout as route-8; `make signoff` exits with an error on the own skew target | +0.138 | 0 | +0.051 | none | 0 DRC, LVS clean | 1.876 mm2, 103,636 cells | signoff.rst |
 | place-7 | fce88b7 | pass-through stages and pins placed FIRM by script at the floorplan, through global route in the working copy; stage cells kept in every step; pass-through slack, pass_clk insertion and port skew judged before and after | -0.165 (global route) | | +0.023 (global route) | 0 | | | place.rst |
+| paths-2 | f1f183d on the release-2 layout | worst paths and port slack with the views' SPEF: before the ECO rounds setup -0.007 on the unled B read ports; final +0.015 setup (slow), port groups all met | +0.015 | | +0.062 (image input, own script) | | | | paths.rst |
+| clock-5 | release-2 layout | clock report with extracted wires (`make checks-final`): core_clk skew 0.751 slow and 0.324 fast; pass_clk 1.611 to 1.754 ns slow, skew 0.142; store_b buffer 0 bank 1 A_CLK leads by 0.332 ns against 0.3 | | | | | | | signoff/pending |
+| views-3 | f1f183d on the release-2 layout | `make views-commit` in the release clone: views of the east-stage layout, copied into views/ | | | | | | | |
