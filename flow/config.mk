@@ -85,6 +85,11 @@ export ICB_PASS_LANE = 19.2
 export ICB_PASS_BAND = 40
 
 # Placement
+# The pass-through stages and their pins are placed ahead of global
+# placement, after the rows are cut at the macros. At the floorplan, the
+# row cutter left every row that held a stage register whole (ODB-0386),
+# and its supply rails ran through the map macros (release-2).
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(ICB_FLOW)/pass_stages.tcl
 # Chains are stitched once cells have a location, before the pins and the timing-driven pass
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ICB_FLOW)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(ICB_FLOW)/io_pins.tcl

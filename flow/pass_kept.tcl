@@ -1,7 +1,7 @@
 # Pass-through stages kept in place
 
 set block [ord::get_db_block]
-set file $::env(RESULTS_DIR)/2_pass_stages.txt
+set file $::env(RESULTS_DIR)/3_pass_stages.txt
 if {![file exists $file]} {
     utl::error FLW 955 "pass: $file is missing"
 }

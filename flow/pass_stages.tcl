@@ -56,7 +56,7 @@ puts "pass: $placed_pins pins in rows $first_row to [expr {$first_row + $::icb_p
 # edge and stage 2 by the east edge, and keep them there
 set stages [::icb_pass_stages]
 set counts [dict create 1 0 2 0]
-set record [open $::env(RESULTS_DIR)/2_pass_stages.txt w]
+set record [open $::env(RESULTS_DIR)/3_pass_stages.txt w]
 foreach entry $stages {
     lassign $entry inst stage slot
     set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
