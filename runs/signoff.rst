@@ -402,3 +402,75 @@ Release 1.0 is signed off: the sign-off command passed with the release
 bars, the lock compared and the committed views rebuilt. The one miss is
 the plan's own skew target of the clock report (``signoff/pending``),
 which sign-off does not judge.
+
+release-2: release 1.1 attempt, failed on DRC and LVS
+------------------------------------------------------
+
+Release 1.1 was attempted from commit 9a26adf in a fresh clone beside
+the working copy, with an empty build folder and 8 threads. Before its
+ECO stage the clone was fast-forwarded to commit f1f183d, which adds
+setup repair to the first ECO round (runs/paths.rst, paths-2). No
+earlier stage reads the changed file, and the content stamps kept every
+earlier result. ``make views`` stopped at once, because in an empty
+build folder it has no rule for the final GDS, so ``make signoff
+SIGNOFF_ARGS=--record`` built the layout and the views, and the views
+were copied into the clone by ``make views-commit`` while its checks
+ran. ``make signoff`` took 3 h 10 min and gave::
+
+    PASS  rebuilt      5 of 5 items passed, 1 s
+    PASS  slack        42 of 42 items passed, 498 s
+    PASS  clocks       22 of 22 items passed, 810 s
+    PASS  ir           2 of 2 items passed, 949 s
+    PASS  routing      6 of 6 items passed, 1048 s
+    FAIL  lvs          10 of 11 items passed, 1346 s
+            fail macro/RM_IHPSG13_2P_512x16_c2_bm_bist: 49285 faults at the macro's edge: a wire touches its inner Metal1 at (1447.87, 362.99), ...
+    FAIL  drc          3 of 5 items passed, 1604 s
+            fail rule/M1.b: 24993 of '5.16. M1.b: Min. Metal1 space or notch: 0.18μm.' at (1447.87, 98.04) in icb_engine, ...
+            fail rule/M1.e: 2202 of '5.16. M1.e Min. space of Metal1 lines if, at least one line is wider than 0.15 µm ...
+    SIGNOFF FAIL icb_engine (not signed off): 28 passed; failed: drc, lvs; not applicable: frozen, levels, faults, record
+
+Release 1.1 is therefore not signed off, and release 1.0 stays the
+signed-off layout. The markers lie along the middle of the phase map
+and the fill queue. The row cutter of the tapcell step refuses to cut a
+row that holds a placed cell::
+
+    [WARNING ODB-0386] ROW_10 contains 2 placed instances and will not be cut.
+
+Because the stage registers were placed at the floorplan, rows 10 to
+140 stayed whole across the south band, and their Metal1 supply rails
+ran through both 2P macros (557 followpin segments against 663 on
+release 1.0), where they meet the macros' own Metal1. The flow's placed
+checks did not see it, since they look at cells, not at rails. The
+static IR drop fell to 0.068% because of the same rails, and is no
+figure of a correct layout. Commit 04c2a9f places the stages ahead of
+global placement instead, after the rows are cut. Its tapcell step cut
+the 544 rows into 664 again, as on release 1.0, with no ODB-0386; the
+run was stopped there for lack of time, and the fixed layout has not
+been routed or signed off.
+
+Apart from DRC and LVS, the release-2 layout passed every check. Its
+figures, for comparison with release 1.0:
+
+==============================  ===============  ===============
+figure                          release-1        release-2
+==============================  ===============  ===============
+setup slack, slow/typ/fast      +0.138/+2.297/   +0.015/+2.446/
+                                +3.255 ns        +3.337 ns
+hold slack, slow/typ/fast       +0.080/+0.104/   +0.175/+0.101/
+                                +0.051 ns        +0.031 ns
+shift setup, slow               +24.52 ns        +25.30 ns
+power on the workload (clock)   68.3 (22.8) mW   68.2 (23.3) mW
+placed cells, cell area         103,636,         103,596,
+                                1.876 mm2        1.873 mm2
+utilization, wire length        55.0%, 5.10 m    55.0%, 5.12 m
+router violations, antenna      0, 0             0, 0
+DRC markers (main rules)        0                27,195
+port skew, core_clk slow        0.417 ns         0.427 ns
+port skew, pass_clk slow        0.048 ns         0.110 ns
+pass_clk insertion, slow mean   1.052 ns         1.644 ns
+core_clk skew (own report)      0.742 ns         0.751 ns
+==============================  ===============  ===============
+
+The record of ``runs/signoff.csv`` was written in the clone and is not
+copied, so the committed record stays that of the signed-off release
+1.0.

@@ -11,7 +11,7 @@ single-port buffers and two 512x16 two-port memories). The withdrawn
 
 ![Placement by unit](runs/placement.png)
 
-The picture shows the final placement of route-8 by unit
+The picture shows the final placement of release-2 by unit
 (`flow/unit_png.py`): the A buffer column in the west and the B column in
 the east with each buffer's banks facing across a pin channel, the phase
 map and fill queue in the south, and the pins as ticks on their edges.
@@ -43,25 +43,25 @@ committed views and the recorded figures compared (runs/signoff.rst,
 release-1). `make signoff` exited with an error only because of the own
 skew target above. The later commits change records and documents only.
 
-**Release 1.1 in progress: pass-through stage 2 by the east pins.**
-Main now places the pins and both stages of the pass-through bus by
-script at the floorplan, stage 1 by the west pins and stage 2 by the
-east pins, each register in the row of its own pin, FIRM through
-placement, the tree and routing (doc/plan.rst, Pass-through stages).
-Run place-7 judged it at placement and global route (runs/place.rst):
-every pass-through slack is met, the output paths gained 0.27 ns at
-global route, and `pass_clk` port skew is 0.154 ns (slow) and 0.186 ns
-(fast) against sign-off's 0.5 ns. On the first final database of the
-new layout, setup missed by 0.007 ns on the B read ports of the phase
-map and the fill queue, which are not led, so the first ECO round now
-also repairs setup with a margin of 0.05 ns (commit f1f183d). In run
-release-2, the first round resized five cells and reached +0.052 ns on
-its estimate, and the second round started from +0.016 ns on the
-extracted wires. Run release-2 started from commit 9a26adf in a fresh
-clone and was fast-forwarded to f1f183d before its ECO stage, which is
-the first stage that the change reads. It had not ended when this was
-written. Until it is recorded, the figures below are those of release
-1.0, whose layout has both stages in the west.
+**Release 1.1 attempt: not signed off.** Main now places the pins and
+both stages of the pass-through bus by script ahead of global
+placement, stage 1 by the west pins and stage 2 by the east pins, each
+register in the row of its own pin, FIRM through placement, the tree
+and routing (doc/plan.rst, Pass-through stages; runs/place.rst,
+place-7). The first ECO round also repairs setup now (paths-2). Run
+release-2 built that layout from a fresh clone (commit 9a26adf,
+fast-forwarded to f1f183d before its ECO stage) and passed every check
+but two: SIGNOFF FAIL on DRC (27,195 Metal1 markers, M1.b and M1.e)
+and LVS (wires on the 2P macros' inner Metal1). The stages were then
+placed at the floorplan, and the row cutter leaves a row that holds a
+placed cell whole (ODB-0386), so the supply rails of rows 10 to 140
+ran through the phase map and the fill queue. Commit 04c2a9f moves the
+stage placement after the row cut; its rows are cut as on release 1.0,
+but that layout has not been routed or judged yet (runs/signoff.rst,
+release-2). Release 1.0 remains the signed-off release, and the targets
+table below gives its figures. The placement picture above and the
+committed views are those of the release-2 layout, which differs from
+the next one in its rails at the map macros.
 
 ## Targets and results
 
@@ -111,24 +111,37 @@ at commit c882e50 rebuilt the same layout and gave the same figures.
   not run, because metal fill is left to the chip (*Integration notes*,
   Fill). The rtl comparison rests on random cycles for 105 multiplier
   points, as its note says.
-- **Setup margin.** +0.138 ns at the slow corner. 15 of the 20 worst
+- **Setup margin.** +0.138 ns at the slow corner on release 1.0. 15 of the 20 worst
   setup paths start at the read data of the phase map or the fill queue
   and end in the unwrapper, and 5 are the resampler's azimuth filter
   (runs/paths.rst). The `B` ports of the two macros are not led, because
   they also write.
+- **Release 1.1.** Not signed off: release-2 failed DRC and LVS at
+  the map macros, for the cause above. The fix (commit 04c2a9f) is
+  checked only through the tapcell and global placement steps. The next
+  whole run has to build, judge and record it, and commit its views
+  with `make views-commit`, since the committed views come from the
+  failed layout.
 - **Pass-through clock port.** The `pass_clk` tree now spans the die,
   and the tree builder roots it at the middle of its sinks, 1.45 mm from
-  the west pin. That wire is the port's own net, unbuffered, with an
-  estimated 0.82 ns of slew at the root buffer at the slow corner
-  (limit 1.0 ns) and about 0.4 ns of the 2.08 ns insertion (place-7).
+  the west pin. That wire is the port's own net, unbuffered, with
+  0.352 ns of slew at the root buffer at the slow corner on the
+  extracted wires of release-2 (0.82 ns on the placement estimate).
   `repair_clock_nets` would buffer it but rebuffered 145 nets of all
   three trees in a trial, so the flow leaves it.
+- **Setup margin of the east-stage layout.** +0.015 ns at the slow
+  corner on release-2, on the unled B read port of the fill queue
+  (paths-2), after the ECO round's setup repair.
+- **Macro clock lead.** On release-2 the A clock pin of `store_b`
+  buffer 0 bank 1 leads its registers by 0.332 ns at the slow corner,
+  over the plan's 0.3 ns (row `macro_lead` of `signoff/pending`).
 - **Clock report estimate at the tree stage.** `make clock-report` on
   the tree stage's database estimates wires from the placement. On the
   final layout `make checks-final` gives it the extracted SPEF of the
   views.
-- **Views.** The committed abstract and models are those of the route-8
-  layout. The abstract was read back in OpenROAD only, not in a
+- **Views.** The committed abstract and models are those of the
+  release-2 layout (run views-3), which failed sign-off, not those of
+  release 1.0. The abstract was read back in OpenROAD only, not in a
   chip-level router.
 - **CI time.** CI on a clean checkout of commit c882e50 passed in 16
   minutes (run ci-13), beside a whole run and with the flow at 6
