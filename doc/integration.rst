@@ -15,9 +15,14 @@ TopMetal1 straps, which are its supply pins. TopMetal2 is left to you.
    release-2). Filler cells are left out.
 
 Every figure below gives the run it comes from. The runs are listed in
-*Runs*. The layout you receive is that of release 1.1, run release-2,
-which rebuilt it from a clean checkout (commit 9a26adf, fast-forwarded
-to f1f183d before its ECO stage) and judged it with the release bars.
+*Runs*. These notes describe the layout of run release-2, which built
+release 1.1 from a clean checkout (commit 9a26adf, fast-forwarded to
+f1f183d before its ECO stage). That layout is not signed off: it
+failed DRC and LVS at the phase map and fill queue, whose inner Metal1
+the supply rails of the pass-through rows crossed. The flow is fixed
+(commit 04c2a9f), but the fixed layout has not been built to the end
+yet. The signed-off layout is still that of release 1.0 (commit
+c882e50), which has both pass-through stages by the west edge.
 Runs clock-5 and paths-2 are static timing runs on that layout with the
 parasitics that sign-off extracts from it for each corner (``make
 views``). Corners are named as in the kit: slow is 1.08 V and 125 C,
@@ -388,6 +393,9 @@ plan's 0.3 ns                  registers by 0.332 ns at the slow corner,
                                buffer, 0.352 ns of slew at the root
 setup margin                   +0.015 ns at the slow corner, on the B read     paths-2
                                port of the fill queue, which is not led
+release 1.1 DRC and LVS        27,195 Metal1 markers and wires on the 2P       release-2
+                               macros' inner Metal1, from rails left whole
+                               through the macros; flow fixed, not rebuilt
 DRC scope                      additional rules and density rules not run      release-1
 rtl comparison                 105 multiplier compare points rest on random    release-1
                                cycles, not a full proof
