@@ -180,18 +180,20 @@ the slow corner with the extracted wires (release-2). Its insertion is
 0.59 ns longer than in release 1.0, whose stages were both in the west.
 
 Sign-off reports the same means, and at the typical corner a mean of
-1.552 ns for ``core_clk``, 0.338 ns for ``hclk`` and 0.674 ns for
-``pass_clk`` (release-1). The clock report gives no minimum, maximum or
+1.583 ns for ``core_clk``, 0.339 ns for ``hclk`` and 1.048 ns for
+``pass_clk`` (release-2). The clock report gives no minimum, maximum or
 skew at the typical corner.
 
 Port skew
 ~~~~~~~~~
 
 Sign-off requires the registers on port paths to arrive within 0.5 ns
-of their clock's mean at every corner. For ``core_clk`` the largest
-distance is 0.417 ns at the slow corner, 0.268 ns at the typical and
-0.209 ns at the fast corner (release-1), for the write registers of
-``store_a``. The spread over all ``core_clk``
+of their clock's mean at every corner (0.6 ns on ``hclk``). For
+``core_clk`` the largest distance is 0.427 ns at the slow corner,
+0.271 ns at the typical and 0.206 ns at the fast corner (release-2),
+for the write registers of ``store_a``. For ``pass_clk``, whose two
+stages stand 2.6 mm apart on one tree, it is 0.110 ns, 0.053 ns and
+0.041 ns, for ``pass.mid_valid``. The spread over all ``core_clk``
 registers is larger, as the table above shows. It is an open item of
 the block, but it does not change the port budgets.
 
@@ -404,4 +406,4 @@ size                           81,625 logic cells against the plan's           r
 =============================  ==============================================  ============
 
 The skew does not change your budgets, which count from the mean
-arrival, and sign-off's port skew of 0.5 ns holds (0.417 ns).
+arrival, and sign-off's port skew of 0.5 ns holds (0.427 ns, release-2).
