@@ -388,9 +388,12 @@ pass-through crosses the south band: stage 1 by the west edge and stage
 Pass-through stages
 ~~~~~~~~~~~~~~~~~~~
 
-The pass-through pins and both stages are placed by script at the
-floorplan (``flow/pass_stages.tcl``), before global placement, and kept
-FIRM through placement, the clock tree and routing. Each bit has one
+The pass-through pins and both stages are placed by script ahead of
+global placement (``flow/pass_stages.tcl``), and kept FIRM through
+placement, the clock tree and routing. They are placed after the rows
+are cut at the macros, because the row cutter leaves a row that holds a
+placed cell whole, and its supply rails would then cross the map
+macros. Each bit has one
 row of the south band, the same row at both edges, so its crossing runs
 straight along the row from stage 1 to stage 2.
 

@@ -176,7 +176,8 @@ place-7
 -------
 
 Run place-7 (commit fce88b7, 8 threads, through global route) places
-the pass-through stages by script. At the floorplan,
+the pass-through stages by script. At the floorplan (moved ahead of
+global placement after release-2, runs/signoff.rst),
 ``flow/pass_stages.tcl`` finds the stage registers by their
 connectivity (a data input that leads back to a ``pass_in_*`` port, or
 an output that leads to a ``pass_out_*`` port) and the clock gate of
