@@ -444,9 +444,17 @@ checks did not see it, since they look at cells, not at rails. The
 static IR drop fell to 0.068% because of the same rails, and is no
 figure of a correct layout. Commit 04c2a9f places the stages ahead of
 global placement instead, after the rows are cut. Its tapcell step cut
-the 544 rows into 664 again, as on release 1.0, with no ODB-0386; the
-run was stopped there for lack of time, and the fixed layout has not
-been routed or signed off.
+the 544 rows into 664 again, as on release 1.0, with no ODB-0386, and
+global placement without pins kept the 260 stage cells. That run had
+reached global placement when this was written, and the fixed layout
+has not been routed or signed off.
+
+The release run, ``signoff run signoff/icb_engine.toml --release``,
+ended at 3 h 37 min from the start with the same two failures::
+
+    FAIL  lvs          10 of 11 items passed, 1346 s
+    FAIL  drc          3 of 5 items passed, 1593 s
+    SIGNOFF FAIL icb_engine (not signed off): 29 passed; failed: drc, lvs; not applicable: frozen, levels, faults
 
 Apart from DRC and LVS, the release-2 layout passed every check. Its
 figures, for comparison with release 1.0:
