@@ -445,9 +445,10 @@ static IR drop fell to 0.068% because of the same rails, and is no
 figure of a correct layout. Commit 04c2a9f places the stages ahead of
 global placement instead, after the rows are cut. Its tapcell step cut
 the 544 rows into 664 again, as on release 1.0, with no ODB-0386, and
-global placement without pins kept the 260 stage cells. That run had
-reached global placement when this was written, and the fixed layout
-has not been routed or signed off.
+every placement step kept the 260 stage cells (run place-8, through
+detailed placement, whose placed check passed with 0 stage cells
+outside their band). The fixed layout has not been routed or signed
+off.
 
 The release run, ``signoff run signoff/icb_engine.toml --release``,
 ended at 3 h 37 min from the start with the same two failures::

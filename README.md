@@ -56,8 +56,9 @@ and LVS (wires on the 2P macros' inner Metal1). The stages were then
 placed at the floorplan, and the row cutter leaves a row that holds a
 placed cell whole (ODB-0386), so the supply rails of rows 10 to 140
 ran through the phase map and the fill queue. Commit 04c2a9f moves the
-stage placement after the row cut; its rows are cut as on release 1.0,
-but that layout has not been routed or judged yet (runs/signoff.rst,
+stage placement after the row cut; its rows are cut as on release 1.0
+and its placement passed the placed check (place-8), but that layout
+has not been routed or judged yet (runs/signoff.rst,
 release-2). Release 1.0 remains the signed-off release, and the targets
 table below gives its figures. The placement picture above and the
 committed views are those of the release-2 layout, which differs from
@@ -118,7 +119,7 @@ at commit c882e50 rebuilt the same layout and gave the same figures.
   they also write.
 - **Release 1.1.** Not signed off: release-2 failed DRC and LVS at
   the map macros, for the cause above. The fix (commit 04c2a9f) is
-  checked only through the tapcell and global placement steps. The next
+  checked only through detailed placement (place-8). The next
   whole run has to build, judge and record it, and commit its views
   with `make views-commit`, since the committed views come from the
   failed layout.

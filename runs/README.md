@@ -65,3 +65,4 @@ wire estimates and ideal clocks until a clock tree exists.
 | clock-5 | release-2 layout | clock report with extracted wires (`make checks-final`): core_clk skew 0.751 slow and 0.324 fast; pass_clk 1.611 to 1.754 ns slow, skew 0.142; store_b buffer 0 bank 1 A_CLK leads by 0.332 ns against 0.3 | | | | | | | signoff/pending |
 | views-3 | f1f183d on the release-2 layout | `make views-commit` in the release clone: views of the east-stage layout, copied into views/ | | | | | | | |
 | release-2 | 9a26adf, fast-forwarded to f1f183d before its ECO stage | release 1.1 attempt in a fresh clone, 8 threads: `make views` has no rule in an empty build folder; `make signoff SIGNOFF_ARGS=--record` built layout and views (views copied by `make views-commit` during its checks) in 3 h 10 min and gave SIGNOFF FAIL on drc (27,195 Metal1 markers) and lvs (wires on the 2P macros' inner Metal1): the stage rows were not cut at the macros (ODB-0386); `signoff run --release` failed on the same two, 3 h 37 min in all | +0.015 | 0 | +0.031 | none | 27,195 DRC, LVS fail | 1.873 mm2, 103,596 cells | signoff.rst |
+| place-8 | 04c2a9f | stages placed ahead of global placement, after the row cut: 544 rows cut into 664 as on release 1.0 (no ODB-0386), stage cells kept through detailed placement, placed check passed | | | | | | | signoff.rst |
