@@ -29,6 +29,9 @@ views: platform $(ICB_VIEWS)/icb_engine.gds $(ICB_VIEW_NETLISTS) $(ICB_VIEW_LEF)
 views-commit: views
 	cp $(ICB_VIEW_LEF) $(ICB_VIEW_LIBS) $(ICB_ROOT)/views/
 
+# In an empty build folder the final layout is built first
+$(ICB_RESULTS)/6_final.gds $(ICB_RESULTS)/6_final.odb: | finish
+
 $(ICB_VIEWS)/icb_engine.gds: $(ICB_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
