@@ -3,7 +3,7 @@
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/icb_engine.toml
 
-.PHONY: all cases model-selftest bench early signoff ci clean checks-synth checks-placed checks-final checks-bad checks prove-mutants
+.PHONY: all cases model-selftest bench early signoff ci clean checks-synth checks-placed checks-final checks-antenna checks-bad checks prove-mutants
 
 all: finish
 
@@ -49,11 +49,15 @@ checks-final:
 	$(MAKE) --no-print-directory -f flow/flow.mk ICB_VARIANT=$(CHECK_VARIANT) ICB_CLOCK_ODB=$(CURDIR)/$(CHECK_RESULTS)/6_final.odb \
 		ICB_CLOCK_SPEF_DIR=$(CURDIR)/build/views/$(CHECK_VARIANT) clock-report
 
+# Strict antenna check of the final GDS (about 40 minutes)
+checks-antenna:
+	bash checks/antenna_strict.sh --threads 4 $(CHECK_RESULTS)/6_final.gds icb_engine
+
 # Each check must fail on its bad input
 checks-bad:
 	$(PYTHON) tests/cases/checks/expect_fail.py --netlist $(CHECK_RESULTS)/1_2_yosys.v --odb $(CHECK_RESULTS)/3_place.odb
 
-checks: checks-synth checks-placed checks-final checks-bad
+checks: checks-synth checks-placed checks-final checks-antenna checks-bad
 
 # Formal proofs of the surviving mutants, then the same proofs on bad inputs
 prove-mutants:

@@ -164,6 +164,8 @@ check                      what it shows
 ``scan_shift.sh``          a pattern shifts through each of the ten chains
 ``flow/clock_report.tcl``  skew and insertion delay of each clock, and the lead
                            of each macro clock pin
+``antenna_strict.sh``      no gate of the final GDS exceeds the kit's antenna
+                           ratios when no diffusion counts as a diode
 ``flow/check_placed.tcl``  the placed database has no SDC name that matches
                            nothing, no check_setup problem, its macros legal,
                            no cell in a macro halo, every supply pin connected,
@@ -275,6 +277,23 @@ by the core area. The width to height ratio must be within 1% of 1.4
 and the utilization within 0.01 of 0.52. The placed utilization
 includes the buffers that repair adds and is only reported, and the
 placed core must equal the floorplan's.
+
+``antenna_strict.sh`` (``make checks-antenna``) runs a copy of the
+kit's antenna deck on the final GDS. The kit's deck judges a gate whose
+net reaches any diffusion against the looser limits with a diode, even
+where only a higher metal joins that diffusion, so a long lower-metal
+wire that the router ends on a gate can pass there. The copy, which the
+script writes under ``build/`` from the kit's deck at run time, counts
+no diffusion as a diode, so every gate is judged by the plain ratios
+(Ant.b to Ant.f). It fails on any marker, when one of its four edits
+does not match the kit's deck once, when KLayout does not end within
+90 minutes or does not reach the last rule, and when the report cannot
+be read. It runs in about 40 minutes on the final GDS, in effect on one
+thread. Its bad input is a single gate on a 200 um Metal1 wire
+(``antenna_wire.py``, a ratio of 615 against 200), which it fails with
+markers on Ant.b of every layer from Metal1 up, since the ratio is
+cumulative; its good twin, the same gate on a 20 um wire, passes.
+Sign-off's own antenna check is separate and unchanged.
 
 ``flow/clock_report.tcl`` reads a database with both corners and the
 func mode. On the final layout ``make checks-final`` gives it the

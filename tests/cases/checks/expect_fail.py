@@ -45,6 +45,18 @@ def main():
         ("outline, square core", [python, "checks/outline.py", "--floorplan", case("outline_square.def")], False),
         ("outline, good twin", [python, "checks/outline.py", "--floorplan", case("outline_good.def")], True),
     ]
+    # Strict antenna check: a gate on a long Metal1 wire, and its twin on a short one
+    work = os.environ.get("ICB_CHECKS_WORK", os.path.join(ROOT, "build", "checks-own"))
+    os.makedirs(os.path.join(work, "cases"), exist_ok=True)
+    klayout_python = os.environ.get("PYTHON_EXE", python)
+    for name, length, expect in (("long", 200, False), ("short", 20, True)):
+        gds = os.path.join(work, "cases", "antenna_%s_wire.gds" % name)
+        subprocess.run([klayout_python, case("antenna_wire.py"), "--length", str(length), "--out", gds],
+                       cwd=ROOT, check=True)
+        label = "strict antenna, gate on a %d um Metal1 wire" % length
+        if expect:
+            label = "strict antenna, good twin (%d um wire)" % length
+        runs.append((label, ["bash", "checks/antenna_strict.sh", "--threads", "1", gds, "antenna_case"], expect))
     if args.netlist:
         work = os.environ.get("ICB_CHECKS_WORK", os.path.join(ROOT, "build", "checks-own"))
         bad = os.path.join(work, "cases", "unreset_res_valid.v")

@@ -172,7 +172,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: model self-test, case check, testbench, mutants and coverage through `signoff`, the proofs of the surviving mutants (`make prove-mutants`), beside them the flow through placement with its checks (in the `ci` variant, without the timing-driven and routability-driven placement passes and without repair), the project's checks on that netlist and placement and on their bad inputs, then `signoff run --early` on the placed design |
-| `make checks-synth`, `make checks-placed`, `make checks-final`, `make checks-bad` | the project's own checks (doc/verification.rst, Project checks) |
+| `make checks-synth`, `make checks-placed`, `make checks-final`, `make checks-antenna`, `make checks-bad` | the project's own checks (doc/verification.rst, Project checks) |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make prove-mutants` | formal proofs of the six surviving mutants against the RTL, then the same proofs on bad inputs, which must fail |
 | `make cases` | regenerates `tests/cases/` from the reference model |
