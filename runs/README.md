@@ -66,3 +66,5 @@ wire estimates and ideal clocks until a clock tree exists.
 | views-3 | f1f183d on the release-2 layout | `make views-commit` in the release clone: views of the east-stage layout, copied into views/ | | | | | | | |
 | release-2 | 9a26adf, fast-forwarded to f1f183d before its ECO stage | release 1.1 attempt in a fresh clone, 8 threads: `make views` has no rule in an empty build folder; `make signoff SIGNOFF_ARGS=--record` built layout and views (views copied by `make views-commit` during its checks) in 3 h 10 min and gave SIGNOFF FAIL on drc (27,195 Metal1 markers) and lvs (wires on the 2P macros' inner Metal1): the stage rows were not cut at the macros (ODB-0386); `signoff run --release` failed on the same two, 3 h 37 min in all | +0.015 | 0 | +0.031 | none | 27,195 DRC, LVS fail | 1.873 mm2, 103,596 cells | signoff.rst |
 | place-8 | 04c2a9f | stages placed ahead of global placement, after the row cut: 544 rows cut into 664 as on release 1.0 (no ODB-0386), stage cells kept through detailed placement, placed check passed | | | | | | | signoff.rst |
+| antenna-1 | a4750e3 on the release-2 GDS | strict antenna deck (the kit's with no diffusion counted as a diode), by hand before `checks/antenna_strict.sh` held it: 0 markers in 31 rules, 39 min on one thread | | | | | | | doc/verification.rst |
+| ci-14 | a4750e3 | CI on a clean checkout with an empty HOME, passed in 17.5 minutes (1,047 s), beside a whole run, flow with 6 threads; the strict antenna cases added to `make checks-bad` | | | | | | | |
