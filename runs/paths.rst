@@ -188,3 +188,66 @@ The setup margin is +0.015 ns, against +0.138 ns on route-8. Leading
 the B clock pins of the two macros, as their A pins are led, is the
 lever that is left. It was not tried, because it changes the tree and
 needs a new release run.
+
+paths-3: setup and hold of the release-3 layout
+-----------------------------------------------
+
+Run paths-3 is ``flow/worst_paths.tcl`` and ``flow/pass_report.tcl``
+at each corner on the final database of release-3 (commit 58986b5)
+with the SPEF of its views, one corner a session, 2 threads each.
+
+The stage placement now cuts the rows as release 1.0 did, so the
+layout differs from release-2 in its rails and, through placement, in
+every cell. The B read ports of the phase map and the fill queue still
+lead the list, all met (first five)::
+
+    paths: slack +0.049 start arrival 9.301 capture clock 2.248 path 0.933 from unwrap.phase_map.macro/B_DOUT[4] to unwrap.head_w[0]$_DFFE_PP_/D
+    paths: slack +0.057 start arrival 9.315 capture clock 2.262 path 0.910 from unwrap.phase_map.macro/B_DOUT[2] to unwrap.head_residue$_DFFE_PP_/D
+    paths: slack +0.086 start arrival 9.284 capture clock 2.243 path 0.901 from unwrap.phase_map.macro/B_DOUT[7] to unwrap.head_w[3]$_DFFE_PP_/D
+    paths: slack +0.094 start arrival 9.297 capture clock 2.248 path 0.895 from unwrap.phase_map.macro/B_DOUT[5] to unwrap.head_w[1]$_DFFE_PP_/D
+    paths: slack +0.158 start arrival 9.176 capture clock 2.218 path 0.888 from unwrap.fill_queue.macro/B_DOUT[6] to unwrap.cut_end[6]$_DFFE_PP_/D
+
+The first ECO round found one endpoint under its margin of 0.05 ns
+(``worst slack max -0.071`` on the first extraction, +0.058 after the
+round, in the round's log ``5_4_eco.log``). The worst hold paths at the
+fast corner are scan paths into ``SCD`` pins::
+
+    paths: slack +0.048 start arrival 1.160 capture clock 1.193 path 0.002 from resample.lines[2407]$_DFF_P_/Q to ifg.product_real[29]$_DFF_P_/SCD
+    paths: slack +0.050 start arrival 1.286 capture clock 1.298 path 0.001 from resample.b_entry[1].parked[34]$_DFF_P_/Q to store_b.buffer[0].address[5]$_DFFE_PP_/SCD
+    paths: slack +0.051 start arrival 1.172 capture clock 1.196 path 0.001 from ifg.above[44]$_DFF_P_/Q to ifg.norm_real[10]$_DFF_P_/SCD
+
+The worst slack of each port group, setup at the slow corner and hold
+at the fast corner::
+
+    ports: image streams in ports max slack +0.504 ns from res_ready to results.store[20]$_DFFE_PP_/D
+    ports: results and ready out ports max slack +1.947 ns from regs.enable_sync.out$_DFF_PN0_/Q to img_a_ready
+    ports: AHB-Lite in ports      max slack +5.695 ns from haddr[10] to regs.hrdata[2]$_DFFE_PN0P_/D
+    ports: AHB-Lite out ports     max slack +8.878 ns from regs.hrdata[0]$_DFFE_PN0P_/Q to hrdata[0]
+    ports: pass-through in ports  max slack +1.795 ns from pass_rst_n to pass.out_valid$_DFF_PN0_/RESET_B
+    ports: pass-through out ports max slack +3.477 ns from pass.out_valid$_DFF_PN0_/Q to pass_out_valid
+    ports: scan in ports          max slack +3.116 ns from scan_in[0] to resample.lines[919]$_DFF_P_/SCD
+    ports: scan out ports         max slack +3.560 ns from results.store[10]$_DFFE_PP_/Q to scan_out[6]
+    ports: image streams in ports min slack +0.055 ns from img_a_data[12] to store_a.write_data[12]$_DFFE_PP_/D
+    ports: results and ready out ports min slack +0.264 ns from results.res_data[16]$_DFFE_PP_/Q to res_data[16]
+    ports: AHB-Lite in ports      min slack +0.137 ns from hwdata[10] to regs.cfg_phase[10]$_DFF_PN0_/D
+    ports: AHB-Lite out ports     min slack +0.152 ns from regs.hresp$_DFF_PN0_/Q to hresp
+    ports: pass-through in ports  min slack +0.199 ns from pass_rst_n to pass.mid_valid$_DFF_PN0_/RESET_B
+    ports: pass-through out ports min slack +0.145 ns from pass.out_data[41]$_DFF_P_/Q to pass_out_data[41]
+    ports: scan in ports          min slack +0.101 ns from scan_in[7] to results.store[42]$_DFFE_PP_/SCD
+    ports: scan out ports         min slack +0.078 ns from resample.lines[802]$_DFF_P_/Q to scan_out[1]
+
+The pass-through stages, from ``flow/pass_report.tcl`` on the same
+wires::
+
+    pass_report: stage 1 to stage 2     max slack +7.172 ns from pass.mid_valid$_DFF_PN0_/Q to pass.out_valid$_DFF_PN0_/D
+    pass_report: pass_clk at stage 1, mean 1.624 min 1.618 max 1.777 ns
+    pass_report: pass_clk at stage 2, mean 1.654 min 1.649 max 1.780 ns
+    pass_report: pass_clk insertion 1.639 ns (mean), port skew 0.141 ns from the mean, spread 0.161 ns
+    pass_report: stage 1 to stage 2     min slack +0.458 ns from pass.mid_data[35]$_DFF_P_/Q to pass.out_data[35]$_DFF_P_/D
+    pass_report: pass_clk at stage 1, mean 0.695 min 0.692 max 0.753 ns
+    pass_report: pass_clk at stage 2, mean 0.711 min 0.708 max 0.750 ns
+    pass_report: pass_clk insertion 0.703 ns (mean), port skew 0.050 ns from the mean, spread 0.061 ns
+
+The setup margin is +0.049 ns at the slow corner, against +0.015 ns on
+release-2 and +0.138 ns on release 1.0. Leading the B clock pins of the
+two 2P macros is still the lever that is left; it was not tried.

@@ -483,3 +483,132 @@ core_clk skew (own report)      0.742 ns         0.751 ns
 The record of ``runs/signoff.csv`` was written in the clone and is not
 copied, so the committed record stays that of the signed-off release
 1.0.
+
+release-3: release 1.1 from a fresh clone
+-----------------------------------------
+
+Release 1.1 was cut from commit 58986b5 in a fresh clone beside the
+working copy, with an empty build folder and 8 threads. That commit
+holds the stage placement after the row cut (04c2a9f) and gives
+``make views`` a rule for the final layout in an empty build folder.
+The steps, in this order:
+
+#. ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` built everything
+   from synthesis to GDS, the ECO rounds and the views included, ran
+   the project's checks and the whole sign-off run with ``--record``.
+   It took 3 h 10 min.
+#. ``make views`` had nothing left to build (1 min).
+#. ``make views-commit`` copied the new timing models into the clone
+   (2 min).
+#. ``signoff run signoff/icb_engine.toml --release --out
+   build/signoff-release`` judged the release bars in 32 min.
+
+The whole run took 3 h 45 min (19:01 to 22:47 UTC). The tapcell step
+cut the 544 rows into 664 as on release 1.0, and every placement step
+kept the 260 stage cells::
+
+    [INFO ODB-0303] The initial 544 rows (3259104 sites) were cut with 10 shapes for a total of 664 rows (2465475 sites).
+    pass: stage 1 at x 29.28 and stage 2 at x 2866.56 um, 130 cells each, FIRM
+    pass: 260 of 260 stage cells kept at their sites, FIRM
+
+In step 1 the views were committed only after the sign-off run, so its
+``rebuilt`` check compared the new views with the committed ones of
+release-2 and failed; every other check passed, DRC and LVS included::
+
+    FAIL  rebuilt      2 of 5 items passed, 1 s
+            fail views/icb_engine_slow_1p08V_125C.lib: 1645 entries differ from build/views/base/icb_engine_slow_1p08V_125C.lib: ...
+    PASS  lvs          11 of 11 items passed, 1461 s
+    PASS  drc          3 of 3 items passed, 1674 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL icb_engine (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, levels, faults, record
+
+The release run, after ``make views-commit``, passed every check with
+the release bars, the lock, the committed views and the recorded
+figures compared::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      5 of 5 items passed, 1 s
+    PASS  lvs          11 of 11 items passed, 1732 s
+    PASS  drc          3 of 3 items passed, 1920 s
+        note: the kit's extra rules were not run: this is a release of over 10,000 cells
+        note: density was not checked
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS icb_engine: 31 passed; not applicable: frozen, levels, faults
+
+Its figures equal those of step 1. The project's checks in step 1
+passed except the clock report, so ``make signoff`` exited with an
+error (make's status 2)::
+
+    clock core_clk  slow registers  14532 insertion min 2.325 mean 2.532 max 2.977 ns skew 0.652 ns over 0.35
+    clock core_clk  fast registers  14532 insertion min 1.031 mean 1.125 max 1.356 ns skew 0.325 ns ok
+    macro store_a.buffer[0].bank_macro[1].ram.macro/A_CLK    slow arrival 2.498 ns, lead on 218 store_a registers +0.322 ns lead over 0.3
+    FAIL clocks: 2 figures over their limits
+
+Both misses are rows of ``signoff/pending``. A second plain
+``signoff run`` in the clone, started beside the release run to show
+step 1's checks with the committed views, was killed by the kernel's
+out-of-memory handler after 18 min, with the release run and two timing
+sessions running beside it; it gave no verdict and was not repeated,
+since the release run holds the same checks.
+
+Release 1.1 is signed off. Its figures against release 1.0 (the
+sign-off run's, except the rows marked clock report, which are
+``flow/clock_report.tcl`` with the extracted wires in ``make
+checks-final``):
+
+==================================  ==================  ==================
+figure                              release-1           release-3
+==================================  ==================  ==================
+setup WNS func, slow/typ/fast       +0.138/+2.297/      +0.049/+2.249/
+                                    +3.255 ns           +3.218 ns
+setup WNS shift, slow/typ/fast      +24.52/+26.36/      +25.30/+26.80/
+                                    +27.40 ns           +27.66 ns
+hold func and shift, slow/typ/fast  +0.080/+0.104/      +0.202/+0.118/
+                                    +0.051 ns           +0.048 ns
+TNS, setup and hold, every corner   0                   0
+router violations, antenna nets     0, 0                0, 0
+DRC markers (main rules), LVS       0, clean            0, clean
+IR drop VDD, VSS                    0.135%, 0.090%      0.068%, 0.083%
+power on the workload (clock)       68.3 (22.8) mW      68.2 (23.2) mW
+placed cells, cell area             103,636,            103,789,
+                                    1.876 mm2           1.876 mm2
+utilization, wire length            55.0%, 5.10 m       55.0%, 5.12 m
+core_clk insertion mean,            2.412/1.552/        2.532/1.630/
+slow/typ/fast                       1.065 ns            1.125 ns
+core_clk skew, slow/fast            0.742/0.340 ns      0.652/0.325 ns
+(clock report)
+pass_clk insertion mean,            1.052/0.674/        1.639/1.046/
+slow/typ/fast                       0.448 ns            0.703 ns
+pass_clk skew, slow/fast            0.059 ns (slow)     0.161/0.061 ns
+(clock report)
+hclk insertion mean, slow/fast      0.529/0.225 ns      0.533/0.225 ns
+hclk skew (clock report)            0.011 ns            0.010 ns
+port skew core_clk, slow/typ/fast   0.417/0.268/        0.445/0.296/
+                                    0.209 ns            0.231 ns
+port skew pass_clk, slow/typ/fast   0.048/0.023/        0.141/0.068/
+                                    0.032 ns            0.050 ns
+port skew hclk, slow                0.006 ns            0.006 ns
+clock slew, typical                 105.9 ps            84.4 ps
+==================================  ==================  ==================
+
+The worst setup path is again a B read port of the phase map into the
+unwrapper (runs/paths.rst, paths-3). The pass_clk insertion is 0.59 ns
+longer than on release 1.0, since its tree now reaches both edges.
+
+The IR drop is lower than on release 1.0 on the same grid. The worst
+VDD point of release-1 lay beside the ``core_clk`` trunk buffer
+``clkbuf_6_16_0_core_clk_regs`` (``sg13g2_buf_16``) in the A column's
+pin channel at (811, 1542) um, with 0.060 mW of the 0.092 mW that the
+cells within 60 um of that point draw on the workload. On release-3 the
+largest there is a trunk buffer of half the size
+(``clkbuf_trunk_244653``, ``sg13g2_buf_8``, 0.009 mW of 0.033 mW), and
+the drop at that point is 0.26 mV, against 1.62 mV.
+Its worst points are again tree buffers: VDD at
+``clkbuf_5_1_0_pass.second_clk`` by the east pins, VSS at
+``clkbuf_6_16_0_core_clk_regs`` (593, 1365). The 0.068% of release-2
+was put down to its uncut rails in that run's record above; release-3,
+with the rails cut, reads the same on VDD, so that cause was not shown.
+
+The strict antenna deck (``checks/antenna_strict.sh``, run antenna-2
+from commit a4750e3) passed on the release-3 GDS with 0 markers in
+31 rules, in 33 min.

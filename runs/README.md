@@ -68,3 +68,9 @@ wire estimates and ideal clocks until a clock tree exists.
 | place-8 | 04c2a9f | stages placed ahead of global placement, after the row cut: 544 rows cut into 664 as on release 1.0 (no ODB-0386), stage cells kept through detailed placement, placed check passed | | | | | | | signoff.rst |
 | antenna-1 | a4750e3 on the release-2 GDS | strict antenna deck (the kit's with no diffusion counted as a diode), by hand before `checks/antenna_strict.sh` held it: 0 markers in 31 rules, 39 min on one thread | | | | | | | doc/verification.rst |
 | ci-14 | a4750e3 | CI on a clean checkout with an empty HOME, passed in 17.5 minutes (1,047 s), beside a whole run, flow with 6 threads; the strict antenna cases added to `make checks-bad` | | | | | | | |
+| release-3 | 58986b5 | release 1.1 in a fresh clone, 8 threads, 3 h 45 min: `make signoff SIGNOFF_ARGS=--record` (3 h 10 min) failed only on `rebuilt`, since the views were committed after it, and the own clock report (skew 0.652 ns, a macro lead of 0.322 ns); `make views`, `make views-commit`; `signoff run --release` SIGNOFF PASS with the release bars (31 passed, record compared); rows cut as on release 1.0, stage cells kept FIRM | +0.049 | 0 | +0.048 | none | 0 DRC, LVS clean | 1.876 mm2, 103,789 cells | signoff.rst |
+| clock-6 | release-3 layout | clock report with extracted wires (`make checks-final` in release-3): core_clk 2.325 to 2.977 ns slow, skew 0.652, 0.325 fast; pass_clk 1.618 to 1.780 ns slow, skew 0.161; hclk skew 0.010; store_a buffer 0 bank 1 A_CLK leads by 0.322 ns against 0.3 | | | | | | | signoff/pending |
+| views-4 | 58986b5 on the release-3 layout | `make views-commit` in the release clone: the three timing models changed, the abstract did not; copied into views/ | | | | | | | |
+| again-1 | 58986b5 on the release-3 layout | a plain `signoff run` beside the release run, killed by the out-of-memory handler after 18 min, no verdict, not repeated | | | | | | | signoff.rst |
+| paths-3 | 58986b5 on the release-3 layout | worst paths, port groups and pass-through stages with the views' SPEF: setup +0.049 (phase map B read port), hold +0.048 (scan path); pass-through in +1.795 / +0.199, out +3.477 / +0.145, stage 1 to 2 +7.172 / +0.458; pass_clk port net 0.360 ns of slew at its root buffer, 1.45 mm from the pin | +0.049 | | +0.048 | | | | paths.rst |
+| antenna-2 | a4750e3 on the release-3 GDS | `checks/antenna_strict.sh`: 0 markers in 31 rules, 33 min | | | | | | | signoff.rst |
