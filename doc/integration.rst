@@ -3,7 +3,7 @@ Integration notes
 
 You receive the engine as one flat hard block of 2,895.84 by 2,079.00 um
 (core 2,875.68 by 2,056.32 um) on IHP SG13G2. It holds ten SRAM macros
-of the kit and 103,636 standard cells besides the filler cells, runs
+of the kit and 103,789 standard cells besides the filler cells, runs
 three asynchronous clocks and has 538 signal pins on its four edges. The
 block routes signals on Metal1 to TopMetal1 and ends its supply grid in
 TopMetal1 straps, which are its supply pins. TopMetal2 is left to you.
@@ -12,18 +12,14 @@ TopMetal1 straps, which are its supply pins. TopMetal2 is left to you.
 
    Final placement by unit, with the macros, the die outline and the
    pins on their edges (``flow/unit_png.py`` on the final DEF of
-   release-2). Filler cells are left out.
+   release-3). Filler cells are left out.
 
 Every figure below gives the run it comes from. The runs are listed in
-*Runs*. These notes describe the layout of run release-2, which built
-release 1.1 from a clean checkout (commit 9a26adf, fast-forwarded to
-f1f183d before its ECO stage). That layout is not signed off: it
-failed DRC and LVS at the phase map and fill queue, whose inner Metal1
-the supply rails of the pass-through rows crossed. The flow is fixed
-(commit 04c2a9f), but the fixed layout has not been built to the end
-yet. The signed-off layout is still that of release 1.0 (commit
-c882e50), which has both pass-through stages by the west edge.
-Runs clock-5 and paths-2 are static timing runs on that layout with the
+*Runs*. These notes describe the layout of run release-3, which built
+release 1.1 from a clean checkout (commit 58986b5) and was signed off
+with the release bars. Release 1.0 (commit c882e50, run release-1) had
+both pass-through stages by the west edge.
+Runs clock-6 and paths-3 are static timing runs on that layout with the
 parasitics that sign-off extracts from it for each corner (``make
 views``). Corners are named as in the kit: slow is 1.08 V and 125 C,
 typical 1.20 V and 25 C, fast 1.32 V and -40 C.
@@ -38,17 +34,17 @@ edges. Positions are in um from the lower left corner of the die.
 =====  ==========================================  =====  ======  ===============================  =========
 edge   ports                                       pins   layer   position                         run
 =====  ==========================================  =====  ======  ===============================  =========
-north  ``img_a_valid``, ``img_a_ready``,           66     Metal2  x 845.28 to 1,426.08             release-2
+north  ``img_a_valid``, ``img_a_ready``,           66     Metal2  x 845.28 to 1,426.08             release-3
        ``img_a_data``
-north  ``img_b_valid``, ``img_b_ready``,           66     Metal2  x 1,452.00 to 2,050.08           release-2
+north  ``img_b_valid``, ``img_b_ready``,           66     Metal2  x 1,452.00 to 2,050.08           release-3
        ``img_b_data``
-south  ``core_clk``, ``core_rst_n``, ``res_*``,    146    Metal2  x 2.40 to 2,882.40, none from    release-2
+south  ``core_clk``, ``core_rst_n``, ``res_*``,    146    Metal2  x 2.40 to 2,882.40, none from    release-3
        AHB-Lite with ``hclk`` and ``hresetn``,                    1,246.56 to 1,649.76
        ``scan_en``, ``test_mode``, ``scan_in``,
        ``scan_out``
-west   ``pass_clk``, ``pass_rst_n``,               131    Metal3  y 51.24 to 542.64, one a row     release-2
+west   ``pass_clk``, ``pass_rst_n``,               131    Metal3  y 51.24 to 542.64, one a row     release-3
        ``pass_in_valid``, ``pass_in_data``
-east   ``pass_out_valid``, ``pass_out_data``       129    Metal3  y 51.24 to 542.64, one a row     release-2
+east   ``pass_out_valid``, ``pass_out_data``       129    Metal3  y 51.24 to 542.64, one a row     release-3
 =====  ==========================================  =====  ======  ===============================  =========
 
 The image pins lie between the two columns of buffer macros. No pin is
@@ -94,21 +90,22 @@ The worst slack on the ports at these budgets, from
 =======================  ====================  ===================  =======
 ports                    setup, slow corner    hold, fast corner    run
 =======================  ====================  ===================  =======
-image streams in         +0.722 ns             +0.062 ns            paths-2
-results and ready out    +1.929 ns             +0.276 ns            paths-2
-AHB-Lite in              +5.695 ns             +0.137 ns            paths-2
-AHB-Lite out             +8.874 ns             +0.152 ns            paths-2
-pass-through in          +1.999 ns             +0.211 ns            paths-2
-pass-through out         +2.866 ns             +0.146 ns            paths-2
-scan in                  +3.090 ns             +0.096 ns            paths-2
-scan out                 +3.520 ns             +0.073 ns            paths-2
+image streams in         +0.504 ns             +0.055 ns            paths-3
+results and ready out    +1.947 ns             +0.264 ns            paths-3
+AHB-Lite in              +5.695 ns             +0.137 ns            paths-3
+AHB-Lite out             +8.878 ns             +0.152 ns            paths-3
+pass-through in          +1.795 ns             +0.199 ns            paths-3
+pass-through out         +3.477 ns             +0.145 ns            paths-3
+scan in                  +3.116 ns             +0.101 ns            paths-3
+scan out                 +3.560 ns             +0.078 ns            paths-3
 =======================  ====================  ===================  =======
 
 Sign-off met setup and hold in both modes at every corner, with a worst
-hold slack of +0.051 ns at the fast corner on a register path
-(release-1). The image inputs keep the least hold margin, because their
-registers' clock arrives up to 0.16 ns after the clock's mean at the
-fast corner.
+setup slack of +0.049 ns at the slow corner and a worst hold slack of
++0.048 ns at the fast corner, both on register paths (release-3). Of
+the ports, the image inputs keep the least hold margin, because their
+registers' clock arrives after the clock's mean (the write registers
+of ``store_a`` are the latest of ``core_clk``, clock-6).
 
 Pass-through bus
 ~~~~~~~~~~~~~~~~
@@ -123,13 +120,13 @@ of the 10 ns period ahead of the block and 5.0 ns after it.
 
 Stage 1 stands by the west pins and stage 2 by the east pins, each
 register in the row of its own pin, stage 1 from x 29.28 um and stage 2
-up to x 2,866.56 um (release-2). The 2.6 mm crossing lies between the
+up to x 2,866.56 um (release-3). The 2.6 mm crossing lies between the
 stages, where the data take about 2.2 ns of the 10 ns period (stage 1 to
-stage 2 keeps +7.206 ns of setup at the slow corner and +0.454 ns of
-hold at the fast corner, paths-2). Your input paths end at stage 1
+stage 2 keeps +7.172 ns of setup at the slow corner and +0.458 ns of
+hold at the fast corner, paths-3). Your input paths end at stage 1
 beside the west pins and your output paths start at stage 2 beside the
 east pins. The worst input path is ``pass_rst_n`` into the reset of
-``pass.out_valid`` at the east edge (+1.999 ns), and the worst data
+``pass.out_valid`` at the east edge (+1.795 ns), and the worst data
 paths keep more. Both stages are placed by script and kept FIRM
 (*Engine plan*, Pass-through stages).
 
@@ -143,9 +140,9 @@ handles every crossing between them.
 ============  ========  =====  ==================  =========  =======
 port          period    shift  edge, position      registers  run
 ============  ========  =====  ==================  =========  =======
-``core_clk``  8.474 ns  40 ns  south, x 1,207.20   14,532     release-2
-``hclk``      20.0 ns   40 ns  south, x 2,133.60   82         release-2
-``pass_clk``  10.0 ns   40 ns  west, y 296.94      258        release-2
+``core_clk``  8.474 ns  40 ns  south, x 1,207.20   14,532     release-3
+``hclk``      20.0 ns   40 ns  south, x 2,133.60   82         release-3
+``pass_clk``  10.0 ns   40 ns  west, y 296.94      258        release-3
 ============  ========  =====  ==================  =========  =======
 
 The ``core_clk`` port stands beside the phase map and fill queue macros,
@@ -165,23 +162,23 @@ as skew.
 ============  ======  =========  =========  =========  ========  =======
 clock         corner  min        mean       max        skew      run
 ============  ======  =========  =========  =========  ========  =======
-``core_clk``  slow    2.196 ns   2.472 ns   2.948 ns   0.751 ns  clock-5
-``core_clk``  fast    0.977 ns   1.082 ns   1.301 ns   0.324 ns  clock-5
-``hclk``      slow    0.523 ns   0.533 ns   0.538 ns   0.015 ns  clock-5
-``hclk``      fast    0.215 ns   0.225 ns   0.232 ns   0.017 ns  clock-5
-``pass_clk``  slow    1.611 ns   1.644 ns   1.754 ns   0.142 ns  clock-5
-``pass_clk``  fast    0.687 ns   0.702 ns   0.744 ns   0.057 ns  clock-5
+``core_clk``  slow    2.325 ns   2.532 ns   2.977 ns   0.652 ns  clock-6
+``core_clk``  fast    1.031 ns   1.125 ns   1.356 ns   0.325 ns  clock-6
+``hclk``      slow    0.528 ns   0.533 ns   0.538 ns   0.010 ns  clock-6
+``hclk``      fast    0.220 ns   0.225 ns   0.231 ns   0.010 ns  clock-6
+``pass_clk``  slow    1.618 ns   1.639 ns   1.780 ns   0.161 ns  clock-6
+``pass_clk``  fast    0.692 ns   0.703 ns   0.753 ns   0.061 ns  clock-6
 ============  ======  =========  =========  =========  ========  =======
 
 The ``pass_clk`` tree spans the die, from the west pin to both stages.
 The tree builder roots it at the middle of its registers, so the port's
-own net runs 1.45 mm to the root buffer, where its slew is 0.352 ns at
-the slow corner with the extracted wires (release-2). Its insertion is
+own net runs 1.45 mm to the root buffer, where its slew is 0.360 ns at
+the slow corner with the extracted wires (paths-3). Its insertion is
 0.59 ns longer than in release 1.0, whose stages were both in the west.
 
 Sign-off reports the same means, and at the typical corner a mean of
-1.583 ns for ``core_clk``, 0.339 ns for ``hclk`` and 1.048 ns for
-``pass_clk`` (release-2). The clock report gives no minimum, maximum or
+1.630 ns for ``core_clk``, 0.339 ns for ``hclk`` and 1.046 ns for
+``pass_clk`` (release-3). The clock report gives no minimum, maximum or
 skew at the typical corner.
 
 Port skew
@@ -189,11 +186,11 @@ Port skew
 
 Sign-off requires the registers on port paths to arrive within 0.5 ns
 of their clock's mean at every corner (0.6 ns on ``hclk``). For
-``core_clk`` the largest distance is 0.427 ns at the slow corner,
-0.271 ns at the typical and 0.206 ns at the fast corner (release-2),
+``core_clk`` the largest distance is 0.445 ns at the slow corner,
+0.296 ns at the typical and 0.231 ns at the fast corner (release-3),
 for the write registers of ``store_a``. For ``pass_clk``, whose two
-stages stand 2.6 mm apart on one tree, it is 0.110 ns, 0.053 ns and
-0.041 ns, for ``pass.mid_valid``. The spread over all ``core_clk``
+stages stand 2.6 mm apart on one tree, it is 0.141 ns (for
+``pass.out_valid``), 0.068 ns and 0.050 ns (for ``pass.mid_valid``). The spread over all ``core_clk``
 registers is larger, as the table above shows. It is an open item of
 the block, but it does not change the port budgets.
 
@@ -246,9 +243,9 @@ inside the block.
 ==========  ============  =========================  ==============================  =========
 layer       width         pitch                      extent                          run
 ==========  ============  =========================  ==============================  =========
-Metal1      0.44 um       every cell row             the rows                        route-8  
-Metal5      2.0 um        15.12 um                   over the SRAM macros only       route-8  
-TopMetal1   4.0 um        100.32 um for each net,    vertical, y = 11 to 2,068 um    route-8  
+Metal1      0.44 um       every cell row             the rows                        release-3
+Metal5      2.0 um        15.12 um                   over the SRAM macros only       release-3
+TopMetal1   4.0 um        100.32 um for each net,    vertical, y = 11 to 2,068 um    release-3
                           50.16 um between nets
 TopMetal2                                            free for your grid
 ==========  ============  =========================  ==============================  =========
@@ -277,13 +274,15 @@ below, is:
 ======  ===================  =========
 net     static drop          run
 ======  ===================  =========
-VSS     0.090% (1.08 mV)     release-1
-VDD     0.135% (1.62 mV)     release-1
+VSS     0.083% (0.99 mV)     release-3
+VDD     0.068% (0.81 mV)     release-3
 ======  ===================  =========
 
 The drop of your grid, from the pads to the crossings, adds to the
 block's share. With a 3% budget in all, your grid can take up to 2.91%
-on ``VSS`` and 2.86% on ``VDD``.
+on ``VSS`` and 2.93% on ``VDD``. Release 1.0 read 0.090% and 0.135%
+(release-1); the worst points of both layouts lie beside clock tree
+buffers.
 
 Power
 -----
@@ -295,8 +294,8 @@ extracted parasitics at the typical corner.
 ==========================  ========  =========
 figure                      value     run
 ==========================  ========  =========
-power on the workload       68.3 mW   release-1
-of it, the clock network    22.8 mW   release-1
+power on the workload       68.2 mW   release-3
+of it, the clock network    23.2 mW   release-3
 ==========================  ========  =========
 
 That is about 57 mA from the 1.20 V supply. No figure is available at
@@ -315,14 +314,14 @@ shift from ``scan_in[i]`` to ``scan_out[i]``. Every clock runs at
 =======================  ============  ======  =========
 chains                   clock         flops   run
 =======================  ============  ======  =========
-0, 2, 4, 6               ``core_clk``  1,816   route-8  
-1, 3, 5, 7               ``core_clk``  1,817   route-8  
-8                        ``hclk``      82      route-8  
-9                        ``pass_clk``  258     route-8  
+0, 2, 4, 6               ``core_clk``  1,816   release-3
+1, 3, 5, 7               ``core_clk``  1,817   release-3
+8                        ``hclk``      82      release-3
+9                        ``pass_clk``  258     release-3
 =======================  ============  ======  =========
 
 The chains hold all 14,872 registers of the block. Each chain shifted
-1,024 bits end to end in a simulation of the final netlist (route-8).
+1,024 bits end to end in a simulation of the final netlist (release-3).
 The flow writes the order of every chain to ``scan_chains.txt`` among
 its reports.
 
@@ -342,12 +341,14 @@ the kit's rules:
 ==========================  ======================================  ============
 rules                       result                                  run
 ==========================  ======================================  ============
-main rules (590)            0 markers                               release-1
+main rules (590)            0 markers                               release-3
 additional rules            not run, two of their decks had not     signoff-1
                             ended after 2 h 15 min on this die
 density rules               not run, because the block has no fill
-LVS                         clean, 0 opens and 0 shorts             release-1
-antenna                     0 violations                            release-1
+LVS                         clean, 0 opens and 0 shorts             release-3
+antenna                     0 violations                            release-3
+antenna, strict deck        0 markers, no diffusion counted as a    antenna-2
+                            diode (``make checks-antenna``)
 ==========================  ======================================  ============
 
 Your chip-level DRC must therefore cover the additional rules and the
@@ -385,25 +386,22 @@ Open items
 =============================  ==============================================  ============
 item                           figure                                          run
 =============================  ==============================================  ============
-``core_clk`` skew over the     0.751 ns at the slow corner against 0.35 ns,    clock-5
-plan's target                  0.324 ns at the fast corner, with extracted
+``core_clk`` skew over the     0.652 ns at the slow corner against 0.35 ns,    clock-6
+plan's target                  0.325 ns at the fast corner, with extracted
                                parasitics
-macro clock lead over the      ``store_b`` buffer 0 bank 1 leads its           clock-5
-plan's 0.3 ns                  registers by 0.332 ns at the slow corner,
-                               0.145 ns at the fast corner
-``pass_clk`` port net          1.45 mm from the pin to the tree's root, no     release-2
-                               buffer, 0.352 ns of slew at the root
-setup margin                   +0.015 ns at the slow corner, on the B read     paths-2
-                               port of the fill queue, which is not led
-release 1.1 DRC and LVS        27,195 Metal1 markers and wires on the 2P       release-2
-                               macros' inner Metal1, from rails left whole
-                               through the macros; flow fixed, not rebuilt
-DRC scope                      additional rules and density rules not run      release-1
-rtl comparison                 105 multiplier compare points rest on random    release-1
+macro clock lead over the      ``store_a`` buffer 0 bank 1 leads its           clock-6
+plan's 0.3 ns                  registers by 0.322 ns at the slow corner,
+                               0.138 ns at the fast corner
+``pass_clk`` port net          1.45 mm from the pin to the tree's root, no     paths-3
+                               buffer, 0.360 ns of slew at the root
+setup margin                   +0.049 ns at the slow corner, on the B read     paths-3
+                               port of the phase map, which is not led
+DRC scope                      additional rules and density rules not run      release-3
+rtl comparison                 105 multiplier compare points rest on random    release-3
                                cycles, not a full proof
-size                           81,625 logic cells against the plan's           release-1
+size                           81,625 logic cells against the plan's           release-3
                                estimate of about 32,000
 =============================  ==============================================  ============
 
 The skew does not change your budgets, which count from the mean
-arrival, and sign-off's port skew of 0.5 ns holds (0.427 ns, release-2).
+arrival, and sign-off's port skew of 0.5 ns holds (0.445 ns, release-3).

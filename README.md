@@ -11,100 +11,101 @@ single-port buffers and two 512x16 two-port memories). The withdrawn
 
 ![Placement by unit](runs/placement.png)
 
-The picture shows the final placement of release-2 by unit
-(`flow/unit_png.py`): the A buffer column in the west and the B column in
-the east with each buffer's banks facing across a pin channel, the phase
-map and fill queue in the south, and the pins as ticks on their edges.
+The picture shows the final placement of release 1.1 (run release-3)
+by unit (`flow/unit_png.py`): the A buffer column in the west and the B
+column in the east with each buffer's banks facing across a pin
+channel, the phase map and fill queue in the south, the pass-through
+stages in two dark strips along the west and east edges of the south
+band, and the pins as ticks on their edges.
 
-**Status: signed off on the layout of route-8, with a planned clock
-tree.** The base flow builds the tree from the placement: the clock port
-beside the map macros, buffers every 300 um with `sg13g2_buf_16` trunks
-and `sg13g2_buf_8` leaves, gated branches raised or delayed to the
-clock's mean, clock nets split to at most eight loads, and the read ports
-of the map and the fill queue leading their unit (runs/clock.rst,
-clock-2 and clock-4). Ties are shared by up to eight loads in a 40 um
-square. Run closure-2, `signoff run --record` on the layout that the
-working copy built from synthesis (flow of commit 9fbce92, run at commit
-0985a5d), gave SIGNOFF PASS with 30 checks passed and the lock compared
-(runs/signoff.rst). Against signoff-7, setup slack rose from +0.010 to
-+0.138 ns, `core_clk` insertion fell from 3.51 to 2.41 ns (mean, slow
-corner), power on the workload from 79.3 to 68.3 mW and the clock
-network's share from 33.7 to 22.8 mW. `make signoff` still exits with an
-error, because the project's own clock report misses the plan's skew
-target of 0.35 ns at the slow corner (0.742 ns), the one row of
-`signoff/pending`.
+**Status: release 1.1 signed off (run release-3, commit 58986b5).**
+The pass-through pins and both stages are placed by script ahead of
+global placement and after the row cut, stage 1 by the west pins and
+stage 2 by the east pins, each register in the row of its own pin,
+FIRM through placement, the tree and routing (doc/plan.rst,
+Pass-through stages; runs/place.rst, place-7 and place-8). The clock
+tree is built from the placement: the clock port beside the map
+macros, buffers every 300 um with `sg13g2_buf_16` trunks and
+`sg13g2_buf_8` leaves, gated branches raised or delayed to the clock's
+mean, clock nets split to at most eight loads, and the read ports of
+the map and the fill queue leading their unit (runs/clock.rst). Two ECO
+rounds on the extracted layout repair slew, capacitance, hold and
+setup, then the macro pins (`flow/eco.tcl`, `flow/eco_pins.tcl`).
 
-**Release 1.0: commit c882e50, SIGNOFF PASS with the release bars.**
-Run release-1 made `make signoff`, `make views` and `signoff run
---release` in a fresh clone beside the working copy, with an empty build
-folder and 8 threads, in 3 h 14 min. It rebuilt the layout of route-8
-byte for byte, and both sign-off runs passed 31 checks with the lock, the
-committed views and the recorded figures compared (runs/signoff.rst,
-release-1). `make signoff` exited with an error only because of the own
-skew target above. The later commits change records and documents only.
+**Release 1.1: commit 58986b5, SIGNOFF PASS with the release bars.**
+Run release-3 made `make signoff SIGNOFF_ARGS=--record`, `make views`,
+`make views-commit` and `signoff run --release` in a fresh clone beside
+the working copy, with an empty build folder and 8 threads, in 3 h 45
+min. The release run passed 31 checks with the lock, the committed
+views and the recorded figures compared; DRC and LVS are clean
+(runs/signoff.rst, release-3). `make signoff` exited with an error:
+its sign-off run compared the new views with the previously committed
+ones, because the views were committed after it (`rebuilt`, the only
+sign-off failure of that run), and the own clock report misses the
+plan's skew target and one macro clock lead (the two rows of
+`signoff/pending`). The views in `views/` and the record in
+`runs/signoff.csv` are those of release-3. The commits after 58986b5
+add the strict antenna check (`make checks-antenna`) and change records
+and documents only; the flow is unchanged.
 
-**Release 1.1 attempt: not signed off.** Main now places the pins and
-both stages of the pass-through bus by script ahead of global
-placement, stage 1 by the west pins and stage 2 by the east pins, each
-register in the row of its own pin, FIRM through placement, the tree
-and routing (doc/plan.rst, Pass-through stages; runs/place.rst,
-place-7). The first ECO round also repairs setup now (paths-2). Run
-release-2 built that layout from a fresh clone (commit 9a26adf,
-fast-forwarded to f1f183d before its ECO stage) and passed every check
-but two: SIGNOFF FAIL on DRC (27,195 Metal1 markers, M1.b and M1.e)
-and LVS (wires on the 2P macros' inner Metal1). The stages were then
-placed at the floorplan, and the row cutter leaves a row that holds a
-placed cell whole (ODB-0386), so the supply rails of rows 10 to 140
-ran through the phase map and the fill queue. Commit 04c2a9f moves the
-stage placement after the row cut; its rows are cut as on release 1.0
-and its placement passed the placed check (place-8), but that layout
-has not been routed or judged yet (runs/signoff.rst,
-release-2). Release 1.0 remains the signed-off release, and the targets
-table below gives its figures. The placement picture above and the
-committed views are those of the release-2 layout, which differs from
-the next one in its rails at the map macros.
+**Release 1.0: commit c882e50**, signed off by run release-1 on the
+layout of route-8, with both pass-through stages in the south-west
+corner. Release-2, the first attempt at 1.1, failed DRC and LVS
+because the stage rows were left uncut at the map macros
+(runs/signoff.rst, release-2).
 
 ## Targets and results
 
 Figures of routed runs come from the sign-off run named, on the database
-of that run. closure-2 is `signoff run --record` at commit 0985a5d on
-the route-8 layout (flow of commit 9fbce92). The release run release-1
-at commit c882e50 rebuilt the same layout and gave the same figures.
+of that run. release-3 is the release run of release 1.1 at commit
+58986b5 (`make signoff SIGNOFF_ARGS=--record`, then `signoff run
+--release`, with the same figures). The release-1 column gives release
+1.0 (commit c882e50, the figures of closure-2) for comparison.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| throughput | at most 12,288 cycles per patch | 8,751 (`LANES` = 3) | closure-2 |
-| per-patch latency | equal to the reference model | equal for every patch of all twelve runs | closure-2 (bench) |
-| testbench | every run passes | 12 of 12, also on the synthesized and final netlists from four start states | closure-2 |
-| mutants | 85% of all, 70% in control | 26 of 30 (86.7%), 18 of 20 in control (90%); the six survivors proved equivalent at module level (`make prove-mutants`) | closure-2, proofs-3 |
-| coverage | 90% lines and branches | 98.1% lines, 97.1% branches | closure-2 |
-| cells | about 32,000 (limit 64,000, synthesis at most 1.5 times) | 81,625 logic cells, 163,529 with buffers and ties (size check passed); 103,636 placed cells without fill, 14,872 registers | closure-2 |
-| core_clk | 118 MHz, no setup or hold violation (slow corner, OCV) | setup +0.138 ns (slow), +2.297 (typical), +3.255 (fast); hold +0.080 (slow), +0.051 ns (fast); TNS 0 in both modes at all three corners; shift setup +24.52 ns | closure-2 |
-| utilization | 52% at the floorplan | 52.0% at the floorplan, 55.0% in the final layout | closure-2, `checks/outline.py` |
-| outline | width to height 1.4, die at most 6,020,452 um2 | 2,875.68 x 2,056.32 um core (1.398), die 2,895.84 x 2,079.00 um (6,020,451 um2) | closure-2 |
-| patch-buffer read | exactly 3 cycles | 3 register stages for each of the eight buffer macros (`checks/buffer_read.py`) | route-8 synthesized netlist |
-| withdrawn 1024x64 macro | none in netlist, DEF, GDS | none in any (`checks/withdrawn.py`) | route-8 |
-| no unknown control output after reset | four-state simulation | all six control outputs known and idle after reset, and known through one whole patch after enable, record equal to the model (`checks/reset_xsim.sh`) | route-8 synthesized netlist |
-| scan | ten chains, shifted end to end | chains of 1,816 or 1,817, 82 and 258 flops, all shift (`checks/scan_shift.sh`) | route-8 final database |
-| static IR drop | 3% per rail | 0.135% on VDD (1.62 mV), 0.090% on VSS, fed at the assumed chip grid of *Integration notes* | closure-2 |
-| power | reported | 68.3 mW on the workload, 22.8 mW of it in the clock network | closure-2 |
-| DRC, LVS | clean | 0 markers of the kit's main rules (590 rules), LVS clean (0 opens, 0 shorts), 0 router violations, 0 antenna violations | closure-2 |
-| port skew | at most 0.5 ns from the clock's mean | core_clk 0.417 ns (slow), pass_clk 0.048 ns, hclk 0.006 ns | closure-2 |
-| clock skew and insertion (own target) | 0.35 ns skew | core_clk 0.742 ns skew, 2.13 to 2.87 ns insertion at the slow corner, 0.340 ns at the fast corner; hclk 0.011 ns; pass_clk 0.059 ns (extracted wires) | clock-4, `flow/clock_report.tcl` |
+| target | specification | measured (release-3) | release-1 | run |
+|---|---|---|---|---|
+| throughput | at most 12,288 cycles per patch | 8,751 (`LANES` = 3) | 8,751 | release-3 |
+| per-patch latency | equal to the reference model | equal for every patch of all twelve runs | equal | release-3 (bench) |
+| testbench | every run passes | 12 of 12, also on the synthesized and final netlists from four start states (gatesim 24 of 24) | the same | release-3 |
+| mutants | 85% of all, 70% in control | 26 of 30 (86.7%), 18 of 20 in control (90%); the surviving ones proved equivalent at module level (`make prove-mutants`) | the same | release-3, proofs-3 |
+| coverage | 90% lines and branches | 98.1% lines, 97.1% branches | the same | release-3 |
+| cells | about 32,000 (limit 64,000, synthesis at most 1.5 times) | 81,625 logic cells, 163,529 with buffers and ties (size check passed); 103,789 placed cells without fill, 14,872 registers | 103,636 placed | release-3 |
+| core_clk | 118 MHz, no setup or hold violation (slow corner, OCV) | func setup +0.049 ns (slow), +2.249 (typical), +3.218 (fast); hold +0.202 (slow), +0.118 (typical), +0.048 ns (fast); TNS 0 in both modes at all three corners; shift setup +25.30 ns (slow) | setup +0.138 / +2.297 / +3.255, hold +0.080 / +0.104 / +0.051 ns | release-3 |
+| utilization | 52% at the floorplan | 52.0% at the floorplan, 55.0% in the final layout | 52.0%, 55.0% | release-3, `checks/outline.py` |
+| outline | width to height 1.4, die at most 6,020,452 um2 | 2,875.68 x 2,056.32 um core (1.398), die 2,895.84 x 2,079.00 um (6,020,451 um2) | the same | release-3 |
+| patch-buffer read | exactly 3 cycles | 3 register stages for each of the eight buffer macros (`checks/buffer_read.py`) | the same | release-3 synthesized netlist |
+| withdrawn 1024x64 macro | none in netlist, DEF, GDS | none in any (`checks/withdrawn.py`) | none | release-3 |
+| no unknown control output after reset | four-state simulation | all six control outputs known and idle after reset, and known through one whole patch after enable, record equal to the model (`checks/reset_xsim.sh`) | the same | release-3 synthesized netlist |
+| scan | ten chains, shifted end to end | chains of 1,816 or 1,817, 82 and 258 flops, all shift (`checks/scan_shift.sh`) | the same | release-3 final database |
+| static IR drop | 3% per rail | 0.068% on VDD (0.81 mV), 0.083% on VSS (0.99 mV), fed at the assumed chip grid of *Integration notes* | 0.135%, 0.090% | release-3 |
+| power | reported | 68.2 mW on the workload, 23.2 mW of it in the clock network | 68.3 (22.8) mW | release-3 |
+| DRC, LVS | clean | 0 markers of the kit's main rules (590 rules), LVS clean (0 opens, 0 shorts), 0 router violations, 0 antenna violations; strict antenna deck 0 markers (antenna-2) | clean | release-3 |
+| port skew | at most 0.5 ns from the clock's mean | core_clk 0.445 ns (slow), pass_clk 0.141 ns, hclk 0.006 ns | 0.417, 0.048, 0.006 ns | release-3 |
+| clock skew and insertion (own target) | 0.35 ns skew | core_clk 0.652 ns skew, 2.33 to 2.98 ns insertion at the slow corner, 0.325 ns at the fast corner; hclk 0.010 ns; pass_clk 0.161 ns, 1.62 to 1.78 ns (extracted wires) | 0.742 ns, 0.011, 0.059 | clock-6, `flow/clock_report.tcl` |
+| pass-through stages | *Plan*, floorplan: stage 1 by the west pins, stage 2 by the east pins | stage 1 from x 29.28 um, stage 2 up to x 2,866.56 um, every register within 40 um of its edge in the row of its pin (placed check); stage 1 to stage 2 +7.172 ns setup (slow), +0.458 ns hold (fast) | both stages at x 96 to 336 um | release-3, paths-3 |
 
 ## What is open
 
-- **Clock skew.** `core_clk` skew is 0.742 ns at the slow corner against
-  the plan's own target of 0.35 ns, and `flow/clock_report.tcl` fails on
-  it (row `clock_skew` of `signoff/pending`). At the fast corner it is
-  0.340 ns, within the target. Four attempts are recorded in
-  runs/clock.rst: raising late gated branches, evening out single
-  leaves, the moved clock port with buffers every 300 um, and the split
-  roots of clock-4. What limits it is groups of registers that arrive
-  late together, chiefly the capture and write registers of `store_a`
-  in the buffer column's pin channel, while the CORDIC stages arrive
-  early. Sign-off's port skew (0.417 ns against 0.5 ns), clock slew and
-  all slacks pass.
+- **Clock skew.** `core_clk` skew is 0.652 ns at the slow corner on
+  release-3 against the plan's own target of 0.35 ns, and
+  `flow/clock_report.tcl` fails on it (row `clock_skew` of
+  `signoff/pending`). At the fast corner it is 0.325 ns, within the
+  target. Four attempts are recorded in runs/clock.rst: raising late
+  gated branches, evening out single leaves, the moved clock port with
+  buffers every 300 um, and the split roots of clock-4. What limits it
+  is groups of registers that arrive late together, chiefly the capture
+  and write registers of `store_a` in the buffer column's pin channel
+  (latest `store_a.write_data[17]`, 2.977 ns), while the unwrapper's
+  lookup registers arrive earliest (2.325 ns). Sign-off's port skew
+  (0.445 ns against 0.5 ns), clock slew and all slacks pass.
+- **Macro clock lead.** On release-3 the A clock pin of `store_a`
+  buffer 0 bank 1 leads its registers by 0.322 ns at the slow corner,
+  over the plan's 0.3 ns (row `macro_lead` of `signoff/pending`); on
+  release-2 it was `store_b` buffer 0 bank 1, at 0.332 ns.
+  `flow/cts_balance.tcl` sets about 0.15 ns of lead on placement
+  estimates and some branches come out earlier once extracted. No fix
+  was tried. Sign-off, which times the macro's read and write paths,
+  passes.
 - **Sign-off scope.** The DRC ran the kit's main rules. The additional
   rules are left out (`[decks] extra_rules = false`), as the command
   does at a release above 10,000 cells, since two of their decks had not
@@ -112,41 +113,32 @@ at commit c882e50 rebuilt the same layout and gave the same figures.
   not run, because metal fill is left to the chip (*Integration notes*,
   Fill). The rtl comparison rests on random cycles for 105 multiplier
   points, as its note says.
-- **Setup margin.** +0.138 ns at the slow corner on release 1.0. 15 of the 20 worst
-  setup paths start at the read data of the phase map or the fill queue
-  and end in the unwrapper, and 5 are the resampler's azimuth filter
-  (runs/paths.rst). The `B` ports of the two macros are not led, because
-  they also write.
-- **Release 1.1.** Not signed off: release-2 failed DRC and LVS at
-  the map macros, for the cause above. The fix (commit 04c2a9f) is
-  checked only through detailed placement (place-8). The next
-  whole run has to build, judge and record it, and commit its views
-  with `make views-commit`, since the committed views come from the
-  failed layout.
-- **Pass-through clock port.** The `pass_clk` tree now spans the die,
-  and the tree builder roots it at the middle of its sinks, 1.45 mm from
-  the west pin. That wire is the port's own net, unbuffered, with
-  0.352 ns of slew at the root buffer at the slow corner on the
-  extracted wires of release-2 (0.82 ns on the placement estimate).
+- **Setup margin.** +0.049 ns at the slow corner on release-3, against
+  +0.138 ns on release 1.0. The worst paths start at the unled B read
+  ports of the phase map and the fill queue and end in the unwrapper
+  (runs/paths.rst, paths-3). The first ECO round repairs setup with a
+  margin of 0.05 ns on the extracted wires. Leading the B clock pins,
+  which also write, is the lever that is left; it was not tried.
+- **Pass-through clock port.** The `pass_clk` tree spans the die, and
+  the tree builder roots it at the middle of its sinks, 1.45 mm from
+  the west pin (root buffer at x 1,449.6 um). That wire is the port's
+  own net, unbuffered, with 0.360 ns of slew at the root buffer at the
+  slow corner on the extracted wires of release-3 (paths-3).
   `repair_clock_nets` would buffer it but rebuffered 145 nets of all
   three trees in a trial, so the flow leaves it.
-- **Setup margin of the east-stage layout.** +0.015 ns at the slow
-  corner on release-2, on the unled B read port of the fill queue
-  (paths-2), after the ECO round's setup repair.
-- **Macro clock lead.** On release-2 the A clock pin of `store_b`
-  buffer 0 bank 1 leads its registers by 0.332 ns at the slow corner,
-  over the plan's 0.3 ns (row `macro_lead` of `signoff/pending`).
 - **Clock report estimate at the tree stage.** `make clock-report` on
   the tree stage's database estimates wires from the placement. On the
   final layout `make checks-final` gives it the extracted SPEF of the
   views.
-- **Views.** The committed abstract and models are those of the
-  release-2 layout (run views-3), which failed sign-off, not those of
-  release 1.0. The abstract was read back in OpenROAD only, not in a
-  chip-level router.
-- **CI time.** CI on a clean checkout of commit c882e50 passed in 16
-  minutes (run ci-13), beside a whole run and with the flow at 6
-  threads. The two new mutant proofs added about 1.5 minutes.
+- **Views.** The committed abstract and models are those of release-3
+  (views-4; the abstract did not change from views-3). The abstract was
+  read back in OpenROAD only, not in a chip-level router.
+- **Strict antenna check.** `make checks-antenna` is part of `make
+  checks`, but the release-3 run was made at a commit before it; it was
+  run by hand on the release-3 GDS (antenna-2, 0 markers).
+- **CI time.** CI on a clean checkout of commit a4750e3 passed in 17.5
+  minutes (run ci-14), beside a whole run and with the flow at 6
+  threads.
 
 ## RTL freeze
 
