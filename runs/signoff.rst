@@ -447,8 +447,8 @@ global placement instead, after the rows are cut. Its tapcell step cut
 the 544 rows into 664 again, as on release 1.0, with no ODB-0386, and
 every placement step kept the 260 stage cells (run place-8, through
 detailed placement, whose placed check passed with 0 stage cells
-outside their band). The fixed layout has not been routed or signed
-off.
+outside their band). The fixed layout was routed and signed off in run
+release-3 below.
 
 The release run, ``signoff run signoff/icb_engine.toml --release``,
 ended at 3 h 37 min from the start with the same two failures::
