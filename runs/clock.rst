@@ -202,3 +202,44 @@ slacks pass.
 
 The global route added 599 hold buffers, against 1 in closure-1 and
 311 on signoff-7. Where they stand was not examined.
+
+clock-7: a buffer on the pass_clk port net (trial, not in main)
+---------------------------------------------------------------
+
+On release-3 the ``pass_clk`` port's own net runs 1.45 mm from the
+west pin to the tree's root buffer ``clkbuf_0_pass_clk`` at
+x 1,449.6 um, unbuffered, with 0.360 ns of slew at that buffer's input
+on the extracted wires (paths-3). Trial clock-7 (commit 0896c01 on the
+branch ``passbuf``, not merged) adds one ``sg13g2_buf_16`` beside the
+pin in ``flow/cts_repair.tcl``, after the tree is built and before the
+branches are balanced, driving both loads of the port net (the root
+buffer and the tree builder's ``delaybuf_0_pass_clk``). It ran from the
+place-8 placement, which release-3 also has, through global route in
+the working copy with 4 threads (16 min). ``flow/pass_report.tcl`` and
+the slew at the two loads, at global route, against release-3's own
+global-route database:
+
+=====================================  ============  ============
+figure, global route                   release-3     clock-7
+=====================================  ============  ============
+slew at ``clkbuf_0_pass_clk``, slow    0.741 ns      0.528 ns
+slew at ``delaybuf_0_pass_clk``, slow  0.452 ns      0.157 ns
+pass_clk insertion, slow / fast        2.007 /       1.874 /
+                                       1.039 ns      1.000 ns
+pass_clk port skew, slow / fast        0.082 /       0.104 /
+                                       0.134 ns      0.126 ns
+pass-through in, setup / hold          +2.799 /      +2.790 /
+                                       +0.114 ns     +0.109 ns
+pass-through out, setup / hold         +3.591 /      +3.616 /
+                                       +0.142 ns     +0.142 ns
+stage 1 to stage 2, setup / hold       +7.167 /      +7.165 /
+                                       +0.536 ns     +0.537 ns
+overflow                               0             0
+=====================================  ============  ============
+
+The buffer takes a third off the slew at the root and 0.13 ns off the
+insertion at the slow corner; the slacks barely move. Most of what is
+left is the 1.43 mm wire from the new buffer to the root, so a second
+buffer half way along it is the next step. The trial was not routed
+and is not in main, because it changes the layout, which release 1.1
+fixes; it is for the next release.

@@ -74,3 +74,5 @@ wire estimates and ideal clocks until a clock tree exists.
 | again-1 | 58986b5 on the release-3 layout | a plain `signoff run` beside the release run, killed by the out-of-memory handler after 18 min, no verdict, not repeated | | | | | | | signoff.rst |
 | paths-3 | 58986b5 on the release-3 layout | worst paths, port groups and pass-through stages with the views' SPEF: setup +0.049 (phase map B read port), hold +0.048 (scan path); pass-through in +1.795 / +0.199, out +3.477 / +0.145, stage 1 to 2 +7.172 / +0.458; pass_clk port net 0.360 ns of slew at its root buffer, 1.45 mm from the pin | +0.049 | | +0.048 | | | | paths.rst |
 | antenna-2 | a4750e3 on the release-3 GDS | `checks/antenna_strict.sh`: 0 markers in 31 rules, 33 min | | | | | | | signoff.rst |
+| clock-7 | 0896c01 (branch passbuf, not merged) | trial: an `sg13g2_buf_16` on the pass_clk port net beside its pin, through global route from the place-8 placement, 4 threads, 16 min: slew at the tree's root 0.741 to 0.528 ns, pass_clk insertion 2.007 to 1.874 ns (slow), pass-through slacks within 0.03 ns, overflow 0 | +0.000 (pass_report's core_clk line, the same on release-3's global route) | | | 0 | | | clock.rst |
+| ci-15 | 205b845 | CI on a clean checkout with an empty HOME, passed in 16 minutes (973 s), flow with 6 threads | | | | | | | |
