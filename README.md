@@ -125,7 +125,10 @@ of that run. release-3 is the release run of release 1.1 at commit
   own net, unbuffered, with 0.360 ns of slew at the root buffer at the
   slow corner on the extracted wires of release-3 (paths-3).
   `repair_clock_nets` would buffer it but rebuffered 145 nets of all
-  three trees in a trial, so the flow leaves it.
+  three trees in a trial, so the flow leaves it. Trial clock-7 (branch
+  `passbuf`, not merged) put one `sg13g2_buf_16` beside the pin and cut
+  the slew at the root from 0.741 to 0.528 ns at global route, with
+  0.13 ns less insertion (runs/clock.rst); it needs a new release.
 - **Clock report estimate at the tree stage.** `make clock-report` on
   the tree stage's database estimates wires from the placement. On the
   final layout `make checks-final` gives it the extracted SPEF of the
@@ -136,9 +139,9 @@ of that run. release-3 is the release run of release 1.1 at commit
 - **Strict antenna check.** `make checks-antenna` is part of `make
   checks`, but the release-3 run was made at a commit before it; it was
   run by hand on the release-3 GDS (antenna-2, 0 markers).
-- **CI time.** CI on a clean checkout of commit a4750e3 passed in 17.5
-  minutes (run ci-14), beside a whole run and with the flow at 6
-  threads.
+- **CI time.** CI on a clean checkout of commit 205b845 passed in 16
+  minutes (run ci-15) with the flow at 6 threads, and in 17.5 minutes
+  at a4750e3 beside a whole run (ci-14).
 
 ## RTL freeze
 
