@@ -45,8 +45,9 @@ sign-off failure of that run), and the own clock report misses the
 plan's skew target and one macro clock lead (the two rows of
 `signoff/pending`). The views in `views/` and the record in
 `runs/signoff.csv` are those of release-3. The commits after 58986b5
-add the strict antenna check (`make checks-antenna`) and change records
-and documents only; the flow is unchanged.
+commit those views and that record, add the strict antenna check
+(`make checks-antenna`), and change records and documents; the flow is
+unchanged.
 
 **Release 1.0: commit c882e50**, signed off by run release-1 on the
 layout of route-8, with both pass-through stages in the south-west
