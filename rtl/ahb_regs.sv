@@ -16,6 +16,7 @@ module ahb_regs (
 
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        test_mode,
   input  logic        core_busy,
   input  logic [15:0] core_records,
   output logic        en_sync,
@@ -42,6 +43,8 @@ module ahb_regs (
 
   logic        core_request;
   logic        core_acknowledge;
+  logic        status_load;
+  logic        status_clk;
   logic        held_busy;
   logic [15:0] held_records;
 
@@ -170,12 +173,21 @@ module ahb_regs (
     .out   (core_acknowledge)
   );
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  assign status_load = (core_acknowledge == core_request);
+
+  clock_gate status_gate (
+    .clk         (core_clk),
+    .enable      (status_load),
+    .test_enable (test_mode),
+    .gclk        (status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       core_request <= 1'b0;
       held_busy    <= 1'b0;
       held_records <= '0;
-    end else if (core_acknowledge == core_request) begin
+    end else if (status_load) begin
       core_request <= !core_request;
       held_busy    <= core_busy;
       held_records <= core_records;

@@ -78,6 +78,7 @@ module icb_engine #(
     .hresp          (hresp),
     .core_clk       (core_clk),
     .core_rst_n     (rst_n),
+    .test_mode      (test_mode),
     .core_busy      (core_busy),
     .core_records   (records),
     .en_sync        (en_sync),
@@ -110,6 +111,7 @@ module icb_engine #(
   patch_loader loader (
     .clk             (core_clk),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .en_sync         (en_sync),
     .cfg_fit         (cfg_fit),
     .cfg_phase       (cfg_phase),
@@ -159,6 +161,7 @@ module icb_engine #(
   patch_store store_a (
     .clk       (core_clk),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .wr_en     (a_wr_en),
     .wr_buf    (a_wr_buf),
     .wr_addr   (a_wr_addr),
@@ -176,6 +179,7 @@ module icb_engine #(
   patch_store store_b (
     .clk       (core_clk),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .wr_en     (b_wr_en),
     .wr_buf    (b_wr_buf),
     .wr_addr   (b_wr_addr),
@@ -263,8 +267,16 @@ module icb_engine #(
   logic               patch_fallback;
   logic        [23:0] patch_tile_peaks;
   logic        [10:0] patch_cut_cap;
+  logic               patch_clk;
 
-  always_ff @(posedge core_clk) begin
+  clock_gate patch_gate (
+    .clk         (core_clk),
+    .enable      (take),
+    .test_enable (test_mode),
+    .gclk        (patch_clk)
+  );
+
+  always_ff @(posedge patch_clk) begin
     if (take) begin
       patch_seq        <= cor_out_seq;
       patch_offset_x   <= cor_offset_x;
@@ -382,6 +394,7 @@ module icb_engine #(
   result_stream results (
     .clk          (core_clk),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .coh_valid    (coh_valid),
     .coh_data     (coh_data),
     .word_valid   (word_valid),

@@ -3,6 +3,7 @@
 module patch_loader (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic        en_sync,
   input  logic        cfg_fit,
@@ -54,6 +55,8 @@ module patch_loader (
   logic       stage;
   logic       commit;
   logic       abort;
+  logic       fill_clk;
+  logic       stage_clk;
 
   assign valid = {img_b_valid, img_a_valid};
 
@@ -62,6 +65,14 @@ module patch_loader (
   assign ready = room & {2{en_sync}};
   assign img_a_ready = ready[0];
   assign img_b_ready = ready[1];
+
+  // Clock the fill registers of both arrays only on a beat or a release
+  clock_gate fill_gate (
+    .clk         (clk),
+    .enable      (accept[0] || accept[1] || release_pulse),
+    .test_enable (test_mode),
+    .gclk        (fill_clk)
+  );
 
   // Beat writes into the filling buffer of each array
   for (genvar s = 0; s < 2; s++) begin : array
@@ -84,19 +95,27 @@ module patch_loader (
 
     assign slot_next = fill_slot[s] ^ last_beat[s];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge fill_clk or negedge rst_n) begin
       if (!rst_n) begin
         beat[s]      <= '0;
         fill_slot[s] <= 1'b0;
         full[s]      <= '0;
-        room[s]      <= 1'b0;
       end else begin
         if (accept[s]) begin
           beat[s] <= beat[s] + 10'd1;
         end
         fill_slot[s] <= slot_next;
         full[s]      <= full_next;
-        room[s]      <= !full_next[slot_next];
+      end
+    end
+
+    // Keep room on the free clock: it rises at the first edge after reset,
+    // with no beat or release to open the gate.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        room[s] <= 1'b0;
+      end else begin
+        room[s] <= !full_next[slot_next];
       end
     end
 
@@ -128,11 +147,18 @@ module patch_loader (
   assign cor_start = commit;
   assign busy      = (phase != 2'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock the staging registers only at a stage or while busy
+  clock_gate stage_gate (
+    .clk         (clk),
+    .enable      (stage || busy),
+    .test_enable (test_mode),
+    .gclk        (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase     <= 2'd0;
       pair_slot <= 1'b0;
-      started   <= '0;
       cor_seq   <= '0;
     end else begin
       if (stage) begin
@@ -143,19 +169,29 @@ module patch_loader (
         phase <= phase + 2'd1;
       end
 
-      if (release_pulse) begin
-        started[release_buf] <= 1'b0;
-      end
       if (commit) begin
-        started[pair_slot] <= 1'b1;
         pair_slot <= !pair_slot;
         cor_seq   <= cor_seq + 32'd1;
       end
     end
   end
 
+  // Mark a buffer pair started at commit and free at its release
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      started <= '0;
+    end else begin
+      if (release_pulse) begin
+        started[release_buf] <= 1'b0;
+      end
+      if (commit) begin
+        started[pair_slot] <= 1'b1;
+      end
+    end
+  end
+
   // Copy the hclk-domain configuration as held data at the staging edge
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (stage) begin
       cor_buf         <= pair_slot;
       cor_cfg_fit     <= cfg_fit;

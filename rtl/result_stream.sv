@@ -3,6 +3,7 @@
 module result_stream (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic        coh_valid,
   input  logic [31:0] coh_data,
@@ -52,6 +53,11 @@ module result_stream (
   logic        pop;
   logic        load_out;
   logic        through;
+  logic        store_write;
+  logic        output_load;
+  logic        control_clk;
+  logic        records_clk;
+  logic        output_clk;
 
   assign stall = (stored + 5'(res_valid)) >= 5'd8;
 
@@ -72,12 +78,21 @@ module result_stream (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gate the control registers
+  // Every change of head, tail, stored and res_valid needs a push or a pop,
+  // because stored is nonzero only while res_valid is high.
+  clock_gate control_gate (
+    .clk         (clk),
+    .enable      (push || pop || unw_start || unw_done),
+    .test_enable (test_mode),
+    .gclk        (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       unw_pending  <= 1'b0;
       trailer      <= 1'b0;
       trailer_word <= '0;
-      records      <= '0;
     end else begin
       if (unw_start) begin
         unw_pending <= 1'b1;
@@ -92,9 +107,22 @@ module result_stream (
       if (trailer_push) begin
         trailer_word <= trailer_word + 3'd1;
       end
-      if (trailer_last) begin
-        records <= records + 16'd1;
-      end
+    end
+  end
+
+  // Count the records
+  clock_gate records_gate (
+    .clk         (clk),
+    .enable      (trailer_last),
+    .test_enable (test_mode),
+    .gclk        (records_clk)
+  );
+
+  always_ff @(posedge records_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      records <= '0;
+    end else begin
+      records <= records + 16'd1;
     end
   end
 
@@ -110,7 +138,7 @@ module result_stream (
   assign load_out  = !res_valid || pop;
   assign through   = load_out && (stored == 5'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       res_valid <= 1'b0;
       head      <= '0;
@@ -130,13 +158,42 @@ module result_stream (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push && !through) begin
-      store[tail] <= push_data;
+  // Gate each word of the store with its write strobe
+  assign store_write = push && !through;
+
+  for (genvar i = 0; i < 16; i++) begin : word
+
+    logic        word_clk;
+    logic [31:0] entry;
+
+    clock_gate store_gate (
+      .clk         (clk),
+      .enable      (store_write && (tail == 4'(i))),
+      .test_enable (test_mode),
+      .gclk        (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      entry <= push_data;
     end
-    if (load_out) begin
-      res_data <= (stored != 5'd0) ? store[head] : push_data;
-    end
+
+    assign store[i] = entry;
+
+  end
+
+  // Load the output word only when one is shown next
+  // While res_valid is low res_data holds its last word, which no reader takes.
+  assign output_load = load_out && ((stored != 5'd0) || push);
+
+  clock_gate output_gate (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (test_mode),
+    .gclk        (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    res_data <= (stored != 5'd0) ? store[head] : push_data;
   end
 
 endmodule

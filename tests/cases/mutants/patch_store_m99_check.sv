@@ -48,6 +48,7 @@ endmodule
 module patch_store_m99_check (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        wr_en,
   input  logic        wr_buf,
   input  logic [9:0]  wr_addr,
@@ -68,6 +69,7 @@ module patch_store_m99_check (
   patch_store original (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .wr_en     (wr_en),
     .wr_buf    (wr_buf),
     .wr_addr   (wr_addr),
@@ -85,6 +87,7 @@ module patch_store_m99_check (
   patch_store_mutant mutant (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .wr_en     (wr_en),
     .wr_buf    (wr_buf),
     .wr_addr   (wr_addr),
@@ -131,6 +134,10 @@ module patch_store_m99_check (
     assert (same_registers);
     assert (same_words);
   end
+
+  // Keep the clock gates in functional mode
+  always_comb
+    assume (!test_mode);
 
   // Start in reset with both copies alike
   // The registers without reset and the macro words start equal, as two
