@@ -7,7 +7,9 @@ severity, the fix now in the plan or the reason for none, and the test
 or run that covers it. Rows R1 to R9 come from the first review of the
 plan, R10 to R13 from a second reading of the plan, and R14 to R17
 from the detailed design of the units and their first synthesis and
-placement. The last column names what is
+placement. Rows R22 to R28 come from the review of the power changes of
+release 1.2 against the schedule and the modes, whose reason is the
+power record power-1 (runs/power.rst). The last column names what is
 meant to cover the case; the README says which of those runs have
 passed.
 
@@ -228,3 +230,76 @@ passed.
        limits, and registers over 300 um along a trunk clock net get a
        buffer of their own beside them.
      - Sign-off electrical and clock checks on the final layout.
+   * - R22
+     - The result FIFO's output register no longer loads while
+       ``res_valid`` is low, so ``res_data`` keeps the last word
+       between bursts, and after reset it is unknown until the first
+       word, since it has no reset.
+     - low
+     - None. ``res_data`` means nothing while ``res_valid`` is low
+       (*Interface*, Result stream), and the control outputs stay
+       known.
+     - Every bench run on RTL and netlists; ``checks/reset_xsim.sh``
+       on the synthesized netlist.
+   * - R23
+     - The stores' capture registers now load only for a read, so
+       after a write they hold the last word read, where they used to
+       follow the macro output.
+     - low
+     - None needed. No consumer takes a capture register in a cycle
+       that follows a write, and the read stays three register stages.
+     - Bench (latency of every patch against the model);
+       ``checks/buffer_read.py``.
+   * - R24
+     - ``res_ready`` and the image ``valid`` inputs now end at the
+       enable pins of clock gates (the FIFO words, the FIFO control and
+       the loader's fill gate), whose latch closes at the rising edge,
+       so the port budget meets an earlier clock there than at a leaf
+       register.
+     - medium
+     - The gates stand in their own branches, which the flow balances
+       to the clock's mean, and their enables are timed like any
+       other path.
+     - Sign-off slack and port skew in both modes at every corner.
+   * - R25
+     - The correlator's sequencer gate opens on ``start``, ``running``
+       or ``tailing``, and its delayed copies still change two edges
+       after ``running`` falls. Without ``tailing`` in the enable they
+       would freeze one step early.
+     - high
+     - ``tailing`` stays high for about 68 cycles after ``running``
+       falls, so the enable covers both edges. A formal comparison
+       of the gated correlator with release 1.1's proved every output
+       and gated register equal.
+     - Bench; the formal comparison was run once and is not part of
+       ``make prove-mutants``.
+   * - R26
+     - The surviving mutant in ``patch_store`` is proved on a copy of
+       the module, which now instantiates clock gates that the proof
+       could not read.
+     - low
+     - The proof reads the gate with its model and clocks each gated
+       register from ``clk`` with its gate's enable, as the
+       correlator's proof does, with ``test_mode`` held low.
+     - ``make prove-mutants`` (proof and bad input).
+   * - R27
+     - Smaller clock buffers (``sg13g2_buf_4`` leaves, ``sg13g2_buf_8``
+       trunks) lengthen the insertion delay, and the spread of the
+       arrivals grows with it, which moves the port budgets and the
+       port skew.
+     - medium
+     - The port budgets follow the built tree. The skew is measured
+       on the extracted wires and stays open in ``signoff/pending``
+       where it misses the plan's figure.
+     - ``flow/clock_report.tcl``; sign-off port skew.
+   * - R28
+     - Spare flip-flops with their clock and reset tied low have no
+       clock, and a spare cell that the flow removed or stitched into
+       a chain would be lost to a later metal change.
+     - medium
+     - The spare cells are FIRM and marked do not touch, plain
+       ``sg13g2_dfrbpq_1`` flip-flops that the scan stitch does not
+       take, with their own tie cells that the tie sharing leaves
+       alone.
+     - Sign-off constrained and structure checks; ``checks/scan_shift.sh``
+       on the final database.

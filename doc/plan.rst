@@ -325,7 +325,12 @@ Clocking and reset
 clock gates (``clock_gate``, the kit's ``sg13g2_slgcp_1``) stop the
 correlator lanes, the resampler, the interferogram and the unwrapper
 when idle or stalled, and the pass-through data stages when no beat is
-valid. ``test_mode`` enables every gate.
+valid. Since release 1.2 they also stop, outside their load cycles, the
+result FIFO's words and output register, the stores' address, capture
+and write registers, the correlator's fetch, sequencing, tile, mean and
+fit registers, the loader, the patch registers at the top and the
+status handshake of ``ahb_regs`` on the core side (see Power).
+``test_mode`` enables every gate.
 
 ``core_rst_n`` is released through ``reset_sync`` (two stages, bypassed
 in ``test_mode``). ``hresetn`` and ``pass_rst_n`` come from their
@@ -364,6 +369,110 @@ corner, about 4% of the period. Sign-off holds the registers on port
 paths within 0.5 ns of their clock's mean (0.6 ns on ``hclk``, 3% of
 its period), the bar for a block with macros. ``make cts`` measures both with
 ``flow/clock_report.tcl``.
+
+Power
+-----
+
+Release 1.1 draws 68.2 mW on the workload at the typical corner (run
+release-3, runs/power.rst, power-1). A third of it goes to the clock
+trees (23.1 mW), 28.7% to register clock pins (19.6 mW) and 13.2% to
+the eight image buffer macros (9.0 mW). The logic, its buffers and the
+register data take the remaining 24%. Release 1.2 must draw at most
+58.0 mW, 15% less, with the same function, cycle schedule, outline and
+timing margins, and aims at 54.6 mW, 20% less.
+
+Levers
+~~~~~~
+
+Each lever was judged from power-1 before any run. The saving is the
+share of release-3's 68.2 mW that it should remove.
+
+==========================================  ===================================  =========  ==============
+lever                                       what it acts on (power-1)            expected   in release 1.2
+==========================================  ===================================  =========  ==============
+gate the free-running registers             1,542 ``core_clk`` registers,         8 mW       yes
+                                            7.6 mW, clocked at every edge,        (12%)
+                                            and about 190 leaf buffers above
+                                            the gates at 13 uW each
+smaller clock buffers, no dummy loads       1,322 dummy loads (1.6 mW), leaf      6 mW       yes
+                                            ``sg13g2_buf_8`` for eight            (9%)
+                                            registers, ``sg13g2_buf_16`` in the
+                                            trunks
+line buffer as addressed memory             ``resample.lines`` and                3 mW       no
+                                            ``ifg.line_delay``, 4,585 bits,       (4%)
+                                            4.0 mW
+finer gates on registers that load          lag sums, CORDIC and divider          1 mW       no
+unchanged values                            stages under unit gates open 10 to    (1.5%)
+                                            21% of the time
+operand isolation of the correlator         correlator logic 4.7 mW, lanes        0.7 mW     no
+lanes and interferogram multipliers         busy 84% of the time                  (1%)
+interferogram in two wings                  logic of ``ifg`` 2.1 mW               none       no
+drive-strength recovery on slack            logic and data buffers, 10.7 mW       0.5 mW     no
+                                                                                  (0.7%)
+==========================================  ===================================  =========  ==============
+
+Registers that are clocked at every edge but load rarely cost 5.09 uW
+each in their clock pin alone (21.6 fJ an edge). The largest group is
+the result FIFO's word store (512 bits, 2.6 mW), written only on a push,
+and after it come the capture, write and address registers of the two
+stores, the correlator's control, tile and fit registers, the loader's
+sequence and address registers and the top-level patch registers. Each
+group goes behind a clock gate whose enable is the group's own load
+condition, so no register loads in a cycle in which it did not load
+before. A gate with 16 or more registers pays for itself several times.
+The leaf buffers that fed these registers at the full rate stop with
+them.
+
+The tree builder put ``sg13g2_buf_16`` in the trunks and
+``sg13g2_buf_8`` at the leaves, and added dummy loads to balance its
+branches. A leaf drives at most eight register clock pins and about
+40 um of wire, which ``sg13g2_buf_4`` drives with a slew well under the
+limit. The trunks take ``sg13g2_buf_8`` with ``sg13g2_buf_16`` only at
+the root, and the dummy loads are left out, since the flow balances
+the gated branches itself afterwards. The cost is insertion delay,
+which the port budgets follow, and the skew that the tree builder
+leaves.
+
+The line buffer is a shift chain of 48 words of 64 bits in the
+resampler and 16 of 103 bits in the interferogram, all of whose bits
+move at every shift. Written as addressed storage, only one word would
+load, but each of the eight read taps would need a 16-way multiplexer
+of its width, about 9,000 cells, 11% more logic in an outline fixed at
+52% utilization, and those multiplexers would take back part of the
+3 mW. It stays a shift chain. The lag sums and the CORDIC and divider
+stages already sit behind gates that follow their valid cycles (open
+10 to 21% of the time), so finer gates would save little. The
+correlator lanes work in 84% of the cycles, so isolating their
+operands in the rest would save at most 0.7 mW, and the interferogram's
+multipliers take their operands from gated registers, which do not
+change while the unit idles. Placing the interferogram in two wings
+would lengthen its data wires and add switching power rather than
+remove it. Downsizing cells on paths with slack would take margin that
+the slow corner needs (+0.049 ns on release-3) for about 0.5 mW.
+
+Review against the schedule and the modes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The new gates were checked against the cases below before the flow
+ran. Each finding is a row of *Design review* (R22 to R28).
+
+- Scan shift: every gate has ``test_mode`` on its test enable, so in
+  ``shift`` mode each gated register is clocked at every edge and its
+  chain shifts as before. The chains are flushed end to end on the
+  final database.
+- Reset in the middle of a patch: resets stay asynchronous and need no
+  clock. Registers without a reset behind a new gate keep their last
+  value until their next load, as they would have with their old load
+  condition.
+- Configuration writes while running: configuration is still copied
+  only at a staging edge, and the loader's gate opens only at that
+  edge or while the loader is busy.
+- Stalls on the image streams: the loader's fill gate opens on an
+  accepted beat or a release, so a stalled stream leaves it closed.
+- Stalls on the result stream: ``res_ready`` now reaches the enables of
+  the FIFO's word gates, its control gate and its output gate, so the
+  port's input budget ends at a gate's enable pin instead of a
+  register's data pin. Sign-off times that path like any other.
 
 Floorplan
 ---------
@@ -438,3 +547,38 @@ the south edge, ``pass_in_*`` on the west edge and ``pass_out_*`` on
 the east edge. Signals use Metal1 to TopMetal1. The power grid uses
 Metal1 rails, Metal5 straps and TopMetal1 straps, and TopMetal2 is left
 to the chip.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells are placed for a later change in the metal layers only. A
+cluster of twelve logic cells and four ties stands at each point of a grid of 7 columns by
+5 rows over the core, 411 by 411 um apart, in the free row span nearest
+the point, clear of the macros by 12 um (``flow/spare_cells.tcl``, ahead
+of global placement):
+
+=====================  =====  ===================================
+cell                   count  use
+=====================  =====  ===================================
+``sg13g2_inv_2``           1  inversion
+``sg13g2_nand2_2``         1  gates
+``sg13g2_nor2_2``          1
+``sg13g2_and2_2``          1
+``sg13g2_a21oi_2``         1
+``sg13g2_o21ai_1``         1
+``sg13g2_xor2_1``          1
+``sg13g2_mux2_2``          1  select
+``sg13g2_buf_4``           1  buffering, delay
+``sg13g2_buf_8``           1
+``sg13g2_dfrbpq_1``        2  registers
+``sg13g2_tielo``           4  ties of the cluster
+=====================  =====  ===================================
+
+The 35 clusters hold 420 logic cells, 0.5% of the logic cells, and 140
+tie cells. Every input is tied low by the cluster's own ties, at most
+eight pins each, so the flip-flops sit in reset with their clock low.
+The outputs are left open. The cells are FIRM and marked do not touch,
+so placement, buffer removal, repair and the tie sharing leave them as
+placed, and they are plain flip-flops, which the scan swap and stitch do
+not take. Every spare cell's name begins with ``spare_``, followed by
+the cluster's column and row (``spare_3_2_mux2``).

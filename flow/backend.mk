@@ -3,15 +3,19 @@
 # Clock tree
 # Liberty's fanout limit of 8 binds the tree as well. Buffers stand every
 # 300 um: at 100 um the wire between them was short, so each level cost a
-# buffer's own delay, and insertion was 0.86 ns longer (clock-2). The tree
-# uses the strongest buffer, and the leaves, which drive at most eight
-# registers within a cluster, a buffer of half its size, which took 22% off
-# the tree's estimated power.
+# buffer's own delay, and insertion was 0.86 ns longer (clock-2). The
+# leaves drive at most eight registers within a cluster, which
+# sg13g2_buf_4 does with a slew well within the limit, the branches take
+# sg13g2_buf_4 or sg13g2_buf_8, and the tree builder's dummy loads are
+# left out, since cts_balance.tcl balances the gated branches afterwards.
+# Together they took the clock network's estimate from 24.5 to 17.2 mW
+# at global route (clock-8).
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 300
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 	-sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
-	-root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_16} -sink_clustering_buffer sg13g2_buf_8
+	-root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} -sink_clustering_buffer sg13g2_buf_4 \
+	-dont_use_dummy_load
 # Hold repaired with margin, since routing took up to 0.09 ns from it at the fast corner (run route-2)
 export HOLD_SLACK_MARGIN = 0.1
 # Port budgets follow the built tree, so timing is repaired after the SDC is read again

@@ -119,6 +119,35 @@ while {[llength $pending] > 0} {
 }
 puts "cts: $split_buffers buffers split clock nets over the fanout limit"
 
+# Buffer the pass_clk port net at the pin and half way to the tree's root.
+# The tree builder roots the tree at the middle of its sinks, 1.45 mm from
+# the west pin, and that wire alone gave 0.36 ns of slew at the root (paths-3).
+set port_net [[$block findBTerm pass_clk] getNet]
+set port_loads {}
+set sum_x 0
+set sum_y 0
+foreach iterm [$port_net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend port_loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    incr sum_x $x
+    incr sum_y $y
+}
+set units [expr {double([$block getDefUnits])}]
+set pin_box [[lindex [[$block findBTerm pass_clk] getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $units}]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $units}]
+set load_x [expr {$sum_x / $units / [llength $port_loads]}]
+set load_y [expr {$sum_y / $units / [llength $port_loads]}]
+set previous [$port_net getName]
+foreach {name fraction} {clkbuf_port_pass_clk 0.0 clkbuf_port_pass_clk_mid 0.5} {
+    set location [list [expr {$pin_x + 20 + $fraction * ($load_x - $pin_x - 20)}] [expr {$pin_y + $fraction * ($load_y - $pin_y)}]]
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -net [sta::find_net $previous] -load_pins [lmap pin $port_loads {sta::find_pin $pin}] \
+        -location $location -buffer_name $name -net_name clknet_$name]
+    set previous [[[[sta::sta_to_db_inst $buffer] findITerm X] getNet] getName]
+    [$block findNet $previous] setSigType CLOCK
+    puts "cts: $name at $location"
+}
+
 # Balance the gated branches and set the macro clock leads of the plan
 source $::env(ICB_ROOT)/flow/cts_balance.tcl
 

@@ -80,3 +80,6 @@ if {[dict get $counts 1] != 130 || [dict get $counts 2] != 130} {
 }
 puts [format "pass: stage 1 at x %.2f and stage 2 at x %.2f um, 130 cells each, FIRM" \
     [expr {$core_x1 + $lane}] [expr {$core_x2 - $lane}]]
+
+# Place the spare cell clusters
+source $::env(ICB_ROOT)/flow/spare_cells.tcl

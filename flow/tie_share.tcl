@@ -27,7 +27,10 @@ foreach {master_name port} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
         if {$net == "NULL"} {
             continue
         }
-        # Leave ties that drive a port as they are
+        # Leave the spare cells' ties and those that drive a port as they are
+        if {[string match spare_* [$inst getName]]} {
+            continue
+        }
         if {[llength [$net getBTerms]] > 0} {
             incr kept_alone
             continue

@@ -50,6 +50,15 @@ what = "unread_input"
 names = ["htrans[0]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "no writable field lies above bit 11, and the slave takes NONSEQ and SEQ transfers alike and treats BUSY as IDLE, so only htrans[1] is read"
 
+# Workload power of release 1.2: 15% below release 1.1's 68.2 mW (run release-3)
+[[goal]]
+figure = "power_mw"
+max = 58.0
+
+[[goal]]
+figure = "clock_share_pct"
+value = "100 * clock_power_mw / power_mw"
+
 # Functional and shift modes
 [[mode]]
 name = "func"
