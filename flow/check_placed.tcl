@@ -52,15 +52,28 @@ set setup_log [sta::redirect_string_end]
 if {$status} {
     fail "check_setup: $message"
 }
-set problems 0
-set listed 0
+# The spare flip-flops have their clock tied low until a metal change
+# uses them, so a warning that lists only their clock pins passes.
+set warnings {}
 foreach line [split $setup_log "\n"] {
     if {[regexp {^Warning: (.*)} $line -> text]} {
-        incr problems
-        set listed 0
-        fail "check_setup: $text"
-    } elseif {$problems > 0 && [string trim $line] != "" && [incr listed] <= 5} {
-        puts "check_placed:   [string trim $line]"
+        lappend warnings [list $text {}]
+    } elseif {[llength $warnings] > 0 && [string trim $line] != ""} {
+        lset warnings end 1 [concat [lindex $warnings end 1] [list [string trim $line]]]
+    }
+}
+set problems 0
+foreach entry $warnings {
+    lassign $entry text pins
+    set others [lsearch -all -inline -not -regexp $pins {^spare_[0-9]+_[0-9]+_flop_[0-9]+/CLK$}]
+    if {[string match "*unclocked register/latch pins*" $text] && [llength $pins] > 0 && [llength $others] == 0} {
+        puts "check_placed: [llength $pins] unclocked clock pins, all of spare flip-flops with the clock tied low"
+        continue
+    }
+    incr problems
+    fail "check_setup: $text"
+    foreach pin [lrange $pins 0 4] {
+        puts "check_placed:   $pin"
     }
 }
 puts "check_placed: check_setup reports $problems problems"

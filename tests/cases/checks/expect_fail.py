@@ -75,8 +75,12 @@ def main():
         os.makedirs(os.path.dirname(moved), exist_ok=True)
         subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", case("pass_moved.tcl")], cwd=ROOT, check=True,
                        env=dict(os.environ, ICB_ODB=args.odb, ICB_OUT=moved))
+        unclocked = os.path.join(work, "cases", "unclocked_register.odb")
+        subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", case("unclocked_register.tcl")], cwd=ROOT,
+                       check=True, env=dict(os.environ, ICB_ODB=args.odb, ICB_OUT=unclocked))
         placed = ["make", "--no-print-directory", "-f", "flow/flow.mk", "check-placed"]
         runs.append(("placed check, stage 2 register in the middle", placed + ["ICB_CHECK_ODB=" + moved], False))
+        runs.append(("placed check, register clock tied low", placed + ["ICB_CHECK_ODB=" + unclocked], False))
         runs.append(("placed check, good twin", placed + ["ICB_CHECK_ODB=" + os.path.abspath(args.odb)], True))
 
     failures = [name for name, command, expect in runs if not run(name, command, expect)]
