@@ -21,6 +21,7 @@ UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.02
 HALO = 10.0
 CHANNEL = (80.0, 100.0)
+SPARE = re.compile(r"^spare_[0-9]+_[0-9]+_")
 SCAN_MASTER = re.compile(r"^sg13g2_sdfrbp")
 PASS_CELL = re.compile(r"^sg13g2_(buf|dlygate|inv)")
 SYNC_FIRST = re.compile(r"(sync|reset)[^.]*\.meta\b")
@@ -305,6 +306,10 @@ def reaches_port(net, port, seen):
 def check_chains(block):
     scan_flops = [inst for inst in block.getInsts() if SCAN_MASTER.match(inst.getMaster().getName())]
     plain = [inst for inst in block.getInsts() if re.match(r"^sg13g2_df", inst.getMaster().getName())]
+    # Spare flip-flops stay out of the chains until a metal change uses them
+    spares = [inst for inst in plain if SPARE.match(inst.getName())]
+    plain = [inst for inst in plain if not SPARE.match(inst.getName())]
+    print(f"check_floorplan: {len(spares)} spare flops outside the chains")
     if plain:
         fail(f"{len(plain)} flops are not scan flops, such as {plain[0].getName()}")
     placed = set()

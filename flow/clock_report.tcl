@@ -101,8 +101,14 @@ set macros [dict create]
 set levels [dict create]
 set tree_cells [dict create]
 set missing 0
+set spares 0
 foreach pin [sta::all_registers -clock_pins] {
     set master [[[$pin instance] cell] name]
+    # Spare flip-flops have their clock tied low
+    if {[regexp {^spare_[0-9]+_[0-9]+_flop_[0-9]+/CLK$} [get_full_name $pin]]} {
+        incr spares
+        continue
+    }
     set arrival [::icb_clock_arrival $pin]
     if {[dict size $arrival] != 1} {
         puts "clocks: [get_full_name $pin] has [dict size $arrival] clocks"
@@ -122,6 +128,7 @@ foreach pin [sta::all_registers -clock_pins] {
         dict set tree_cells $clock $cell 1
     }
 }
+puts "clocks: $spares spare flip-flops left out"
 if {$missing > 0} {
     puts "FAIL clocks: $missing clock pins without exactly one clock"
     exit 1
