@@ -243,3 +243,55 @@ left is the 1.43 mm wire from the new buffer to the root, so a second
 buffer half way along it is the next step. The trial was not routed
 and is not in main, because it changes the layout, which release 1.1
 fixes; it is for the next release.
+
+clock-8: smaller clock buffers and no dummy loads
+-------------------------------------------------
+
+Power-1 put a third of release-3's workload power in the clock trees:
+``sg13g2_buf_16`` in the trunks and at the root of every gated branch,
+``sg13g2_buf_8`` at the leaves, and 1,322 dummy loads that the tree
+builder adds to balance its branches. Trial clock-8 ran the tree builder
+with ``-buf_list {sg13g2_buf_4 sg13g2_buf_8}``,
+``-sink_clustering_buffer sg13g2_buf_4`` and ``-dont_use_dummy_load``,
+with the root buffer left at ``sg13g2_buf_16``, and buffered the
+``pass_clk`` port net at its pin and half way to the tree's root. It
+started from release-3's RTL and placement (commit 425d879 with the
+clock settings of 7f09aa9) and ran through global route with 6 threads.
+``flow/power_estimate.tcl`` estimated the workload power at global route
+on both databases with the activity of release-3's sign-off run. It
+matches sign-off's clock network (23.2 mW) and sequential power (25.3
+mW) when run on the final layout with its SPEF, but not the logic, whose
+activity it propagates.
+
+=======================================  ===============  ===============
+figure, global route                     release-3        clock-8
+=======================================  ===============  ===============
+clock network estimate                   24.5 mW          17.2 mW
+``sg13g2_buf_16`` in the trees           1,436, 12.72 mW  823, 5.58 mW
+``sg13g2_buf_8`` in the trees            2,143, 9.93 mW   690, 4.99 mW
+``sg13g2_buf_4`` in the trees            none             2,082, 6.28 mW
+core_clk setup, slow                     +0.000 ns        -0.018 ns
+core_clk hold, fast                      +0.074 ns        -0.003 ns
+core_clk insertion, slow                 2.77 to 3.45 ns  3.04 to 3.87 ns
+core_clk skew, slow / fast               0.680 / 0.459    0.833 / 0.493
+pass_clk insertion, slow (pass report)   2.007 ns         1.851 ns
+pass_clk port skew, slow / fast          0.082 / 0.134    0.131 / 0.103
+overflow                                 0                0
+=======================================  ===============  ===============
+
+The insertion and skew rows are ``flow/clock_report.tcl`` on the
+global-route databases with wires estimated from the placement, so they
+read higher than on extracted wires (release-3 extracted: 2.33 to 2.98
+ns, skew 0.652 ns, clock-6). The clock network's estimate falls by 7.3
+mW, 11% of release-3's total, for 0.3 ns more insertion and 0.15 ns more
+skew at the slow corner. The hold miss at global route is on a store
+address into its macro, which the ECO rounds repair.
+
+The remaining ``sg13g2_buf_16`` (700 branch buffers and 120 delay
+buffers) are the tree builder's root buffer, which it uses at the top of
+every tree and gated branch. ``-tree_buf sg13g2_buf_8`` (clock-9,
+through global route) changed nothing. With ``-root_buf sg13g2_buf_8``
+the tree builder alone, run on the same placement, used 1,328
+``sg13g2_buf_8`` in their place. That would take about 2 mW more, but
+was not run through global route, because the skew and the port skew
+(0.445 ns against 0.5 ns on release-3) would grow again.

@@ -18,7 +18,19 @@ channel, the phase map and fill queue in the south, the pass-through
 stages in two dark strips along the west and east edges of the south
 band, and the pins as ticks on their edges.
 
-**Status: release 1.1 signed off (run release-3, commit 58986b5).**
+**Status: release 1.2 in progress on main, not signed off; release 1.1
+signed off (run release-3, commit 58986b5).** Release 1.2 cuts the
+workload power at its causes, which the power record power-1 of
+release-3 names (runs/power.rst): clock gates on about 1,500 registers
+that were clocked at every edge, smaller clock tree buffers without
+dummy loads, the `pass_clk` port net buffered, the buffer macro clock
+leads checked again on the extracted wires in the first ECO round, and
+35 spare cell clusters (doc/plan.rst, Power and Spare cells). Its goal
+is 58.0 mW on the workload, 15% below release-3's 68.2 mW. Run
+release-4 builds it from a clean checkout of commit e6216bd; until it is
+recorded, every figure below is release 1.1's.
+
+**Release 1.1.**
 The pass-through pins and both stages are placed by script ahead of
 global placement and after the row cut, stage 1 by the west pins and
 stage 2 by the east pins, each register in the row of its own pin,

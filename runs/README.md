@@ -76,3 +76,6 @@ wire estimates and ideal clocks until a clock tree exists.
 | antenna-2 | a4750e3 on the release-3 GDS | `checks/antenna_strict.sh`: 0 markers in 31 rules, 33 min | | | | | | | signoff.rst |
 | clock-7 | 0896c01 (branch passbuf, not merged) | trial: an `sg13g2_buf_16` on the pass_clk port net beside its pin, through global route from the place-8 placement, 4 threads, 16 min: slew at the tree's root 0.741 to 0.528 ns, pass_clk insertion 2.007 to 1.874 ns (slow), pass-through slacks within 0.03 ns, overflow 0 | +0.000 (pass_report's core_clk line, the same on release-3's global route) | | | 0 | | | clock.rst |
 | ci-15 | 205b845 | CI on a clean checkout with an empty HOME, passed in 16 minutes (973 s), flow with 6 threads | | | | | | | |
+| power-1 | 58986b5 on the release-3 sign-off run | `flow/power_record.py` on sign-off's per-instance power and workload activity: 68.25 mW, clock trees 23.07 mW, register clock pins 19.60 mW, 1,542 free-running core_clk registers 7.6 mW, 1P macros 9.02 mW | | | | | | | power.rst |
+| clock-8 | 425d879 with the clock settings of 7f09aa9 | trial from release-3's placement through global route: `sg13g2_buf_4` leaves and branches, no dummy loads, pass_clk port net buffered; clock network estimate 24.5 to 17.2 mW (`flow/power_estimate.tcl`), core_clk skew 0.680 to 0.833 ns slow (placement wires) | -0.018 (pass_report, global route) | | -0.003 | 0 | | | clock.rst |
+| clock-9 | clock-8 with `-tree_buf sg13g2_buf_8` | trial through global route: the same tree, the flag has no effect | -0.032 | | | 0 | | | clock.rst |
