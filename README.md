@@ -168,8 +168,19 @@ flow stops if the cells would need more than 53% of it.
 One change followed, for a reason from a report: the rtl check of
 signoff-5 failed on 118 registers behind CORDIC angle bits that
 synthesis removed as constant, so those bits are now wired (commit
-a86ea43, review row R20). The outline stayed as fixed. Later RTL changes
-need a reason from a report, a review row or a failing test.
+a86ea43, review row R20). The outline stayed as fixed.
+
+Release 1.2 changed the RTL for power, for a reason from a report: the
+power record power-1 of release-3 (runs/power.rst) found 1,542
+`core_clk` registers clocked at every edge, 7.6 mW with their clock
+pins, most of which load rarely. Commit c5f5e1e puts them behind clock
+gates whose enables are their own load conditions (review rows R22 to
+R26). The function and the cycle schedule are unchanged: every run of
+the testbench passes at 8,751 cycles per patch, the mutant bars hold
+(26 of 30, 18 of 20) and coverage is 98.1% of lines and 95.7% of
+branches. The branches lost are the hold arms of the gated blocks, which
+their gates no longer clock. The outline stayed as fixed. Later RTL
+changes need a reason from a report, a review row or a failing test.
 
 ## Using the repository
 
