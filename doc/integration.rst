@@ -301,6 +301,49 @@ of it, the clock network    23.2 mW   release-3
 That is about 57 mA from the 1.20 V supply. No figure is available at
 the slow or the fast corner.
 
+Spare cells
+-----------
+
+The block holds 35 clusters of spare cells for a change in the metal
+layers only, one at each point of a grid of 7 columns by 5 rows over
+the core. Each cluster stands in one row and holds twelve logic cells
+and four tie cells:
+
+==========================================================  =====
+cell                                                        count
+==========================================================  =====
+``sg13g2_inv_2``, ``sg13g2_nand2_2``, ``sg13g2_nor2_2``,    1 each
+``sg13g2_and2_2``, ``sg13g2_a21oi_2``, ``sg13g2_o21ai_1``,
+``sg13g2_xor2_1``, ``sg13g2_mux2_2``, ``sg13g2_buf_4``,
+``sg13g2_buf_8``
+``sg13g2_dfrbpq_1``                                         2
+``sg13g2_tielo``                                            4
+==========================================================  =====
+
+That is 420 logic cells, 0.5% of the logic cells. Every input is tied
+low by the cluster's own tie cells, so the flip-flops are held in reset
+with their clock low, and every output is open. The flip-flops are not
+on a scan chain. The cells are named ``spare_C_R_CELL``, with the
+cluster's column ``C`` from the west and row ``R`` from the south, for
+example ``spare_3_2_mux2`` or ``spare_0_4_flop_1``. The lower left
+corners of the clusters' first cells, in um from the lower left corner
+of the die:
+
+=======  ========  ========  ========  ========  ========  ========  ========
+row      column 0  column 1  column 2  column 3  column 4  column 5  column 6
+=======  ========  ========  ========  ========  ========  ========  ========
+x        215.04    625.92    1,036.80  1,447.68  1,858.56  2,269.44  2,680.32
+4, y     1,855.98  1,855.98  1,863.54  1,863.54  1,863.54  1,855.98  1,855.98
+3, y     1,360.80  1,360.80  1,451.52  1,451.52  1,451.52  1,360.80  1,360.80
+2, y     1,039.50  1,039.50  1,039.50  1,039.50  1,039.50  1,039.50  1,039.50
+1, y     627.48    627.48    627.48    627.48    627.48    627.48    627.48
+0, y     215.46    215.46    215.46    275.94    215.46    215.46    215.46
+=======  ========  ========  ========  ========  ========  ========  ========
+
+Where a grid point falls on a macro, its cluster stands in the nearest
+free row span. The final netlists and the abstract include the spare
+cells.
+
 Scan
 ----
 

@@ -79,3 +79,4 @@ wire estimates and ideal clocks until a clock tree exists.
 | power-1 | 58986b5 on the release-3 sign-off run | `flow/power_record.py` on sign-off's per-instance power and workload activity: 68.25 mW, clock trees 23.07 mW, register clock pins 19.60 mW, 1,542 free-running core_clk registers 7.6 mW, 1P macros 9.02 mW | | | | | | | power.rst |
 | clock-8 | 425d879 with the clock settings of 7f09aa9 | trial from release-3's placement through global route: `sg13g2_buf_4` leaves and branches, no dummy loads, pass_clk port net buffered; clock network estimate 24.5 to 17.2 mW (`flow/power_estimate.tcl`), core_clk skew 0.680 to 0.833 ns slow (placement wires) | -0.018 (pass_report, global route) | | -0.003 | 0 | | | clock.rst |
 | clock-9 | clock-8 with `-tree_buf sg13g2_buf_8` | trial through global route: the same tree, the flag has no effect | -0.032 | | | 0 | | | clock.rst |
+| place-9 | e6216bd | the release 1.2 design (clock gates, clock-8 tree, spare cells) from synthesis through global route in the working copy, 6 threads: core_clk skew 0.607 ns slow and 0.489 ns fast on placement wires, 3,734 core_clk tree buffers and 82 gates, pass_clk port skew 0.136 / 0.183 ns, hold miss on a store write into its macro left to the ECO rounds | -0.080 (pass_report) | | -0.074 | 0 | | | |
