@@ -97,7 +97,6 @@ module correlator #(
   logic [3:0] next_row;
   logic [2:0] next_dy;
   logic [2:0] next_tile;
-  logic       step_clk;
 
   assign step_end = base == BASE_LAST;
 
@@ -114,16 +113,7 @@ module correlator #(
     end
   end
 
-  // The lane pipeline control shares this gate. Its delayed copies still
-  // change in the two cycles after running falls, and the tail covers them.
-  clock_gate u_step_gate (
-    .clk         (clk),
-    .enable      (start || running || tailing),
-    .test_enable (test_mode),
-    .gclk        (step_clk)
-  );
-
-  always_ff @(posedge step_clk or negedge rst_n)
+  always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       running <= 1'b0;
       prologue <= 1'b0;
@@ -155,23 +145,11 @@ module correlator #(
     end
 
   // tail count
-  logic tail_start;
-  logic tail_clk;
-
-  assign tail_start = running && step_end && !prologue && next_tile == 3'd4 && tile == 3'd3;
-
-  clock_gate u_tail_gate (
-    .clk         (clk),
-    .enable      (tail_start || tailing),
-    .test_enable (test_mode),
-    .gclk        (tail_clk)
-  );
-
-  always_ff @(posedge tail_clk or negedge rst_n)
+  always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       tailing <= 1'b0;
       tail_count <= '0;
-    end else if (tail_start) begin
+    end else if (running && step_end && !prologue && next_tile == 3'd4 && tile == 3'd3) begin
       tailing <= 1'b1;
       tail_count <= '0;
     end else if (tailing) begin
@@ -189,7 +167,6 @@ module correlator #(
   logic [1:0] target_tile;
   logic [5:0] target_line;
   logic [5:0] target_line_b;
-  logic       fetch_clk;
 
   assign fetch_go = start || (running && !prologue && base == BASE_FETCH && next_tile != 3'd4);
   assign target_row = start ? 4'd0 : next_row;
@@ -198,14 +175,7 @@ module correlator #(
   assign target_line = (target_tile[1] ? 6'd40 : 6'd8) + 6'(target_row);
   assign target_line_b = target_line + 6'(target_dy) - 6'd2;
 
-  clock_gate u_fetch_gate (
-    .clk         (clk),
-    .enable      (fetch_go || fetch_active),
-    .test_enable (test_mode),
-    .gclk        (fetch_clk)
-  );
-
-  always_ff @(posedge fetch_clk or negedge rst_n)
+  always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       fetch_active <= 1'b0;
       fetch_count <= '0;
@@ -222,7 +192,7 @@ module correlator #(
         fetch_active <= 1'b0;
     end
 
-  always_ff @(posedge fetch_clk)
+  always_ff @(posedge clk)
     if (fetch_go) begin
       a_addr <= {target_line, target_tile[0] ? 4'd7 : 4'd1};
       b_addr <= {target_line_b, target_tile[0] ? 4'd6 : 4'd0};
@@ -313,7 +283,7 @@ module correlator #(
   assign select_load = select_real && row == 4'd0;
   assign select_report = running && !prologue && row == 4'd0 && (tile != 3'd0 || dy != 3'd0);
 
-  always_ff @(posedge step_clk or negedge rst_n)
+  always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       real_d1 <= 1'b0;
       load_d1 <= 1'b0;
@@ -511,7 +481,6 @@ module correlator #(
   logic                 peak_clk;
   logic                 right_clk;
   logic                 below_clk;
-  logic                 position_clk;
   logic                 tile_ready;
 
   assign new_peak = (pos_x == 3'd0 && pos_y == 3'd0) || magnitude > best;
@@ -567,35 +536,23 @@ module correlator #(
   always_ff @(posedge below_clk)
     below_mag <= magnitude;
 
-  // step the lag position
-  clock_gate u_position_gate (
-    .clk         (clk),
-    .enable      (start || mag_valid),
-    .test_enable (test_mode),
-    .gclk        (position_clk)
-  );
-
-  always_ff @(posedge position_clk or negedge rst_n)
+  always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       pos_x <= '0;
       pos_y <= '0;
+      tile_ready <= 1'b0;
     end else if (start) begin
       pos_x <= '0;
       pos_y <= '0;
-    end else if (mag_valid) begin
-      pos_x <= pos_x == 3'd4 ? 3'd0 : pos_x + 3'd1;
-      if (pos_x == 3'd4)
-        pos_y <= pos_y == 3'd4 ? 3'd0 : pos_y + 3'd1;
-    end
-
-  // flag the last lag of a tile
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
       tile_ready <= 1'b0;
-    else if (start)
-      tile_ready <= 1'b0;
-    else
+    end else begin
       tile_ready <= mag_valid && pos_x == 3'd4 && pos_y == 3'd4;
+      if (mag_valid) begin
+        pos_x <= pos_x == 3'd4 ? 3'd0 : pos_x + 3'd1;
+        if (pos_x == 3'd4)
+          pos_y <= pos_y == 3'd4 ? 3'd0 : pos_y + 3'd1;
+      end
+    end
 
   // fit, tile results and patch mean
   typedef enum logic [2:0] {
@@ -612,9 +569,6 @@ module correlator #(
   logic                 fit_start;
   logic                 fit_axis_y;
   logic                 fit_ready;
-  logic                 fit_busy;
-  logic                 fit_clk;
-  logic                 post_clk;
   logic signed [4:0]    fit_fraction;
   logic signed [4:0]    fraction_x;
   logic signed [4:0]    fraction_y;
@@ -632,38 +586,20 @@ module correlator #(
   assign fit_x_applies = out_fit && peak_x != 3'd0 && peak_x != 3'd4;
   assign fit_y_applies = out_fit && peak_y != 3'd0 && peak_y != 3'd4;
 
-  // The fractions share this gate, since they load only while ready is high.
-  clock_gate u_fit_gate (
-    .clk         (clk),
-    .enable      (fit_start || fit_busy),
-    .test_enable (test_mode),
-    .gclk        (fit_clk)
-  );
-
   subpixel_fit #(
     .WIDTH (MAG_WIDTH)
   ) u_fit (
-    .clk      (fit_clk),
+    .clk      (clk),
     .rst_n    (rst_n),
     .start    (fit_start),
     .m_minus  (fit_axis_y ? above_mag : left_mag),
     .m_center (best),
     .m_plus   (fit_axis_y ? below_mag : right_mag),
     .ready    (fit_ready),
-    .busy     (fit_busy),
     .fraction (fit_fraction)
   );
 
-  // The tile results and the mean share this gate: they load only on start,
-  // in POST_TILE or in POST_MEAN.
-  clock_gate u_post_gate (
-    .clk         (clk),
-    .enable      (start || tile_ready || post_state != POST_IDLE),
-    .test_enable (test_mode),
-    .gclk        (post_clk)
-  );
-
-  always_ff @(posedge post_clk or negedge rst_n)
+  always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       post_state <= POST_IDLE;
       post_tile <= '0;
@@ -698,7 +634,7 @@ module correlator #(
     end
 
   // store the fractions
-  always_ff @(posedge fit_clk)
+  always_ff @(posedge clk)
     if (fit_ready) begin
       if (post_state == POST_FIT_X)
         fraction_x <= fit_x_applies ? fit_fraction : '0;
@@ -711,7 +647,7 @@ module correlator #(
   assign tile_oy = 7'({peak_y - 3'd2, 4'b0}) + 7'(fraction_y);
   assign tile_is_zero = best == '0;
 
-  always_ff @(posedge post_clk)
+  always_ff @(posedge clk)
     if (start) begin
       total_x <= '0;
       total_y <= '0;
@@ -749,7 +685,7 @@ module correlator #(
   assign trial_x = {rest_x, quotient_x[8]};
   assign trial_y = {rest_y, quotient_y[8]};
 
-  always_ff @(posedge post_clk)
+  always_ff @(posedge clk)
     if (post_state == POST_MEAN) begin
       if (mean_count == 4'd0) begin
         negative_x <= total_x < 0;

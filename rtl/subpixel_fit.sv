@@ -10,7 +10,6 @@ module subpixel_fit #(
   input  logic [WIDTH-1:0]  m_center,
   input  logic [WIDTH-1:0]  m_plus,
   output logic              ready,
-  output logic              busy,
   output logic signed [4:0] fraction
 );
 
@@ -41,11 +40,6 @@ module subpixel_fit #(
       else if (phase != '0)
         phase <= phase + 3'd1;
     end
-
-  // flag a fit in progress
-  // Ready counts as busy, because it falls at the edge after phase 7, when
-  // phase is already back at 0.
-  assign busy = phase != 3'd0 || ready;
 
   // share one adder
   // The inputs must hold until ready. The steps are num = mp - mm,
