@@ -262,17 +262,18 @@ passed.
        other path.
      - Sign-off slack and port skew in both modes at every corner.
    * - R25
-     - The correlator's sequencer gate opens on ``start``, ``running``
-       or ``tailing``, and its delayed copies still change two edges
-       after ``running`` falls. Without ``tailing`` in the enable they
-       would freeze one step early.
+     - Gates on the correlator's fetch, sequencing, tile, mean and fit
+       registers passed every two-state run and a formal comparison
+       with release 1.1, but in the four-state simulation after reset
+       the tile totals (``cor.total_x``) and with them the mean offsets
+       stayed unknown, so the first patch's output words and then
+       ``res_valid`` went unknown.
      - high
-     - ``tailing`` stays high for about 68 cycles after ``running``
-       falls, so the enable covers both edges. A formal comparison
-       of the gated correlator with release 1.1's proved every output
-       and gated register equal.
-     - Bench; the formal comparison was run once and is not part of
-       ``make prove-mutants``.
+     - The correlator and the subpixel fit stay as in release 1.1, on
+       the free clock (about 300 registers, 1.2 mW). With both files
+       back, the simulation passes with every other gate in place.
+     - ``checks/reset_xsim.sh`` on the synthesized netlist (in CI and
+       ``make checks``).
    * - R26
      - The surviving mutant in ``patch_store`` is proved on a copy of
        the module, which now instantiates clock gates that the proof

@@ -327,8 +327,7 @@ correlator lanes, the resampler, the interferogram and the unwrapper
 when idle or stalled, and the pass-through data stages when no beat is
 valid. Since release 1.2 they also stop, outside their load cycles, the
 result FIFO's words and output register, the stores' address, capture
-and write registers, the correlator's fetch, sequencing, tile, mean and
-fit registers, the loader, the patch registers at the top and the
+and write registers, the loader, the patch registers at the top and the
 status handshake of ``ahb_regs`` on the core side (see Power).
 ``test_mode`` enables every gate.
 
@@ -415,13 +414,15 @@ Registers that are clocked at every edge but load rarely cost 5.09 uW
 each in their clock pin alone (21.6 fJ an edge). The largest group is
 the result FIFO's word store (512 bits, 2.6 mW), written only on a push,
 and after it come the capture, write and address registers of the two
-stores, the correlator's control, tile and fit registers, the loader's
-sequence and address registers and the top-level patch registers. Each
-group goes behind a clock gate whose enable is the group's own load
-condition, so no register loads in a cycle in which it did not load
-before. A gate with 16 or more registers pays for itself several times.
-The leaf buffers that fed these registers at the full rate stop with
-them.
+stores, the loader's sequence and address registers and the top-level
+patch registers. Each group goes behind a clock gate whose enable is
+the group's own load condition, so no register loads in a cycle in
+which it did not load before. A gate with 16 or more registers pays for
+itself several times. The leaf buffers that fed these registers at the
+full rate stop with them. The correlator's control, tile, mean and fit
+registers (about 300, 1.2 mW) stay on the free clock, because their
+gates left the mean offsets unknown in the four-state simulation after
+reset (*Design review*, R25).
 
 The tree builder put ``sg13g2_buf_16`` in the trunks and
 ``sg13g2_buf_8`` at the leaves, and added dummy loads to balance its

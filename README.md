@@ -21,13 +21,13 @@ band, and the pins as ticks on their edges.
 **Status: release 1.2 in progress on main, not signed off; release 1.1
 signed off (run release-3, commit 58986b5).** Release 1.2 cuts the
 workload power at its causes, which the power record power-1 of
-release-3 names (runs/power.rst): clock gates on about 1,500 registers
+release-3 names (runs/power.rst): clock gates on about 1,240 registers
 that were clocked at every edge, smaller clock tree buffers without
 dummy loads, the `pass_clk` port net buffered, the buffer macro clock
 leads checked again on the extracted wires in the first ECO round, and
 35 spare cell clusters (doc/plan.rst, Power and Spare cells). Its goal
 is 58.0 mW on the workload, 15% below release-3's 68.2 mW. Run
-release-4 builds it from a clean checkout of commit e6216bd; until it is
+release-4 builds it from a clean checkout of commit 1359127; until it is
 recorded, every figure below is release 1.1's.
 
 **Release 1.1.**
@@ -173,14 +173,16 @@ a86ea43, review row R20). The outline stayed as fixed.
 Release 1.2 changed the RTL for power, for a reason from a report: the
 power record power-1 of release-3 (runs/power.rst) found 1,542
 `core_clk` registers clocked at every edge, 7.6 mW with their clock
-pins, most of which load rarely. Commit c5f5e1e puts them behind clock
+pins, most of which load rarely. Commit c5f5e1e put them behind clock
 gates whose enables are their own load conditions (review rows R22 to
-R26). The function and the cycle schedule are unchanged: every run of
-the testbench passes at 8,751 cycles per patch, the mutant bars hold
-(26 of 30, 18 of 20) and coverage is 98.1% of lines and 95.7% of
-branches. The branches lost are the hold arms of the gated blocks, which
-their gates no longer clock. The outline stayed as fixed. Later RTL
-changes need a reason from a report, a review row or a failing test.
+R26), and commit 1359127 took the correlator and the subpixel fit back
+to release 1.1, because their gates left the mean offsets unknown in the
+four-state reset simulation (R25). About 1,240 registers of the result
+stream, the stores, the loader, the status handshake and the top-level
+patch registers stay behind 33 new gates. The function and the cycle
+schedule are unchanged: every run of the testbench passes at 8,751
+cycles per patch and the mutant bars hold (26 of 30, 18 of 20). The
+outline stayed as fixed. Later RTL changes need a reason from a report, a review row or a failing test.
 
 ## Using the repository
 

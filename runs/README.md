@@ -80,3 +80,5 @@ wire estimates and ideal clocks until a clock tree exists.
 | clock-8 | 425d879 with the clock settings of 7f09aa9 | trial from release-3's placement through global route: `sg13g2_buf_4` leaves and branches, no dummy loads, pass_clk port net buffered; clock network estimate 24.5 to 17.2 mW (`flow/power_estimate.tcl`), core_clk skew 0.680 to 0.833 ns slow (placement wires) | -0.018 (pass_report, global route) | | -0.003 | 0 | | | clock.rst |
 | clock-9 | clock-8 with `-tree_buf sg13g2_buf_8` | trial through global route: the same tree, the flag has no effect | -0.032 | | | 0 | | | clock.rst |
 | place-9 | e6216bd | the release 1.2 design (clock gates, clock-8 tree, spare cells) from synthesis through global route in the working copy, 6 threads: core_clk skew 0.607 ns slow and 0.489 ns fast on placement wires, 3,734 core_clk tree buffers and 82 gates, pass_clk port skew 0.136 / 0.183 ns, hold miss on a store write into its macro left to the ECO rounds | -0.080 (pass_report) | | -0.074 | 0 | | | |
+| ci-16 | 8fa3f40 | CI on a clean checkout with an empty HOME: failed in `own-checks`, the four-state reset simulation of the synthesized netlist (`checks/reset_xsim.sh`): the first patch's record words and later `res_valid` unknown. Netlist edits that opened the new gates did not clear it; synthesis with the correlator and subpixel fit of release 1.1 did, so commit 1359127 reverts those two files (review row R25) | | | | | | | |
+| release-4 (first start) | a5e2b7f, e6216bd | stopped by hand, twice: the floorplan check failed on the spare flip-flops, then the CI failure above | | | | | | | |
