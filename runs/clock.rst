@@ -275,6 +275,8 @@ core_clk hold, fast                      +0.074 ns        -0.003 ns
 core_clk insertion, slow                 2.77 to 3.45 ns  3.04 to 3.87 ns
 core_clk skew, slow / fast               0.680 / 0.459    0.833 / 0.493
 pass_clk insertion, slow (pass report)   2.007 ns         1.851 ns
+largest buffer macro lead, slow          0.233 ns         0.245 ns
+phase map read port lead, slow           0.357 ns         0.363 ns
 pass_clk port skew, slow / fast          0.082 / 0.134    0.131 / 0.103
 overflow                                 0                0
 =======================================  ===============  ===============

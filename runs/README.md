@@ -82,4 +82,4 @@ wire estimates and ideal clocks until a clock tree exists.
 | place-9 | e6216bd | the release 1.2 design (clock gates, clock-8 tree, spare cells) from synthesis through global route in the working copy, 6 threads: core_clk skew 0.607 ns slow and 0.489 ns fast on placement wires, 3,734 core_clk tree buffers and 82 gates, pass_clk port skew 0.136 / 0.183 ns, hold miss on a store write into its macro left to the ECO rounds | -0.080 (pass_report) | | -0.074 | 0 | | | |
 | ci-16 | 8fa3f40 | CI on a clean checkout with an empty HOME: failed in `own-checks`, the four-state reset simulation of the synthesized netlist (`checks/reset_xsim.sh`): the first patch's record words and later `res_valid` unknown. Netlist edits that opened the new gates did not clear it; synthesis with the correlator and subpixel fit of release 1.1 did, so commit 1359127 reverts those two files (review row R25) | | | | | | | |
 | release-4 (first start) | a5e2b7f, e6216bd | stopped by hand, twice: the floorplan check failed on the spare flip-flops, then the CI failure above | | | | | | | |
-| ci-17 | 1359127 | CI on a clean checkout with an empty HOME beside run release-4, passed (7 steps) in about 18 minutes: bench, mutants 26 of 30 and 18 of 20 with the six known survivors, coverage 98.1% lines and 96.6% branches, proofs, flow through placement with the spare cells, own checks and their 15 bad inputs, early sign-off | | | | | | | |
+| ci-17 | 1359127 | CI on a clean checkout with an empty HOME beside run release-4, passed (7 steps) in 17 minutes: bench, mutants 26 of 30 and 18 of 20 with the six known survivors, coverage 98.1% lines and 96.6% branches, proofs, flow through placement with the spare cells, own checks and their 15 bad inputs, early sign-off | | | | | | | |
