@@ -165,6 +165,22 @@ if {[regexp {^icb_engine_(.+)\.sdc$} $name -> mode]} {
         read_sdc $view
         check_setup -verbose
     }
+    # Allow only the spare flip-flops to stand unclocked
+    sta::redirect_string_begin
+    check_setup -verbose -no_clock
+    set unclocked [sta::redirect_string_end]
+    set spares 0
+    foreach line [split $unclocked \n] {
+        set pin [string trim $line]
+        if {$pin eq "" || [string match -nocase *warning* $pin]} {
+            continue
+        }
+        if {![regexp {^spare_[0-9]+_[0-9]+_flop_[0-9]+/CLK$} $pin]} {
+            error "views: $name: unclocked pin $pin is not a spare flip-flop's"
+        }
+        incr spares
+    }
+    puts "views: $spares unclocked clock pins, all of spare flip-flops"
     puts "views: $mode at typ_1p20V_25C"
     report_worst_slack -max -digits 3
     report_worst_slack -min -digits 3

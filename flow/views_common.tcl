@@ -18,6 +18,8 @@ set macro_corners {
 set expected_warnings {
     "input port missing set_input_delay"
     "core_rst_n is asynchronous and is bounded by set_max_delay alone, with no port budget"
+    "unclocked register/latch pins"
+    "the spare flip-flops have their clock tied low, and the read-back checks that no other pin is unclocked"
 }
 
 # Read the standard cell and SRAM Liberty of one corner
