@@ -3,7 +3,7 @@ Integration notes
 
 You receive the engine as one flat hard block of 2,895.84 by 2,079.00 um
 (core 2,875.68 by 2,056.32 um) on IHP SG13G2. It holds ten SRAM macros
-of the kit and 103,789 standard cells besides the filler cells, runs
+of the kit and 102,539 standard cells besides the filler cells, runs
 three asynchronous clocks and has 538 signal pins on its four edges. The
 block routes signals on Metal1 to TopMetal1 and ends its supply grid in
 TopMetal1 straps, which are its supply pins. TopMetal2 is left to you.
@@ -12,12 +12,16 @@ TopMetal1 straps, which are its supply pins. TopMetal2 is left to you.
 
    Final placement by unit, with the macros, the die outline and the
    pins on their edges (``flow/unit_png.py`` on the final DEF of
-   release-3). Filler cells are left out.
+   release-4). Filler cells are left out.
 
 Every figure below gives the run it comes from. The runs are listed in
-*Runs*. These notes describe the layout of run release-3, which built
-release 1.1 from a clean checkout (commit 58986b5) and was signed off
-with the release bars. Release 1.0 (commit c882e50, run release-1) had
+*Runs*. The Power, Insertion delay, Port skew, Spare cells and Open
+items sections describe release 1.2, built by run release-4 from a
+clean checkout (commit 47e46cf), whose sign-off run with ``--record``
+gives the figures marked "release-4 record". The other sections still
+describe the layout of run release-3, which built release 1.1 from a
+clean checkout (commit 58986b5) and was signed off with the release
+bars. Release 1.0 (commit c882e50, run release-1) had
 both pass-through stages by the west edge.
 Runs clock-6 and paths-3 are static timing runs on that layout with the
 parasitics that sign-off extracts from it for each corner (``make
@@ -159,34 +163,39 @@ nearest this mean at every corner. Each register's arrival is taken
 midway between its early and late arrival, so the derates do not count
 as skew.
 
-============  ======  =========  =========  =========  ========  =======
-clock         corner  min        mean       max        skew      run
-============  ======  =========  =========  =========  ========  =======
-``core_clk``  slow    2.325 ns   2.532 ns   2.977 ns   0.652 ns  clock-6
-``core_clk``  fast    1.031 ns   1.125 ns   1.356 ns   0.325 ns  clock-6
-``hclk``      slow    0.528 ns   0.533 ns   0.538 ns   0.010 ns  clock-6
-``hclk``      fast    0.220 ns   0.225 ns   0.231 ns   0.010 ns  clock-6
-``pass_clk``  slow    1.618 ns   1.639 ns   1.780 ns   0.161 ns  clock-6
-``pass_clk``  fast    0.692 ns   0.703 ns   0.753 ns   0.061 ns  clock-6
-============  ======  =========  =========  =========  ========  =======
+============  ======  =========  ===============
+clock         corner  mean       run
+============  ======  =========  ===============
+``core_clk``  slow    2.956 ns   release-4 record
+``core_clk``  typ     1.853 ns   release-4 record
+``core_clk``  fast    1.231 ns   release-4 record
+``hclk``      slow    0.523 ns   release-4 record
+``hclk``      typ     0.332 ns   release-4 record
+``hclk``      fast    0.221 ns   release-4 record
+``pass_clk``  slow    1.639 ns   release-4 record
+``pass_clk``  typ     1.048 ns   release-4 record
+``pass_clk``  fast    0.709 ns   release-4 record
+============  ======  =========  ===============
+
+These are sign-off's means on the layout of release 1.2. Its smaller
+clock buffers make ``core_clk`` 0.42 ns later at the slow corner than
+release 1.1 (2.532 ns, clock-6), and sign-off's spread of the
+``core_clk`` registers is 0.714 ns against 0.652 ns. The ``pass_clk``
+port net now has a buffer beside its pin and another half way to the
+tree's root.
 
 The ``pass_clk`` tree spans the die, from the west pin to both stages.
-The tree builder roots it at the middle of its registers, so the port's
-own net runs 1.45 mm to the root buffer, where its slew is 0.360 ns at
-the slow corner with the extracted wires (paths-3). Its insertion is
-0.59 ns longer than in release 1.0, whose stages were both in the west.
-
-Sign-off reports the same means, and at the typical corner a mean of
-1.630 ns for ``core_clk``, 0.339 ns for ``hclk`` and 1.046 ns for
-``pass_clk`` (release-3). The clock report gives no minimum, maximum or
-skew at the typical corner.
+The tree builder roots it at the middle of its registers. On release 1.1
+the port's own net ran 1.45 mm to the root buffer unbuffered, with
+0.360 ns of slew there at the slow corner (paths-3).
 
 Port skew
 ~~~~~~~~~
 
 Sign-off requires the registers on port paths to arrive within 0.5 ns
-of their clock's mean at every corner (0.6 ns on ``hclk``). For
-``core_clk`` the largest distance is 0.445 ns at the slow corner,
+of their clock's mean at every corner (0.6 ns on ``hclk``). On release
+1.2 the largest distance is 0.399 ns (release-4 record). On release 1.1,
+for ``core_clk`` the largest distance was 0.445 ns at the slow corner,
 0.296 ns at the typical and 0.231 ns at the fast corner (release-3),
 for the write registers of ``store_a``. For ``pass_clk``, whose two
 stages stand 2.6 mm apart on one tree, it is 0.141 ns (for
@@ -291,15 +300,25 @@ Sign-off simulates the workload run of the testbench on the final
 netlist at the signed-off period and computes its power with the
 extracted parasitics at the typical corner.
 
-==========================  ========  =========
-figure                      value     run
-==========================  ========  =========
-power on the workload       68.2 mW   release-3
-of it, the clock network    23.2 mW   release-3
-==========================  ========  =========
+==========================  ==========  ==========  ===============
+figure                      release-4   release-3   run
+==========================  ==========  ==========  ===============
+power on the workload       54.7 mW     68.2 mW     release-4 record
+clock network               14.7 mW     23.2 mW     release-4 record
+registers                   20.1 mW     25.3 mW     release-4 record
+logic                       10.8 mW     10.7 mW     release-4 record
+macros                      9.1 mW      9.1 mW      release-4 record
+internal, switching         40.4,       51.2,       release-4 record
+                            14.3 mW     17.1 mW
+leakage                     0.03 mW     0.03 mW     release-4 record
+==========================  ==========  ==========  ===============
 
-That is about 57 mA from the 1.20 V supply. No figure is available at
-the slow or the fast corner.
+That is about 46 mA from the 1.20 V supply. Release 1.2 saves 13.5 mW,
+19.8%, in the clock network (8.5 mW, from smaller tree buffers without
+dummy loads and from the leaves of the newly gated registers) and in
+the register clock pins (5.2 mW). No figure is available at the slow
+or the fast corner, and the split by unit was made for release-3 only
+(runs/power.rst, power-1).
 
 Spare cells
 -----------
@@ -426,25 +445,25 @@ views' own notes are in ``views/README.md``.
 Open items
 ----------
 
-=============================  ==============================================  ============
+=============================  ==============================================  ================
 item                           figure                                          run
-=============================  ==============================================  ============
-``core_clk`` skew over the     0.652 ns at the slow corner against 0.35 ns,    clock-6
-plan's target                  0.325 ns at the fast corner, with extracted
-                               parasitics
-macro clock lead over the      ``store_a`` buffer 0 bank 1 leads its           clock-6
-plan's 0.3 ns                  registers by 0.322 ns at the slow corner,
-                               0.138 ns at the fast corner
-``pass_clk`` port net          1.45 mm from the pin to the tree's root, no     paths-3
-                               buffer, 0.360 ns of slew at the root
-setup margin                   +0.049 ns at the slow corner, on the B read     paths-3
-                               port of the phase map, which is not led
+=============================  ==============================================  ================
+``core_clk`` skew over the     0.714 ns at the slow corner against 0.35 ns,    release-4 checks
+plan's target                  0.341 ns at the fast corner, with extracted
+                               parasitics (0.652 ns on release 1.1)
+release run of release 1.2     pending when these notes were written           release-4
+power by unit                  made for release-3 only                         power-1
 DRC scope                      additional rules and density rules not run      release-3
 rtl comparison                 105 multiplier compare points rest on random    release-3
                                cycles, not a full proof
-size                           81,625 logic cells against the plan's           release-3
+size                           80,269 logic cells against the plan's           release-4 record
                                estimate of about 32,000
-=============================  ==============================================  ============
+=============================  ==============================================  ================
 
 The skew does not change your budgets, which count from the mean
-arrival, and sign-off's port skew of 0.5 ns holds (0.445 ns, release-3).
+arrival, and sign-off's port skew of 0.5 ns holds (0.399 ns, release-4).
+Release 1.2 closes three items of release 1.1. Every buffer macro clock
+pin now leads its unit's registers by at most 0.183 ns at the slow
+corner (0.398 ns at the map's read port, whose limit is 0.5 ns), the
+``pass_clk`` port net is buffered, with a ``pass_clk`` skew of 0.057 ns,
+and setup at the slow corner is +0.077 ns (release-4).

@@ -11,24 +11,28 @@ single-port buffers and two 512x16 two-port memories). The withdrawn
 
 ![Placement by unit](runs/placement.png)
 
-The picture shows the final placement of release 1.1 (run release-3)
+The picture shows the final placement of release 1.2 (run release-4)
 by unit (`flow/unit_png.py`): the A buffer column in the west and the B
 column in the east with each buffer's banks facing across a pin
 channel, the phase map and fill queue in the south, the pass-through
 stages in two dark strips along the west and east edges of the south
 band, and the pins as ticks on their edges.
 
-**Status: release 1.2 in progress on main, not signed off; release 1.1
+**Status: release 1.2 built and judged by run release-4 (commit
+47e46cf), release run pending at the time of writing; release 1.1
 signed off (run release-3, commit 58986b5).** Release 1.2 cuts the
 workload power at its causes, which the power record power-1 of
 release-3 names (runs/power.rst): clock gates on about 1,240 registers
 that were clocked at every edge, smaller clock tree buffers without
 dummy loads, the `pass_clk` port net buffered, the buffer macro clock
 leads checked again on the extracted wires in the first ECO round, and
-35 spare cell clusters (doc/plan.rst, Power and Spare cells). Its goal
-is 58.0 mW on the workload, 15% below release-3's 68.2 mW. Run
-release-4 builds it from a clean checkout of commit 1359127; until it is
-recorded, every figure below is release 1.1's.
+35 spare cell clusters (doc/plan.rst, Power and Spare cells). Run
+release-4 built it from a clean checkout with 8 threads, and its
+sign-off run with `--record` measured 54.7 mW on the workload, 19.8%
+below release-3's 68.2 mW and within the goal of 58.0 mW, with setup
++0.077 ns at the slow corner and hold +0.050 ns at the fast corner
+(runs/signoff.rst, release-4). The figures of the table below are still
+release 1.1's unless a row names release-4.
 
 **Release 1.1.**
 The pass-through pins and both stages are placed by script ahead of
@@ -92,6 +96,10 @@ of that run. release-3 is the release run of release 1.1 at commit
 | scan | ten chains, shifted end to end | chains of 1,816 or 1,817, 82 and 258 flops, all shift (`checks/scan_shift.sh`) | the same | release-3 final database |
 | static IR drop | 3% per rail | 0.068% on VDD (0.81 mV), 0.083% on VSS (0.99 mV), fed at the assumed chip grid of *Integration notes* | 0.135%, 0.090% | release-3 |
 | power | reported | 68.2 mW on the workload, 23.2 mW of it in the clock network | 68.3 (22.8) mW | release-3 |
+| power, release 1.2 (goal) | at most 58.0 mW, 15% below release-3 | 54.7 mW on the workload (19.8% below release-3): clock network 14.7 mW (26.9%), registers 20.1 mW, logic 10.8 mW, macros 9.1 mW, leakage 0.03 mW; internal 40.4 mW, switching 14.3 mW | release-3: 68.2 mW, clock 23.2, registers 25.3, logic 10.7, macros 9.1 | release-4 (record run) |
+| core_clk, release 1.2 | no lower than release-3's +0.049 ns setup at the slow corner | setup +0.077 (slow), +2.220 (typical), +3.196 ns (fast); hold +0.171 / +0.103 / +0.050 ns; shift setup +24.83 ns | release-3 figures above | release-4 (record run) |
+| port skew, release 1.2 | at most 0.5 ns | 0.399 ns; core_clk insertion mean 2.956 ns slow, 1.231 ns fast; pass_clk 1.639 ns slow | 0.445 ns | release-4 (record run) |
+| cells, release 1.2 | the size check of release 1.1 | 80,269 logic cells, 159,964 with buffers and ties; 102,539 placed cells, 1.850 mm2, 54.6% utilization, 420 spare logic cells among them | 81,625; 103,789 | release-4 (record run) |
 | DRC, LVS | clean | 0 markers of the kit's main rules (590 rules), LVS clean (0 opens, 0 shorts), 0 router violations, 0 antenna violations; strict antenna deck 0 markers (antenna-2) | clean | release-3 |
 | port skew | at most 0.5 ns from the clock's mean | core_clk 0.445 ns (slow), pass_clk 0.141 ns, hclk 0.006 ns | 0.417, 0.048, 0.006 ns | release-3 |
 | clock skew and insertion (own target) | 0.35 ns skew | core_clk 0.652 ns skew, 2.33 to 2.98 ns insertion at the slow corner, 0.325 ns at the fast corner; hclk 0.010 ns; pass_clk 0.161 ns, 1.62 to 1.78 ns (extracted wires) | 0.742 ns, 0.011, 0.059 | clock-6, `flow/clock_report.tcl` |
@@ -99,26 +107,27 @@ of that run. release-3 is the release run of release 1.1 at commit
 
 ## What is open
 
-- **Clock skew.** `core_clk` skew is 0.652 ns at the slow corner on
-  release-3 against the plan's own target of 0.35 ns, and
+- **Release run of release 1.2.** Run release-4 built release 1.2 and
+  its sign-off run with `--record` passed every check it ran (15, among
+  them slack, power, electrical, routing and placement). The release run
+  (`signoff run --release`) was started on the same layout with the new
+  views and record; its verdict is in runs/signoff.rst, release-4, when
+  it has landed.
+- **Clock skew.** `core_clk` skew is 0.714 ns at the slow corner on
+  release-4 against the plan's own target of 0.35 ns, and
   `flow/clock_report.tcl` fails on it (row `clock_skew` of
-  `signoff/pending`). At the fast corner it is 0.325 ns, within the
-  target. Four attempts are recorded in runs/clock.rst: raising late
-  gated branches, evening out single leaves, the moved clock port with
-  buffers every 300 um, and the split roots of clock-4. What limits it
-  is groups of registers that arrive late together, chiefly the capture
-  and write registers of `store_a` in the buffer column's pin channel
-  (latest `store_a.write_data[17]`, 2.977 ns), while the unwrapper's
-  lookup registers arrive earliest (2.325 ns). Sign-off's port skew
-  (0.445 ns against 0.5 ns), clock slew and all slacks pass.
-- **Macro clock lead.** On release-3 the A clock pin of `store_a`
-  buffer 0 bank 1 leads its registers by 0.322 ns at the slow corner,
-  over the plan's 0.3 ns (row `macro_lead` of `signoff/pending`); on
-  release-2 it was `store_b` buffer 0 bank 1, at 0.332 ns.
-  `flow/cts_balance.tcl` sets about 0.15 ns of lead on placement
-  estimates and some branches come out earlier once extracted. No fix
-  was tried. Sign-off, which times the macro's read and write paths,
-  passes.
+  `signoff/pending`). At the fast corner it is 0.341 ns, within the
+  target. Release 1.1 had 0.652 ns. The smaller clock buffers that took
+  8.5 mW off the clock network lengthen the insertion to 2.70 to
+  3.42 ns, and the spread with it. Sign-off's port skew (0.399 ns
+  against 0.5 ns), clock slew and all slacks pass.
+- **Power by unit.** The split by unit and class of power-1 was made
+  for release-3. On release-4 `flow/power_record.py` stops, because no
+  `sg13g2_sdfrbpq_2` register is quiet enough to fit its clock pin
+  energy, so only sign-off's classes are given for release 1.2.
+- **Correlator gates.** The correlator and the subpixel fit run on the
+  free clock as in release 1.1 (review row R25), which leaves about
+  1.2 mW of the plan's saving.
 - **Sign-off scope.** The DRC ran the kit's main rules. The additional
   rules are left out (`[decks] extra_rules = false`), as the command
   does at a release above 10,000 cells, since two of their decks had not
@@ -126,35 +135,22 @@ of that run. release-3 is the release run of release 1.1 at commit
   not run, because metal fill is left to the chip (*Integration notes*,
   Fill). The rtl comparison rests on random cycles for 105 multiplier
   points, as its note says.
-- **Setup margin.** +0.049 ns at the slow corner on release-3, against
-  +0.138 ns on release 1.0. The worst paths start at the unled B read
-  ports of the phase map and the fill queue and end in the unwrapper
-  (runs/paths.rst, paths-3). The first ECO round repairs setup with a
-  margin of 0.05 ns on the extracted wires. Leading the B clock pins,
-  which also write, is the lever that is left; it was not tried.
-- **Pass-through clock port.** The `pass_clk` tree spans the die, and
-  the tree builder roots it at the middle of its sinks, 1.45 mm from
-  the west pin (root buffer at x 1,449.6 um). That wire is the port's
-  own net, unbuffered, with 0.360 ns of slew at the root buffer at the
-  slow corner on the extracted wires of release-3 (paths-3).
-  `repair_clock_nets` would buffer it but rebuffered 145 nets of all
-  three trees in a trial, so the flow leaves it. Trial clock-7 (branch
-  `passbuf`, not merged) put one `sg13g2_buf_16` beside the pin and cut
-  the slew at the root from 0.741 to 0.528 ns at global route, with
-  0.13 ns less insertion (runs/clock.rst); it needs a new release.
+- **Setup margin.** +0.077 ns at the slow corner on release-4, against
+  +0.049 ns on release-3. The B read ports of the phase map and the fill
+  queue are still not led.
 - **Clock report estimate at the tree stage.** `make clock-report` on
   the tree stage's database estimates wires from the placement. On the
   final layout `make checks-final` gives it the extracted SPEF of the
   views.
-- **Views.** The committed abstract and models are those of release-3
-  (views-4; the abstract did not change from views-3). The abstract was
-  read back in OpenROAD only, not in a chip-level router.
+- **Views.** The committed abstract and models are those that run
+  release-4 built, once they have landed with its record; until then
+  they are release-3's. The abstract was read back in OpenROAD only, not
+  in a chip-level router.
 - **Strict antenna check.** `make checks-antenna` is part of `make
   checks`, but the release-3 run was made at a commit before it; it was
   run by hand on the release-3 GDS (antenna-2, 0 markers).
-- **CI time.** CI on a clean checkout of commit 205b845 passed in 16
-  minutes (run ci-15) with the flow at 6 threads, and in 17.5 minutes
-  at a4750e3 beside a whole run (ci-14).
+- **CI time.** CI on a clean checkout of commit 1359127 passed in 17
+  minutes (run ci-17) beside run release-4, with the flow at 6 threads.
 
 ## RTL freeze
 
