@@ -690,3 +690,26 @@ port), so the row ``macro_lead`` of ``signoff/pending`` is closed::
     clock core_clk  slow registers  14536 insertion min 2.701 mean 2.956 max 3.415 ns skew 0.714 ns over 0.35
     clock pass_clk  slow registers    258 insertion min 1.629 mean 1.639 max 1.686 ns skew 0.057 ns ok
     FAIL clocks: 1 figures over their limits
+
+The release run passed 30 checks, DRC (0 markers of the main rules)
+and LVS (clean) among them, and the goals, power at most 58.0 mW
+included. It failed only ``record``, because the record run had left
+out the check ``goals``, so the new figure ``clock_share_pct`` (26.9%)
+was not in ``runs/signoff.csv``::
+
+    PASS  lvs          11 of 11 items passed, 1303 s
+    PASS  drc          3 of 3 items passed, 1498 s
+    PASS  goals        3 of 3 items passed, 0 s
+    FAIL  record       15 of 16 items passed, 0 s
+            fail listed: 1 figures are not in runs/signoff.csv (--record writes them): clock_share_pct
+    SIGNOFF FAIL icb_engine (not signed off): 30 passed; failed: record; not applicable: frozen, levels, faults
+
+Its other figures: static IR drop 0.061% (0.73 mV) on the worse rail,
+coverage 98.1% of lines and 96.6% of branches, mutants 26 of 30 and
+18 of 20. A second record run with ``goals`` and a second release run
+were started on the same layout; their verdict was not in when this
+record was written, so release 1.2 is not signed off.
+
+``make checks`` in the clone stopped at the clock report's skew
+(``make checks`` without ``-k``), so the strict antenna deck and the
+bad inputs were started on their own afterwards.
