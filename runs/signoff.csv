@@ -1,6 +1,7 @@
 name,figure,value
 icb_engine,bench_cycles_per_patch,8751
 icb_engine,cell_area_um2,1.84998e+06
+icb_engine,clock_share_pct,26.9034
 icb_engine,core_area_um2,5.91332e+06
 icb_engine,die_area_um2,6.02045e+06
 icb_engine,excepted_endpoints,1260

@@ -713,3 +713,10 @@ record was written, so release 1.2 is not signed off.
 ``make checks`` in the clone stopped at the clock report's skew
 (``make checks`` without ``-k``), so the strict antenna deck and the
 bad inputs were started on their own afterwards.
+
+The second record run (``--record --only
+lock,design,bench,parasitics,power,goals``) wrote ``clock_share_pct``
+(26.9%) into ``runs/signoff.csv`` beside the other figures. It ended as
+SIGNOFF FAIL on ``goals``, because that selection measures no die area
+for the outline goal; the figures it recorded are those of the first
+record run, and the power is again 54.72 mW.
