@@ -720,3 +720,16 @@ lock,design,bench,parasitics,power,goals``) wrote ``clock_share_pct``
 SIGNOFF FAIL on ``goals``, because that selection measures no die area
 for the outline goal; the figures it recorded are those of the first
 record run, and the power is again 54.72 mW.
+
+The strict antenna deck (``make checks-antenna``, 29 min) found 32
+markers on the release-4 GDS, 8 in each of Ant.b on Metal4, Metal5,
+TopMetal1 and TopMetal2, at four places with two gate shapes each
+(x 1,305.7 y 1,854, x 858.9 y 1,971, x 817.9 y 1,593 and x 1,661.2 y
+565 um). Release-3 had none. The kit's deck in sign-off passes. The
+cause was not diagnosed, and the miss stands in ``signoff/pending``
+(row ``antenna_strict``). The bad inputs of the project's checks all
+failed as expected (15 cases)::
+
+    antenna: Ant.b_Metal4 8 markers
+    FAIL antenna strict: 32 markers in 4 rules (1732 s)
+    PASS checks-bad: 15 cases as expected

@@ -148,9 +148,10 @@ of that run. release-3 is the release run of release 1.1 at commit
   release-4 built, once they have landed with its record; until then
   they are release-3's. The abstract was read back in OpenROAD only, not
   in a chip-level router.
-- **Strict antenna check.** `make checks-antenna` is part of `make
-  checks`, but the release-3 run was made at a commit before it; it was
-  run by hand on the release-3 GDS (antenna-2, 0 markers).
+- **Strict antenna check.** `make checks-antenna` finds 32 markers on
+  the release-4 GDS (Ant.b on Metal4 to TopMetal2, at four places),
+  against none on release-3; the kit's deck in sign-off passes. The
+  cause is not diagnosed (row `antenna_strict` of `signoff/pending`).
 - **CI time.** CI on a clean checkout of commit 1359127 passed in 17
   minutes (run ci-17) beside run release-4, with the flow at 6 threads.
 
