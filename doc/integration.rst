@@ -451,8 +451,6 @@ item                           figure                                          r
 ``core_clk`` skew over the     0.714 ns at the slow corner against 0.35 ns,    release-4 checks
 plan's target                  0.341 ns at the fast corner, with extracted
                                parasitics (0.652 ns on release 1.1)
-release run of release 1.2     failed only ``record``, on a figure of the new  release-4
-                               goal missing from the record
 power by unit                  made for release-3 only                         power-1
 DRC scope                      additional rules and density rules not run      release-3
 rtl comparison                 105 multiplier compare points rest on random    release-3

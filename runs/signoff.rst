@@ -708,7 +708,7 @@ Its other figures: static IR drop 0.061% (0.73 mV) on the worse rail,
 coverage 98.1% of lines and 96.6% of branches, mutants 26 of 30 and
 18 of 20. A second record run with ``goals`` and a second release run
 were started on the same layout; their verdict was not in when this
-record was written, so release 1.2 is not signed off.
+record was written, so release 1.2 was not signed off at that point.
 
 ``make checks`` in the clone stopped at the clock report's skew
 (``make checks`` without ``-k``), so the strict antenna deck and the
@@ -733,3 +733,14 @@ failed as expected (15 cases)::
     antenna: Ant.b_Metal4 8 markers
     FAIL antenna strict: 32 markers in 4 rules (1732 s)
     PASS checks-bad: 15 cases as expected
+
+The second release run, on the same layout with the renewed record,
+passed every check with the release bars::
+
+    PASS  lvs          11 of 11 items passed, 1232 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS icb_engine: 31 passed; not applicable: frozen, levels, faults
+
+Release 1.2 is signed off by it. The clone's commit of the views and
+the record has the same flow, views and record as commit 6f7231a of the
+working copy.

@@ -18,11 +18,11 @@ channel, the phase map and fill queue in the south, the pass-through
 stages in two dark strips along the west and east edges of the south
 band, and the pins as ticks on their edges.
 
-**Status: release 1.2 built and judged by run release-4 (commit
-47e46cf), not signed off: its release run passed 30 checks, DRC and LVS
-and the power goal among them, and failed only `record`, on one figure
-of the new goal that the record run had not written; release 1.1
-signed off (run release-3, commit 58986b5).** Release 1.2 cuts the
+**Status: release 1.2 signed off (run release-4, SIGNOFF PASS with the
+release bars, 31 passed; commit 6f7231a holds its flow, views and
+record); release 1.1 signed off (run release-3, commit 58986b5).** The
+strict antenna deck, an own check, finds 32 markers on its GDS (see What
+is open). Release 1.2 cuts the
 workload power at its causes, which the power record power-1 of
 release-3 names (runs/power.rst): clock gates on about 1,240 registers
 that were clocked at every edge, smaller clock tree buffers without
@@ -109,12 +109,6 @@ of that run. release-3 is the release run of release 1.1 at commit
 
 ## What is open
 
-- **Release run of release 1.2.** Run release-4's release run
-  (`signoff run --release`) passed 30 checks and failed `record`:
-  `clock_share_pct`, the clock network's share of the power that the
-  new goal computes, was missing from `runs/signoff.csv`, because the
-  record run had left out `goals`. The record must be renewed with
-  `goals` and the release run made again (runs/signoff.rst, release-4).
 - **Clock skew.** `core_clk` skew is 0.714 ns at the slow corner on
   release-4 against the plan's own target of 0.35 ns, and
   `flow/clock_report.tcl` fails on it (row `clock_skew` of

@@ -84,3 +84,4 @@ wire estimates and ideal clocks until a clock tree exists.
 | release-4 (first start) | a5e2b7f, e6216bd | stopped by hand, twice: the floorplan check failed on the spare flip-flops, then the CI failure above | | | | | | | |
 | ci-17 | 1359127 | CI on a clean checkout with an empty HOME beside run release-4, passed (7 steps) in 17 minutes: bench, mutants 26 of 30 and 18 of 20 with the six known survivors, coverage 98.1% lines and 96.6% branches, proofs, flow through placement with the spare cells, own checks and their 15 bad inputs, early sign-off | | | | | | | |
 | release-4 | 1359127, then 47e46cf (views read-back) | release 1.2 in a fresh clone, 8 threads: `make signoff` built the layout in 2 h 41 min and stopped at the views' SDC read-back on the spare flip-flops; after the fix, `make views`, `make views-commit`, `make checks`, a `--record` run of 15 checks (all passed: 54.72 mW, clock 14.72 mW), then `signoff run --release` | +0.077 | 0 | +0.050 | | 0 router | 1.850 mm2, 102,539 cells | signoff.rst |
+| release-4 (release run 2) | 6f7231a (flow, views and record) | second record run with `goals`, then `signoff run --release`: SIGNOFF PASS with the release bars, 31 passed, 54.72 mW on the workload; the strict antenna deck found 32 markers (own check, pending) | +0.077 | 0 | +0.050 | | 0 DRC, LVS clean | 1.850 mm2, 102,539 cells | signoff.rst |
