@@ -121,7 +121,7 @@ f     H0    H1    H2    H3
 8     -8    72    72    -8
 9     -7    61    83    -9
 10    -6    50    93    -9
-11    -4    38    103   -9
+11    -4    39    102   -9
 12    -3    29    111   -9
 13    -2    20    118   -8
 14    -1    12    123   -6

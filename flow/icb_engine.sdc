@@ -131,6 +131,15 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[9]}]
 set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
+# hresetn into the core side of the status handshake
+# hresetn also resets the core side of the status handshake, through a reset
+# synchronizer in core_clk. Its assertion must reach that synchronizer, and
+# through the test bypass the handshake's core registers, within one core
+# period. Release is resynchronized, and in test mode the tester releases it
+# with the clocks stopped, so no removal check applies.
+set_max_delay -ignore_clock_latency $core_period -from [get_ports hresetn] -to [get_clocks core_clk]
+set_false_path -hold -from [get_ports hresetn] -to [get_clocks core_clk]
+
 # Bound the free test pins
 if {$mode eq "flow"} {
     # scan_en and test_mode change only in scan shift, where every clock runs

@@ -356,6 +356,28 @@ def build_offsets():
     return case
 
 
+def build_kernel11():
+    case = Case("kernel11")
+    # offsets whose sixteenths have the fraction 11: -21/16 in range, 11/16 in
+    # azimuth, then both
+    for n, (dx, dy) in enumerate(((-21 / 16, 0.0), (0.0, 11 / 16), (-21 / 16, 11 / 16))):
+        print("  kernel11 pair %d: offset (%+.4f, %+.4f) px" % (n, dx, dy))
+
+        def pair(seed, dx=dx, dy=dy):
+            return make_pair(seed, (dx, dy), ramp_phase(0.5, 1.0), noise=150.0)
+
+        def fraction11(result, dx=dx, dy=dy):
+            corr = result["corr"]
+            return all((value & 15) == 11 for value, shift in ((corr["ox"], dx), (corr["oy"], dy))
+                       if shift != 0.0)
+
+        beats = search("kernel11 pair %d" % n, range(3100 + 100 * n, 3200 + 100 * n), pair, fraction11)
+        result = case.add(beats, note="fraction 11")
+        corr = result["corr"]
+        case.notes[-1] = "OX %d, OY %d" % (corr["ox"], corr["oy"])
+    return case
+
+
 def build_ramp():
     case = Case("ramp")
     for n, (offset, cycles) in enumerate((((0.0, 0.0), 3.0), ((0.5, 0.75), 6.0))):
@@ -542,7 +564,7 @@ def main():
     print("LANES %d, T_C %d, T_R %d" % (lanes, model.corr_cycles(lanes), model.T_R))
 
     builders = (("workload", build_workload), ("stalls", lambda: build_stalls(lanes)),
-                ("offsets", build_offsets), ("ramp", build_ramp),
+                ("offsets", build_offsets), ("kernel11", build_kernel11), ("ramp", build_ramp),
                 ("corridor", build_corridor), ("config", build_config),
                 ("corners", build_corners))
     summary = []

@@ -165,10 +165,22 @@ module ahb_regs (
     .out   (en_sync)
   );
 
+  // The core side of the status handshake is reset with the hclk side, by
+  // hresetn taken into core_clk, and never by the core reset: while a
+  // transfer is pending its request and held data stay still
+  logic status_rst_n;
+
+  reset_sync status_reset (
+    .clk       (core_clk),
+    .rst_in_n  (hresetn),
+    .test_mode (test_mode),
+    .rst_out_n (status_rst_n)
+  );
+
   // Resend the core status once the last one is acknowledged
   cdc_sync #(.WIDTH(1)) acknowledge_sync (
     .clk   (core_clk),
-    .rst_n (core_rst_n),
+    .rst_n (status_rst_n),
     .in    (acknowledge),
     .out   (core_acknowledge)
   );
@@ -182,8 +194,8 @@ module ahb_regs (
     .gclk        (status_clk)
   );
 
-  always_ff @(posedge status_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge status_clk or negedge status_rst_n) begin
+    if (!status_rst_n) begin
       core_request <= 1'b0;
       held_busy    <= 1'b0;
       held_records <= '0;
@@ -209,7 +221,7 @@ module ahb_regs (
       acknowledge    <= 1'b0;
       status_busy    <= 1'b0;
       status_records <= '0;
-      status_wait    <= 2'd1;
+      status_wait    <= 2'd2;
     end else begin
       if (status_capture) begin
         acknowledge    <= request_seen;

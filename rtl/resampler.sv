@@ -59,7 +59,7 @@ module resampler (
       4'd8:    kernel = '{4'd8, 8'd72,  7'd72,  4'd8};
       4'd9:    kernel = '{4'd7, 8'd61,  7'd83,  4'd9};
       4'd10:   kernel = '{4'd6, 8'd50,  7'd93,  4'd9};
-      4'd11:   kernel = '{4'd4, 8'd38,  7'd103, 4'd9};
+      4'd11:   kernel = '{4'd4, 8'd39,  7'd102, 4'd9};
       4'd12:   kernel = '{4'd3, 8'd29,  7'd111, 4'd9};
       4'd13:   kernel = '{4'd2, 8'd20,  7'd118, 4'd8};
       4'd14:   kernel = '{4'd1, 8'd12,  7'd123, 4'd6};

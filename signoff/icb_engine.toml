@@ -105,7 +105,7 @@ reason = "the acknowledge toggle returns to core_clk through a two-stage synchro
 scheme = "qualified"
 from = ["regs.held_*"]
 gated_by = ["regs.request_sync.out*"]
-reason = "busy and the record count stay held from the request toggle until the acknowledge returns, and hclk captures them only when the synchronized request differs from the acknowledge"
+reason = "busy and the record count change only at a status load, when the acknowledge has returned and no transfer is pending, and stay held from the request toggle until the acknowledge returns; hclk captures them only when the synchronized request differs from the acknowledge; the core side of the handshake is reset only with the hclk side, by hresetn, so a core reset leaves a pending transfer untouched"
 
 [[crossing]]
 scheme = "qualified"
@@ -125,6 +125,19 @@ scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
 reason = "asserted asynchronously and released through the two-stage reset synchronizer"
+
+# hresetn into the core side of the status handshake
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+modes = ["shift"]
+reason = "test mode bypasses the status reset synchronizer so that the tester drives the reset of the core side of the status handshake, and the tester releases it with the clocks stopped"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+modes = ["func"]
+reason = "asserted asynchronously, together with the hclk side of the status handshake, and released into core_clk through the two-stage reset synchronizer regs.status_reset"
 
 # Scan stitched by the flow
 [[inserted]]
