@@ -73,23 +73,33 @@ module subpixel_fit #(
   assign total = {1'b0, operand_x} + {1'b0, operand_y} + (REM_WIDTH + 1)'(carry_in);
   assign fits = total[REM_WIDTH];
 
-  always_ff @(posedge clk)
-    case (phase)
-      3'd0:
-        if (start)
+  // Reset the datapath too. The mapped adder and its operand select can
+  // carry an unknown start value of den or work into every later fit in a
+  // four-state simulation, although the selected operands are known.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      den <= '0;
+      work <= '0;
+      negative <= 1'b0;
+      quotient <= '0;
+    end else begin
+      case (phase)
+        3'd0:
+          if (start)
+            work <= total[REM_WIDTH-1:0];
+        3'd1, 3'd2:
+          den <= total[DEN_WIDTH-1:0];
+        3'd3: begin
+          negative <= work[DEN_WIDTH-1];
           work <= total[REM_WIDTH-1:0];
-      3'd1, 3'd2:
-        den <= total[DEN_WIDTH-1:0];
-      3'd3: begin
-        negative <= work[DEN_WIDTH-1];
-        work <= total[REM_WIDTH-1:0];
-        quotient <= '0;
-      end
-      default: begin
-        work <= {fits ? total[REM_WIDTH-2:0] : work[REM_WIDTH-2:0], 1'b0};
-        quotient <= {quotient[2:0], fits};
-      end
-    endcase
+          quotient <= '0;
+        end
+        default: begin
+          work <= {fits ? total[REM_WIDTH-2:0] : work[REM_WIDTH-2:0], 1'b0};
+          quotient <= {quotient[2:0], fits};
+        end
+      endcase
+    end
 
   assign fraction = negative ? -{1'b0, quotient} : {1'b0, quotient};
 
