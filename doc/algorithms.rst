@@ -138,9 +138,9 @@ then azimuth filtering::
 
 I and Q are filtered separately with the same coefficients.
 
-A pixel is *outside* in range when its taps with nonzero weight leave
-the patch: for ``fx = 0`` when ``x + ix`` is outside 0 to 31, otherwise
-when ``x + ix - 1 < 0`` or ``x + ix + 2 > 31``. The same rule applies in
+A pixel is *outside* in range when its taps leave the patch: for
+``fx = 0`` when ``x + ix`` is outside 0 to 31, otherwise when
+``x + ix - 1 < 0`` or ``x + ix + 2 > 31``. The same rule applies in
 azimuth with ``iy``, ``fy`` and the range 0 to 63. A pixel outside in
 either axis is masked.
 
@@ -218,10 +218,10 @@ Residues
 
 The loop with top-left cell ``(r, c)``, ``r`` 0 to 30 and ``c`` 0 to 14,
 runs through ``(r, c)``, ``(r, c+1)``, ``(r+1, c+1)`` and ``(r+1, c)``
-and back. Its sum of wrapped differences is 0, 4,096 or -4,096. The
-loop is a residue when the sum is not 0 and none of its four cells is
-masked. The residue flag is set on cell ``(r, c)`` and the cell is added
-to the residue list, in raster order of ``(r, c)``.
+and back. Its sum of wrapped differences is 0, 4,096, -4,096 or
+-8,192. The loop is a residue when the sum is not 0 and none of its
+four cells is masked. The residue flag is set on cell ``(r, c)`` and
+the cell is added to the residue list, in raster order of ``(r, c)``.
 
 Branch cuts
 ~~~~~~~~~~~
@@ -310,7 +310,9 @@ word  content
       ``[16:9]``)
 4     masked cells in ``[25:16]``, residues in ``[9:0]``
 5     cut cells written in ``[10:0]``, ``capped`` in ``[16]``
-6     fill regions (seeds) in ``[25:16]``, unwrapper cycles in ``[12:0]``
+6     fill regions (seeds) in ``[25:16]``, unwrapper cycles ``T_U``
+      (*Engine plan*, Unwrapper cycles) in ``[12:0]``, without the cycles
+      in which stage U stops for the result FIFO
 7     integer peak of tile ``t`` in bits ``[6t+5:6t]``: ``py`` in the
       upper three bits and ``px`` in the lower three, both signed
 ====  =================================================================

@@ -9,7 +9,10 @@ plan, R10 to R13 from a second reading of the plan, and R14 to R17
 from the detailed design of the units and their first synthesis and
 placement. Rows R22 to R28 come from the review of the power changes of
 release 1.2 against the schedule and the modes, whose reason is the
-power record power-1 (runs/power.rst). The last column names what is
+power record power-1 (runs/power.rst). Rows R29 to R31 are defects of
+release 1.2 found by reading the kernel table and the status crossing
+against the rules, each with a test that failed before its fix. The
+last column names what is
 meant to cover the case; the README says which of those runs have
 passed.
 
@@ -81,8 +84,8 @@ passed.
        write got ERROR.
      - medium
      - The core repeats its status transfer whenever the previous one
-       is acknowledged, and ``STATUS.BUSY`` reads 1 from ``hresetn``
-       until a new transfer arrives.
+       is acknowledged. ``hresetn`` restarts both sides of the
+       handshake, and the core reset neither (R31).
      - ``reset_min`` run, each reset in each cycle of a status
        transfer, then disable, poll and write.
    * - R7
@@ -304,3 +307,37 @@ passed.
        alone.
      - Sign-off constrained and structure checks; ``checks/scan_shift.sh``
        on the final database.
+   * - R29
+     - Row 11 of the kernel table was (-4, 38, 103, -9), which is not
+       row 5 reversed. The kernel's weights at f = 11 are (-4.30,
+       39.14, 102.61, -9.45) in Q7, so every patch with a fraction of
+       11 in either offset was interpolated with the wrong weights
+       (287 of 648 words of one such record differed).
+     - high
+     - Row 11 is (-4, 39, 102, -9), rounded as row 5 is, in the
+       resampler, the reference model and the table.
+     - ``offsets`` run with the directed case ``kernel11`` (``OX`` =
+       -21, ``OY`` = 11 and both); ``stalls`` run (pair 1, ``OX`` = -5).
+   * - R30
+     - ``STATUS.BUSY`` after ``hresetn`` was forced only until the first
+       status transfer, which could carry a status sampled before the
+       reset. A patch committed at the edge after the disable then
+       read as idle 80 ns after the release while stage C ran.
+     - high
+     - ``BUSY`` is held after ``hresetn`` until the second status
+       transfer after the release, as after a change of ``ENABLE``.
+     - ``reset_ahb`` run, ``hresetn`` between the staging edge and the
+       commit, then ``STATUS`` read back to back.
+   * - R31
+     - The core reset cleared the request and the held status at once,
+       while the hclk side could be capturing them, so ``STATUS`` could
+       show a mix of two record counts and ``status_busy`` could go
+       metastable into ``hreadyout`` and ``hresp``.
+     - high
+     - The core side of the handshake is reset by ``hresetn`` through a
+       reset synchronizer in ``core_clk``, together with the hclk side,
+       and never by the core reset. It changes only at a status load,
+       with no transfer pending, and an assertion in the RTL checks
+       that.
+     - ``reset_core`` run, a core reset in each cycle of a status
+       transfer after records were counted; sign-off crossings.

@@ -139,7 +139,14 @@ Clocks
 
 Each clock port feeds its own tree inside the block, so you only drive
 the port. The clocks are asynchronous to each other, and the block
-handles every crossing between them.
+handles every crossing between them. In the functional mode
+``core_clk`` and ``hclk`` must run. ``pass_clk`` may stay stopped while
+the pass-through is not used.
+
+Each clock may run below its rated frequency, provided that ``hresetn``
+and every clear of ``ENABLE`` last at least two ``core_clk`` cycles.
+Both reach the core only through the enable synchronizer, which a
+shorter low can miss.
 
 ============  ========  =====  ==================  =========  =======
 port          period    shift  edge, position      registers  run
@@ -214,15 +221,17 @@ reset            clock       release                                  minimum le
 ===============  ==========  =======================================  ===============
 ``core_rst_n``   core_clk    at any time, synchronized in the block   2 core_clk
                                                                       cycles
-``hresetn``      hclk        on an ``hclk`` edge, within the AHB      1 hclk cycle
-                             input budget
+``hresetn``      hclk        on an ``hclk`` edge, within the AHB      2 core_clk
+                             input budget                             cycles
 ``pass_rst_n``   pass_clk    on a ``pass_clk`` edge, within the       1 pass_clk cycle
                              pass-through input budget
 ===============  ==========  =======================================  ===============
 
-``hresetn`` and ``pass_rst_n`` have no synchronizer in the block, so
-your reset controller must release them synchronously. What each reset
-clears is given in *Interface*, Resets.
+The ``hclk`` and ``pass_clk`` registers take ``hresetn`` and
+``pass_rst_n`` without a synchronizer, so your reset controller must
+release them synchronously. ``hresetn`` also resets the core side of the
+status handshake, through a synchronizer in ``core_clk``. What each
+reset clears is given in *Interface*, Resets.
 
 After power-up:
 
@@ -232,10 +241,11 @@ After power-up:
    ``pass_clk`` edge and ``core_rst_n`` at any time, in any order.
 #. The core leaves reset two ``core_clk`` edges after its release.
    ``img_a_ready``, ``img_b_ready`` and ``res_valid`` stay low until
-   then. ``STATUS.BUSY`` reads 1 until the first status transfer after
-   ``hresetn`` completes.
-#. Write ``CUT_CAP``, ``PHASE_OFFSET`` and ``FIT`` if you need other
-   than their reset values, then set ``CTRL.ENABLE``. The image
+   then. ``STATUS.BUSY`` reads 1 until the second status transfer after
+   the release of ``hresetn`` completes.
+#. Poll ``STATUS`` until ``BUSY`` is 0, then write ``CUT_CAP``,
+   ``PHASE_OFFSET`` and ``FIT`` if you need other than their reset
+   values, then set ``CTRL.ENABLE``. The image
    ``ready`` outputs rise once the enable has crossed, two ``core_clk``
    edges later.
 #. Start both image sources at beat 0 of a patch. The pass-through

@@ -158,20 +158,28 @@ Status
 
 The core is busy while a copy is staged, a patch is in any stage, a
 trailer is being written or the result FIFO holds a word. Patches that
-are only partly loaded do not count.
+are only partly loaded do not count. A record counts as completed when
+its last trailer word enters the result FIFO.
 
 The core sends its status to the hclk domain whenever the previous
 transfer has been acknowledged, so a new value arrives within about
-90 ns. ``STATUS.BUSY`` reads 1:
+90 ns. A ``STATUS`` read shows the core as it was at most two status
+transfers earlier (about 180 ns). ``STATUS.BUSY`` reads 1:
 
-* from ``hresetn`` until the first status transfer completes;
+* from ``hresetn`` until the second status transfer after the release
+  completes;
 * after every write that changes ``ENABLE``, until the second status
   transfer after that write completes, because the first may carry a
   status sampled before the change;
 * while the last status received is busy.
 
+``STATUS[31:16]`` reads 0 from ``hresetn`` until the first status
+transfer completes. The record count is cleared only by the core reset.
+
 Software that wants to change the configuration writes ``ENABLE`` to 0
-and polls ``STATUS`` until ``BUSY`` is 0.
+and polls ``STATUS`` until ``BUSY`` is 0. A patch that started around
+the disable, whether the disable came from ``ENABLE`` or from
+``hresetn``, keeps ``BUSY`` at 1 until its record is out.
 
 Where requests meet
 -------------------
@@ -198,6 +206,12 @@ Coherence, phase and trailer words                pushed in record order; stage 
                                                   patch starts after the trailer
 Status transfer and a change of ``ENABLE``        ``BUSY`` is held until the second transfer
                                                   after the change
+Status transfer and ``hresetn``                   both sides of the transfer restart; ``BUSY``
+                                                  is held until the second transfer after the
+                                                  release
+Status transfer and ``core_rst_n``                the transfer completes with the status held
+                                                  before the reset; a later transfer carries
+                                                  the core after it
 ================================================  ==============================================
 
 Resets
@@ -211,20 +225,22 @@ in a stage, the result FIFO and the sequence number. The core leaves
 reset two ``core_clk`` edges after the release, and ``img_*_ready`` and
 ``res_valid`` stay low until then. ``ready`` rises again once the
 enable has crossed, two more edges later. The record in progress is
-abandoned. After a core reset both image sources must restart at beat 0
-of a new patch and the result receiver at word 0 of a new record,
+abandoned. After a core reset both image sources must restart at beat
+0 of a new patch and the result receiver at word 0 of a new record,
 whatever was in flight, because no port marks the start of a patch or
-record. The hclk registers keep their values. The minimum length is two
-``core_clk`` cycles.
+record. The hclk registers and the core side of the status transfer
+keep their values, so a transfer in progress completes with the status
+held before the reset. The minimum length is two ``core_clk`` cycles.
 
 ``hresetn`` returns ``CTRL`` and the configuration registers to their
-reset values and restarts the status receiver. The core sees only a
+reset values and restarts the status transfer on both sides, the core
+side through a reset synchronizer in ``core_clk``. The core sees only a
 disable: patches already started finish on their copies and their
 records are delivered, and no new patch starts until software writes
 the configuration and sets ``ENABLE`` again. A partly loaded patch
 stays in its buffer and loading resumes after the enable. The first
-transfer after the release is taken. The minimum length is one
-``hclk`` cycle.
+transfer after the release is taken. The minimum length is two
+``core_clk`` cycles.
 
 ``pass_rst_n`` clears the valid bits of both pass-through stages. The
 data registers keep their contents. A beat presented in the first cycle

@@ -174,7 +174,9 @@ for the last loop).
 In the cut phase each pair costs two cycles to fetch its ends from the
 queue, plus one cycle for each cut cell written. The odd last residue
 costs one cycle plus its cells. When ``CUT_CAP`` stops the phase, no
-further cycle is spent. ``T_cut`` is the sum.
+further cycle is spent. A pair or odd last residue that is fetched
+after the count has reached the limit still costs its fetch cycles,
+and the phase then ends. ``T_cut`` is the sum.
 
 The sweep counts slots from 0. Let ``t`` be the next free slot. For
 each cell ``s`` in index order:
@@ -333,11 +335,16 @@ status handshake of ``ahb_regs`` on the core side (see Power).
 
 ``core_rst_n`` is released through ``reset_sync`` (two stages, bypassed
 in ``test_mode``). ``hresetn`` and ``pass_rst_n`` come from their
-sources already released on an edge of their clocks and have no
-synchronizer. The enable crosses to the core through ``cdc_sync``. The
-configuration registers cross as held data, qualified by the staging
-check above. Status crosses to hclk as held data with a toggle
-handshake.
+sources already released on an edge of their clocks, and their own
+registers take them without a synchronizer. The enable crosses to the
+core through ``cdc_sync``. The configuration registers cross as held
+data, qualified by the staging check above. Status crosses to hclk as
+held data with a toggle handshake. Its core side (the request, the held
+busy and record count, and the acknowledge synchronizer) is reset by
+``hresetn`` through a second ``reset_sync`` in ``core_clk``, together
+with its hclk side, and never by the core reset. It loads new held data
+only when the acknowledge has returned, so the held data never change
+while the hclk side may capture them.
 
 In ``shift`` mode every clock runs at 25 MHz from its own port. Chains
 0 to 7 are on ``core_clk``, chain 8 on ``hclk`` and chain 9 on

@@ -49,8 +49,6 @@ module subpixel_fit_m7_check (
     first <= 1'b0;
 
   // Start in reset
-  // The data registers have no reset. Both copies start them equal, as two
-  // builds of one module with the same registers would.
   always_comb
     if (first) begin
       assume (!rst_n);
