@@ -11,7 +11,8 @@ placement. Rows R22 to R28 come from the review of the power changes of
 release 1.2 against the schedule and the modes, whose reason is the
 power record power-1 (runs/power.rst). Rows R29 to R31 are defects of
 release 1.2 found by reading the kernel table and the status crossing
-against the rules, each with a test that failed before its fix. The
+against the rules, each with a test that failed before its fix, and R32
+came from the four-state check of their synthesis. The
 last column names what is
 meant to cover the case; the README says which of those runs have
 passed.
@@ -341,3 +342,15 @@ passed.
        that.
      - ``reset_core`` run, a core reset in each cycle of a status
        transfer after records were counted; sign-off crossings.
+   * - R32
+     - The subpixel fit's ``den`` and ``work`` had no reset. On the
+       synthesized netlist of the mended RTL, the four-state reset
+       simulation carried their unknown start values through the
+       shared adder into every fit, so the mean ``OX``, every record
+       word and finally ``res_valid`` were unknown. The RTL selects only
+       known operands, so this is pessimism of the mapped logic, which
+       the netlist of release 1.2 happened not to show.
+     - medium
+     - ``den``, ``work``, ``negative`` and ``quotient`` are reset with
+       the core.
+     - ``checks/reset_xsim.sh`` on the synthesized netlist.
