@@ -106,18 +106,18 @@ mutant          module                        what the harness assumes
 ==============  ============================  ===========================================
 6               ``cordic_vector``             nothing beyond equal starting registers
 7               ``subpixel_fit``              start in reset
-14              ``cdc_sync``                  one clock edge inside every reset
+15              ``cdc_sync``                  one clock edge inside every reset
 21              ``unwrapper``                 start in reset, ``test_mode`` low, the
                                               trailer pushed after ``done`` with no map
                                               write or ``start`` before its last word
 95              ``correlator``                start in reset, ``test_mode`` low,
                                               ``start`` only while ``free`` and ``take``
                                               only while ``done``
-99              ``patch_store``               beats written in order, a buffer read only
+103             ``patch_store``               beats written in order, a buffer read only
                                               while it holds a whole patch
 ==============  ============================  ===========================================
 
-The harness of mutant 99 replaces each buffer macro by a model that
+The harness of mutant 103 replaces each buffer macro by a model that
 keeps the word of one free address and gives a free value for any
 other read, so the proof holds for every address. It compares each
 capture register in the cycle after the third edge that follows a read

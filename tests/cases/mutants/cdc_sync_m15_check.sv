@@ -1,6 +1,6 @@
-// Synchronizer mutant 14 equivalence
+// Synchronizer mutant 15 equivalence
 
-module cdc_sync_m14_check (
+module cdc_sync_m15_check (
   input wire clk,
   input wire rst_n,
   input wire in
