@@ -236,4 +236,12 @@ module ahb_regs (
     end
   end
 
+  // Check that the request and the held data change only while no
+  // transfer is pending
+  always @(core_request, held_busy, held_records) begin
+    if (hresetn) begin
+      assert (request_seen == acknowledge);
+    end
+  end
+
 endmodule

@@ -31,6 +31,10 @@ module icb_tb;
   localparam int GAP_CASE = 0;
   localparam int GAP_RANDOM = 1;
 
+  localparam int STATUS_READS = 64;
+  localparam int SWEEP_HALVES = 48;
+  localparam real STATUS_SETTLE = 300.0;
+
   // ports
   logic core_clk = 1'b0;
   logic core_rst_n = 1'b1;
@@ -880,14 +884,10 @@ module icb_tb;
     end
   end
 
-  // Assert core_rst_n at a point of a core cycle and release it after the
-  // given time. Every source, record and count restarts.
-  task automatic core_reset(real length, real phase);
-    @(posedge core_clk);
-    #(0.05 * core_period + phase * 0.9 * core_period);
+  // Drop every source, expected record and count of the bench, as a core
+  // reset does.
+  function automatic void forget_core();
     core_epoch++;
-    core_rst_n = 1'b0;
-    core_acted = 1'b1;
     exp_q.delete();
     last_edge_a.delete();
     last_edge_b.delete();
@@ -902,6 +902,16 @@ module icb_tb;
     stream_limit = '{NO_LIMIT, NO_LIMIT};
     set_beat(0, 1'b0, '0);
     set_beat(1, 1'b0, '0);
+  endfunction
+
+  // Assert core_rst_n at a point of a core cycle and release it after the
+  // given time. Every source, record and count restarts.
+  task automatic core_reset(real length, real phase);
+    @(posedge core_clk);
+    #(0.05 * core_period + phase * 0.9 * core_period);
+    core_rst_n = 1'b0;
+    core_acted = 1'b1;
+    forget_core();
     #(length);
     core_rst_n = 1'b1;
     core_release_edge = core_edges;
@@ -986,12 +996,14 @@ module icb_tb;
     pass_rst_n = 1'b1;
   endtask
 
-  // every reset from the start of a run
+  // every reset from the start of a run, or again between two cases
   task automatic reset_all();
     #1.0;
     core_rst_n = 1'b0;
     hresetn = 1'b0;
     pass_rst_n = 1'b0;
+    model_v1 = 1'b0;
+    model_v2 = 1'b0;
     core_acted = 1'b1;
     ahb_acted = 1'b1;
     pass_acted = 1'b1;
@@ -1074,10 +1086,10 @@ module icb_tb;
 
   // runs
 
-  task automatic run_streamed(string name, int lat_rule, bit stalls, bit cells, bit trailers);
+  task automatic stream_case(string name, int lat_rule, bit stalls, bit cells, bit trailers);
     real figure;
     load_case(name);
-    watchdog_ns = watch_for(npairs * (stalls ? 2 : 1));
+    watchdog_ns = $realtime + watch_for(npairs * (stalls ? 2 : 1));
     need_uniform_cfg();
     check_cells = cells;
     show_trailer = trailers;
@@ -1099,7 +1111,22 @@ module icb_tb;
       $display("FIGURE cycles_per_patch %0d", int'(figure + 0.5));
     end
     final_status(npairs);
+  endtask
+
+  task automatic run_streamed(string name, int lat_rule, bit stalls, bit cells, bit trailers);
+    stream_case(name, lat_rule, stalls, cells, trailers);
     finish_run($sformatf("%0d records checked, %0d pass-through cycles checked", npairs, pass_checked));
+  endtask
+
+  // offsets, then kernel row 11 from a fresh reset
+  task automatic run_offsets();
+    int records;
+    stream_case("offsets", LAT_EXACT, 1'b0, 1'b0, 1'b0);
+    records = npairs;
+    forget_core();
+    stream_case("kernel11", LAT_EXACT, 1'b0, 1'b0, 1'b0);
+    finish_run($sformatf("%0d offsets and %0d kernel row 11 records checked, %0d pass-through cycles checked",
+                         records, npairs, pass_checked));
   endtask
 
   task automatic run_ahb();
@@ -1283,6 +1310,20 @@ module icb_tb;
     finish_run("register map, responses and BUSY rules checked");
   endtask
 
+  // Release the held last beats one edge at a time until the given time
+  // falls between edges L + offset and L + offset + 1
+  task automatic release_for_window(int offset, real effect, output int planned, output real edge_time);
+    forever begin
+      core_step();
+      edge_time = $realtime - 0.001 + 2.0 * core_period;
+      if (edge_time + offset * core_period < effect && effect <= edge_time + (offset + 1) * core_period) break;
+      if (edge_time + offset * core_period >= effect) abort("bench missed its staging window");
+    end
+    planned = core_edges + 2;
+    @(negedge core_clk);
+    stream_limit = '{NO_LIMIT, NO_LIMIT};
+  endtask
+
   // Release the held last beats so that the write of ENABLE = 0 takes
   // effect between edges L + offset and L + offset + 1, where L is the edge
   // of the later last beat.
@@ -1296,17 +1337,7 @@ module icb_tb;
     ahb_q.push_back(t_read_exp(R_STATUS, 32'h1, 32'h1));
     fork
       ahb_exec();
-      begin
-        forever begin
-          core_step();
-          edge_time = $realtime - 0.001 + 2.0 * core_period;
-          if (edge_time + offset * core_period < effect && effect <= edge_time + (offset + 1) * core_period) break;
-          if (edge_time + offset * core_period >= effect) abort("bench missed its staging window");
-        end
-        planned = core_edges + 2;
-        @(negedge core_clk);
-        stream_limit = '{NO_LIMIT, NO_LIMIT};
-      end
+      release_for_window(offset, effect, planned, edge_time);
     join
     ahb_end();
   endtask
@@ -1392,6 +1423,125 @@ module icb_tb;
     finish_run($sformatf("%0d records checked, %0d pass-through cycles checked", passes * npairs, pass_checked));
   endtask
 
+  // STATUS across core resets
+  // index of the first completed STATUS read with BUSY 0, or -1
+  function automatic int first_idle_read();
+    for (int k = 1; k < ahb_q.size(); k++)
+      if (ahb_q[k].got == OKAY && !ahb_q[k].rdata[0]) return k;
+    return -1;
+  endfunction
+
+  real core_fall_time = 0.0;
+  real core_rise_time = 0.0;
+  real settle_worst = 0.0;
+
+  always @(negedge core_rst_n) core_fall_time = $realtime;
+  always @(posedge core_rst_n) core_rise_time = $realtime;
+
+  // Toggle ENABLE and read STATUS back to back. The read at which BUSY
+  // clears ends the second status transfer after the write, and core_rst_n
+  // falls the given number of half core cycles after that read, for the
+  // given number of core cycles.
+  task automatic status_reset_hit(int halves, real length);
+    int held = mon_records;
+    int anchor = -1;
+    int count;
+    bit reads_done = 1'b0;
+    bit cleared = 1'b0;
+    real fall = -1.0;
+    real last_read;
+    ahb_begin();
+    ahb_q.push_back(t_write(R_CTRL, {31'b0, !sh_enable}));
+    repeat (STATUS_READS) ahb_q.push_back(t_read(R_STATUS));
+    fork
+      begin
+        ahb_exec();
+        reads_done = 1'b1;
+      end
+      begin
+        // find the read at which BUSY clears
+        while (anchor < 0 && !reads_done) begin
+          @(negedge hclk);
+          #0.002;
+          anchor = first_idle_read();
+        end
+
+        // Place the reset from there. Keep it off the falling edge, where
+        // the port monitor samples ready in the same time step.
+        if (anchor >= 0) begin
+          core_cycles(halves / 2);
+          core_reset(length * core_period, 0.5 * (halves % 2) + 0.01 + 0.48 * random_phase());
+          fall = core_fall_time;
+        end
+      end
+    join
+    ahb_end();
+    if (anchor < 0) begin
+      fail($sformatf("STATUS.BUSY still 1 %0d reads after a write that changed ENABLE", STATUS_READS));
+      return;
+    end
+    last_read = ahb_q[ahb_q.size() - 1].done_time;
+    if (last_read < fall + STATUS_SETTLE || last_read < core_rise_time + 100.0)
+      abort("bench: STATUS reads end too soon after the core reset");
+
+    // check every read against the core before and after the reset
+    for (int k = 1; k < ahb_q.size(); k++) begin
+      if (ahb_q[k].got != OKAY) continue;
+      count = int'(ahb_q[k].rdata[31:16]);
+      if (k >= anchor && ahb_q[k].rdata[0])
+        fail($sformatf("STATUS 0x%08h with BUSY, %.1f ns after the core reset of an idle core", ahb_q[k].rdata,
+                       ahb_q[k].done_time - fall));
+      if (ahb_q[k].done_time < fall) begin
+        if (count != held) fail($sformatf("STATUS count %0d before the core reset, expected %0d", count, held));
+      end else if (count == 0) begin
+        if (!cleared && ahb_q[k].done_time - fall > settle_worst) settle_worst = ahb_q[k].done_time - fall;
+        cleared = 1'b1;
+      end else if (count != held) begin
+        fail($sformatf("STATUS count %0d across a core reset, neither %0d nor 0", count, held));
+      end else if (cleared) begin
+        fail($sformatf("STATUS count back at %0d %.1f ns after the core reset, after reading 0", count,
+                       ahb_q[k].done_time - fall));
+      end else if (ahb_q[k].done_time > fall + STATUS_SETTLE) begin
+        fail($sformatf("STATUS count still %0d %.1f ns after the core reset", count, ahb_q[k].done_time - fall));
+      end
+    end
+  endtask
+
+  // Deliver records, then sweep core_rst_n over two status transfers in half
+  // core cycles and finish with a record from the recovered engine. The
+  // shortest reset puts both of its edges at every point, and a long one
+  // keeps its release away from the transfers around its fall.
+  task automatic status_under_core_reset();
+    watchdog_ns = $realtime + watch_for(4);
+    configure(0);
+    feed(0, 2, LAT_EXACT, LAT_EXACT, GAP_CASE, 1'b0);
+    wait_records(mon_records + 2);
+    core_cycles(40);
+    note($sformatf("%0d records delivered, STATUS read back to back across core resets", mon_records));
+
+    // sweep the shortest reset, then a long one
+    for (int halves = 0; halves < SWEEP_HALVES; halves++) status_reset_hit(halves, 2.0);
+    note($sformatf("core_rst_n for 2 cycles from %0d points in half cycles, STATUS cleared within %.1f ns",
+                   SWEEP_HALVES, settle_worst));
+    for (int halves = 0; halves < SWEEP_HALVES; halves++) status_reset_hit(halves, 36.0);
+    note($sformatf("core_rst_n for 36 cycles from %0d points in half cycles", SWEEP_HALVES));
+
+    // recover with a record
+    recover("core resets during status transfers", 0);
+    configure(0);
+    feed(0, 1, LAT_ALONE, LAT_ALONE, GAP_CASE, 1'b0);
+    wait_records(1);
+    final_status(1);
+  endtask
+
+  task automatic run_status_reset();
+    load_case("workload");
+    watchdog_ns = watch_for(4);
+    reset_all();
+    status_under_core_reset();
+    finish_run("STATUS checked across core resets at every point of a status transfer");
+  endtask
+
   task automatic run_reset_core();
     int stage_r;
     load_case("workload");
@@ -1423,6 +1573,7 @@ module icb_tb;
     feed(0, 1, LAT_ALONE, LAT_ALONE, GAP_CASE, 1'b1);
     wait_records(1);
     final_status(1);
+    status_under_core_reset();
     finish_run("records after both core resets checked");
   endtask
 
@@ -1432,6 +1583,160 @@ module icb_tb;
     ahb_reset($urandom_range(1, 3), real'($urandom_range(0, 1000)) / 1000.0);
     ahb_end();
     after_ahb_reset(enable);
+  endtask
+
+  // Release the held last beats so that hresetn falls between edges
+  // L + offset and L + offset + 1, at the given point of an hclk cycle, and
+  // is released on an hclk edge one cycle later. The caller owns the bus and
+  // is 1 ps after the release edge on return; lead is the time from edge
+  // L + offset to the fall.
+  task automatic ahb_reset_in_staging(int offset, real phase, output int planned, output real fall,
+                                      output real lead);
+    real edge_time;
+    @(posedge hclk);
+    fall = $realtime + 60.0 + 0.001 + phase * 19.99;
+    fork
+      begin
+        hclk_cycles(2);
+        ahb_reset(1, phase);
+      end
+      begin
+        release_for_window(offset, fall, planned, edge_time);
+        lead = fall - (edge_time + offset * core_period);
+      end
+    join
+  endtask
+
+  function automatic bit record_out_by(int index, real when);
+    return rec_times.size() > index && rec_times[index] <= when;
+  endfunction
+
+  // Pulse hresetn, write ENABLE to 1 in the first transfer after the release
+  // and read STATUS back to back until BUSY clears, which ends the second
+  // status transfer after the release. The reads not yet issued are then
+  // dropped, so the bus is free two cycles later.
+  task automatic hresetn_to_transfer(output real anchor);
+    bit reads_done = 1'b0;
+    int index;
+    anchor = -1.0;
+    ahb_begin();
+    ahb_reset(1, random_phase());
+    ahb_q.push_back(t_write(R_CTRL, 32'h1));
+    repeat (STATUS_READS) ahb_q.push_back(t_read(R_STATUS));
+    fork
+      begin
+        ahb_exec(1'b1);
+        reads_done = 1'b1;
+      end
+      begin
+        while (anchor < 0.0 && !reads_done) begin
+          @(negedge hclk);
+          #0.002;
+          index = first_idle_read();
+          if (index >= 0) begin
+            anchor = ahb_q[index].done_time;
+            while (ahb_q.size() > index + 2) void'(ahb_q.pop_back());
+          end
+        end
+      end
+    join
+    ahb_end();
+    if (anchor < 0.0) abort($sformatf("STATUS.BUSY still 1 %0d reads after hresetn and ENABLE", STATUS_READS));
+  endtask
+
+  // A lone pair whose copy is staged at G = L + 2, with hresetn falling
+  // between G + 1 and G + 2, so the copy still commits at G + 3 and the patch
+  // runs with ENABLE at 0. Every STATUS read from the release on must show
+  // BUSY until the record is out.
+  task automatic hresetn_in_commit(real delay);
+    int records = mon_records;
+    int planned;
+    int polls = 0;
+    bit early = 1'b0;
+    real anchor;
+    real rest;
+    real fall;
+    real lead;
+    real release_time;
+    logic [31:0] status;
+    watchdog_ns = $realtime + watch_for(2);
+    configure(0);
+
+    // stream the pair, holding both last beats
+    stream_limit = '{stream_beats[0] + BEATS - 1, stream_beats[1] + BEATS - 1};
+    feed(0, 1, LAT_ALONE, LAT_ALONE, GAP_CASE, 1'b0);
+    while (!(stream_beats[0] >= stream_limit[0] && stream_beats[1] >= stream_limit[1])) core_step();
+    core_cycles(4);
+
+    // place hresetn in the commit window, the given time after a known transfer
+    hresetn_to_transfer(anchor);
+    ahb_begin();
+    rest = anchor + delay - ($realtime - 0.001 + 80.0);
+    if (rest < 0.0) abort($sformatf("bench: hresetn cannot fall %.0f ns after a status transfer", delay));
+    hclk_cycles(int'($floor(rest / 20.0)));
+    ahb_reset_in_staging(3, (rest - 20.0 * $floor(rest / 20.0)) / 20.0, planned, fall, lead);
+    release_time = $realtime - 0.001;
+
+    // read STATUS back to back from the first cycle after the release
+    for (int k = 0; k < 40; k++) ahb_q.push_back(t_read(R_STATUS));
+    ahb_exec(1'b1);
+    ahb_end();
+
+    // check that the scenario hit its window
+    while (!(pair_last(pairs_fed - 1) >= 0)) core_step();
+    if (pair_last(pairs_fed - 1) != planned)
+      abort($sformatf("bench: last beats taken at edge %0d, planned %0d", pair_last(pairs_fed - 1), planned));
+    note($sformatf("hresetn low from %.3f ns after edge G + 1 = %0d for %.3f ns, %.0f ns after a status transfer",
+                   lead, planned + 3, release_time - fall, fall - anchor));
+
+    // judge the back-to-back reads
+    foreach (ahb_q[k]) begin
+      if (!early && ahb_q[k].got == OKAY && !ahb_q[k].rdata[0] && !record_out_by(records, ahb_q[k].done_time)) begin
+        fail($sformatf("STATUS.BUSY read 0 %.0f ns after the hresetn release, before the record of the patch",
+                       ahb_q[k].done_time - release_time));
+        early = 1'b1;
+      end
+    end
+
+    // poll until BUSY clears, which must wait for the record
+    forever begin
+      reg_read(R_STATUS, status);
+      polls++;
+      if (!status[0]) begin
+        if (record_out_by(records, $realtime)) break;
+        if (!early)
+          fail($sformatf("STATUS.BUSY polled 0 %.0f ns after the hresetn release, before the record of the patch",
+                         $realtime - release_time));
+        early = 1'b1;
+      end
+      if (polls >= 2000) begin
+        fail("STATUS.BUSY still 1 after 2000 polls following hresetn");
+        break;
+      end
+      hclk_cycles(9);
+    end
+    wait_records(records + 1);
+    note($sformatf("record of the patch committed at edge %0d, STATUS polled %0d times", planned + 5, polls));
+  endtask
+
+  // hresetn restarts the status handshake, so the read at which BUSY clears
+  // after it ends a transfer of known toggle parity. A status sampled before
+  // G is left pending at the hresetn of the commit window only in a part of
+  // the toggle cycle that moves with the clock phases by about 50 ns, so
+  // that hresetn falls 148, 151, 154 and 157 ns after the read, one patch
+  // each.
+  task automatic busy_after_hresetn();
+    if (!cfg_is_reset(0)) abort("case patch 0 needs the reset configuration, which hresetn restores");
+    for (int k = 0; k < 4; k++) hresetn_in_commit(148.0 + 3.0 * k);
+  endtask
+
+  task automatic run_busy_hresetn();
+    load_case("workload");
+    watchdog_ns = watch_for(5);
+    reset_all();
+    busy_after_hresetn();
+    final_status(4);
+    finish_run("BUSY held after hresetn until the record of the committed patch");
   endtask
 
   task automatic run_reset_ahb();
@@ -1476,6 +1781,8 @@ module icb_tb;
     if (!same) configure(1);
     wait_records(2);
     final_status(2);
+    busy_after_hresetn();
+    final_status(6);
     finish_run("in-flight records and register resets checked");
   endtask
 
@@ -1619,12 +1926,15 @@ module icb_tb;
       "workload": run_streamed("workload", LAT_EXACT, 1'b0, 1'b0, 1'b0);
       "stalls": run_streamed("stalls", LAT_AT_LEAST, 1'b1, 1'b0, 1'b0);
       "ahb": run_ahb();
-      "offsets": run_streamed("offsets", LAT_EXACT, 1'b0, 1'b0, 1'b0);
+      "offsets": run_offsets();
+      "kernel11": run_streamed("kernel11", LAT_EXACT, 1'b0, 1'b0, 1'b0);
       "ramp": run_streamed("ramp", LAT_EXACT, 1'b0, 1'b1, 1'b0);
       "corridor": run_streamed("corridor", LAT_EXACT, 1'b0, 1'b0, 1'b1);
       "config": run_config();
       "reset_core": run_reset_core();
+      "status_reset": run_status_reset();
       "reset_ahb": run_reset_ahb();
+      "busy_hresetn": run_busy_hresetn();
       "reset_pass": run_reset_pass();
       "reset_min": run_reset_min();
       "corners": run_corners();
