@@ -135,9 +135,11 @@ set_false_path -hold -from [get_ports core_rst_n]
 # hresetn also resets the core side of the status handshake, through a reset
 # synchronizer in core_clk. Its assertion must reach that synchronizer, and
 # through the test bypass the handshake's core registers, within one core
-# period. Release is resynchronized, and in test mode the tester releases it
-# with the clocks stopped, so no removal check applies.
-set_max_delay -ignore_clock_latency $core_period -from [get_ports hresetn] -to [get_clocks core_clk]
+# period of the port. The bound adds the AHB input budget, because the path
+# starts at the input delay of hresetn. Release is resynchronized, and in
+# test mode the tester releases it with the clocks stopped, so no removal
+# check applies.
+set_max_delay -ignore_clock_latency [expr {$budget(ahb_in) + $core_period}] -from [get_ports hresetn] -to [get_clocks core_clk]
 set_false_path -hold -from [get_ports hresetn] -to [get_clocks core_clk]
 
 # Bound the free test pins
