@@ -52,7 +52,10 @@ Test runs
 ---------
 
 The testbench selects a run with ``+test=NAME``. A pass-through
-scoreboard runs in every run.
+scoreboard runs in every run. Sign-off runs at most twelve runs of a
+testbench, so ``kernel11``, ``busy_hresetn`` and ``status_reset``, which
+can each be run alone, also run at the end of ``offsets``,
+``reset_ahb`` and ``reset_core``.
 
 ===============  ===============================================================  ======================
 run              what it shows                                                    review rows
@@ -63,20 +66,29 @@ run              what it shows                                                  
                  records exact, latency at least the model's
 ``ahb``          register access, reset values, ERROR cases, back-to-back         R5
                  transfers with no idle cycle
-``offsets``      offsets of 0, +1/16, +1.8, -1.8, +2.5 and -2.5 pixels on both    R8
-                 axes, records cell by cell
+``offsets``      offsets of 0, +1/16, +1.8, -1.8, +2.5 and -2.5 pixels on both    R8, R29
+                 axes, records cell by cell; then ``kernel11``: offsets with the
+                 fraction 11 in range (``OX`` = -21), azimuth (``OY`` = 11) and
+                 both
 ``ramp``         azimuth phase ramp, each cell index exactly once                 R7
 ``corridor``     a residue-free patch and a patch whose cuts leave a one-cell     R2, silent tile
                  corridor, fill cycles and latency; a patch with a silent tile
 ``config``       phase offset, fit disabled and a small ``CUT_CAP``; a disable    staging, status
                  within three cycles of staging; status right after an enable
                  change
-``reset_core``   ``core_rst_n`` alone in mid-traffic with A and B at different    R3, misframing
-                 beats, sources restarted, a beat in the first cycle after
-                 release
-``reset_ahb``    ``hresetn`` alone during loading, correlation, the               R3, R4
+``reset_core``   ``core_rst_n`` alone in mid-traffic with A and B at different    R3, misframing,
+                 beats, sources restarted, a beat in the first cycle after        R31
+                 release; then ``status_reset``: after records are counted,
+                 ``STATUS`` read back to back while ``core_rst_n`` falls at 48
+                 points in half cycles over two status transfers, for 2 and
+                 for 36 cycles, each read the count before the reset or 0
+``reset_ahb``    ``hresetn`` alone during loading, correlation, the               R3, R4, R30
                  interferogram and the fill; in-flight records against the
-                 model; a write and read-back in the first cycle after release
+                 model; a write and read-back in the first cycle after
+                 release; then ``busy_hresetn``: four lone pairs with
+                 ``hresetn`` falling between ``G + 1`` and ``G + 2`` and the
+                 commit at ``G + 3``, ``STATUS`` read back to back from the
+                 release, no ``BUSY`` of 0 before the record
 ``reset_pass``   ``pass_rst_n`` alone in mid-traffic, a beat in the first cycle   R3
                  after release
 ``reset_min``    every reset at its minimum length, alone and together, from a    R6
@@ -86,6 +98,30 @@ run              what it shows                                                  
                  a cut column that the fill passes at row 31; sixteen records
                  without a reset and the STATUS record count
 ===============  ===============================================================  ======================
+
+Limits of the status tests
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``busy_hresetn`` catches the status receiver of release 1.2 only when
+``hresetn`` falls while a request sampled before ``G`` is still pending,
+a window of about 40 ns in each status toggle cycle of about 144 ns.
+The bench cannot see the toggle, so it anchors on the read at which
+``BUSY`` clears after an ``ENABLE`` write and drops ``hresetn`` 148, 151,
+154 and 157 ns after it, one pair each. On the RTL of release 1.2 each
+attempt failed in about 65 to 90% of trials, and every one of 40 random
+phase contexts and 12 seeds failed. The delays follow the synchronizer
+depths, so a different status crossing needs them measured again.
+
+``status_reset`` samples the crossing cleanly in a two-state simulation,
+so it relies on the assertion in ``ahb_regs`` to see a held value that
+changes during a transfer. Its own value checks see a mix only at the
+first reset, since the count is 0 after it.
+
+``core_reset`` with a phase of exactly one half drops ``core_rst_n`` on
+the falling ``core_clk`` edge at which the port monitor samples
+``ready``, which gives a false failure about once in 1,000 resets.
+``status_reset`` keeps its phases away from it. The fixed seeds of the
+other runs do not hit it.
 
 Surviving mutants
 -----------------

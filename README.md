@@ -175,7 +175,19 @@ stream, the stores, the loader, the status handshake and the top-level
 patch registers stay behind 33 new gates. The function and the cycle
 schedule are unchanged: every run of the testbench passes at 8,751
 cycles per patch and the mutant bars hold (26 of 30, 18 of 20). The
-outline stayed as fixed. Later RTL changes need a reason from a report, a review row or a failing test.
+outline stayed as fixed.
+
+Release 1.3 mends three defects, each with a test of the testbench that
+fails on the RTL of release 1.2 (review rows R29 to R31): kernel row 11
+of the resampler is the cubic kernel's (-4, 39, 102, -9), `STATUS.BUSY`
+after `hresetn` is held until the second status transfer, and the core
+side of the status handshake is reset by `hresetn` through its own
+synchronizer instead of by the core reset, with an assertion that its
+request and held data change only while no transfer is pending. The
+four-state reset simulation of the new synthesis then showed the
+subpixel fit's unreset data registers unknown through every fit, so
+those four registers are reset as well (R32). Later RTL changes need a
+reason from a report, a review row or a failing test.
 
 ## Using the repository
 
