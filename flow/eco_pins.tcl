@@ -55,6 +55,45 @@ foreach line [split $violators "\n"] {
 }
 puts "eco_pins: $resized drivers upsized"
 
+# Upsize the clock buffers whose register clock pins are slow. Sign-off
+# allows 150 ps at the typical corner, about 0.23 ns at the slow one. A
+# leaf buffer on the smallest size with four flops 250 um apart reached
+# 165 ps (release-5), while every other register stayed under 0.16 ns.
+set clock_slew 0.22
+set clock_resized 0
+foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    set name [string range [get_full_name $pin] 0 end-4]
+    if {$slew <= $clock_slew || ![dict exists $cells $name]} {
+        continue
+    }
+    set inst [dict get $cells $name]
+    if {![string match sg13g2_*df* [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach driver [[[$inst findITerm CLK] getNet] getITerms] {
+        if {![$driver isOutputSignal]} {
+            continue
+        }
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[dict exists $done [$cell getName]]} {
+            continue
+        }
+        dict set done [$cell getName] 1
+        if {[dict exists $stronger $master]} {
+            replace_cell [$cell getName] [dict get $stronger $master]
+            puts [format "eco_pins: %s slew %.3f ns over %.2f, %s %s to %s" [get_full_name $pin] $slew $clock_slew \
+                [$cell getName] $master [dict get $stronger $master]]
+            incr clock_resized
+        } else {
+            puts [format "eco_pins: %s slew %.3f ns over %.2f, driver %s %s left" [get_full_name $pin] $slew $clock_slew \
+                [$cell getName] $master]
+        }
+    }
+}
+puts "eco_pins: $clock_resized clock drivers upsized"
+
 # Take out each trunk clock buffer that only drives another buffer. The
 # pair in a row made a port register 0.51 ns late against the mean.
 set removed 0
