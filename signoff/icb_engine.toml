@@ -136,8 +136,15 @@ reason = "test mode bypasses the status reset synchronizer so that the tester dr
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
+to = ["regs.status_reset.meta", "regs.status_reset.held"]
 modes = ["func"]
 reason = "asserted asynchronously, together with the hclk side of the status handshake, and released into core_clk through the two-stage reset synchronizer regs.status_reset"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+modes = ["func"]
+reason = "the hclk registers take hresetn without a synchronizer, because its source releases it on an hclk edge and the SDC times it as an AHB input (review row R3); only its bound into core_clk makes it an asynchronous input"
 
 # Scan stitched by the flow
 [[inserted]]
