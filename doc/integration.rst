@@ -3,7 +3,7 @@ Integration notes
 
 You receive the engine as one flat hard block of 2,895.84 by 2,079.00 um
 (core 2,875.68 by 2,056.32 um) on IHP SG13G2. It holds ten SRAM macros
-of the kit and 102,539 standard cells besides the filler cells, runs
+of the kit and 102,367 standard cells besides the filler cells, runs
 three asynchronous clocks and has 538 signal pins on its four edges. The
 block routes signals on Metal1 to TopMetal1 and ends its supply grid in
 TopMetal1 straps, which are its supply pins. TopMetal2 is left to you.
@@ -12,13 +12,16 @@ TopMetal1 straps, which are its supply pins. TopMetal2 is left to you.
 
    Final placement by unit, with the macros, the die outline and the
    pins on their edges (``flow/unit_png.py`` on the final DEF of
-   release-4). Filler cells are left out.
+   release-5). Filler cells are left out.
 
 Every figure below gives the run it comes from. The runs are listed in
-*Runs*. The Power, Insertion delay, Port skew, Spare cells and Open
-items sections describe release 1.2, built by run release-4 from a
-clean checkout (commit 47e46cf), whose sign-off run with ``--record``
-gives the figures marked "release-4 record". The other sections still
+*Runs*. The Clocks, Power, Insertion delay, Port skew and Open items
+sections describe release 1.3, built by run release-5 from a clean
+checkout (commit 97415e4, with its second ECO round run again by commit
+5ad4725), whose sign-off run with ``--record`` gives the figures marked
+"release-5 record". The Spare cells section describes release 1.2,
+built by run release-4 (commit 47e46cf), whose spare cells release 1.3
+keeps. The other sections still
 describe the layout of run release-3, which built release 1.1 from a
 clean checkout (commit 58986b5) and was signed off with the release
 bars. Release 1.0 (commit c882e50, run release-1) had
@@ -151,9 +154,9 @@ shorter low can miss.
 ============  ========  =====  ==================  =========  =======
 port          period    shift  edge, position      registers  run
 ============  ========  =====  ==================  =========  =======
-``core_clk``  8.474 ns  40 ns  south, x 1,207.20   14,532     release-3
-``hclk``      20.0 ns   40 ns  south, x 2,133.60   82         release-3
-``pass_clk``  10.0 ns   40 ns  west, y 296.94      258        release-3
+``core_clk``  8.474 ns  40 ns  south, x 1,207.20   14,538     release-5
+``hclk``      20.0 ns   40 ns  south, x 2,133.60   82         release-5
+``pass_clk``  10.0 ns   40 ns  west, y 296.94      258        release-5
 ============  ========  =====  ==================  =========  =======
 
 The ``core_clk`` port stands beside the phase map and fill queue macros,
@@ -173,23 +176,23 @@ as skew.
 ============  ======  =========  ===============
 clock         corner  mean       run
 ============  ======  =========  ===============
-``core_clk``  slow    2.956 ns   release-4 record
-``core_clk``  typ     1.853 ns   release-4 record
-``core_clk``  fast    1.231 ns   release-4 record
-``hclk``      slow    0.523 ns   release-4 record
-``hclk``      typ     0.332 ns   release-4 record
-``hclk``      fast    0.221 ns   release-4 record
-``pass_clk``  slow    1.639 ns   release-4 record
-``pass_clk``  typ     1.048 ns   release-4 record
-``pass_clk``  fast    0.709 ns   release-4 record
+``core_clk``  slow    3.188 ns   release-5 record
+``core_clk``  typ     1.999 ns   release-5 record
+``core_clk``  fast    1.335 ns   release-5 record
+``hclk``      slow    0.528 ns   release-5 record
+``hclk``      typ     0.336 ns   release-5 record
+``hclk``      fast    0.223 ns   release-5 record
+``pass_clk``  slow    1.667 ns   release-5 record
+``pass_clk``  typ     1.071 ns   release-5 record
+``pass_clk``  fast    0.730 ns   release-5 record
 ============  ======  =========  ===============
 
-These are sign-off's means on the layout of release 1.2. Its smaller
-clock buffers make ``core_clk`` 0.42 ns later at the slow corner than
-release 1.1 (2.532 ns, clock-6), and sign-off's spread of the
-``core_clk`` registers is 0.714 ns against 0.652 ns. The ``pass_clk``
-port net now has a buffer beside its pin and another half way to the
-tree's root.
+These are sign-off's means on the layout of release 1.3. The smaller
+clock buffers of release 1.2 make ``core_clk`` later at the slow corner
+than release 1.1 (2.532 ns, clock-6), and sign-off's spread of the
+``core_clk`` registers is 0.880 ns (0.714 ns on release 1.2, 0.652 ns
+on release 1.1). The ``pass_clk`` port net has a buffer beside its pin
+and another half way to the tree's root.
 
 The ``pass_clk`` tree spans the die, from the west pin to both stages.
 The tree builder roots it at the middle of its registers. On release 1.1
@@ -201,7 +204,8 @@ Port skew
 
 Sign-off requires the registers on port paths to arrive within 0.5 ns
 of their clock's mean at every corner (0.6 ns on ``hclk``). On release
-1.2 the largest distance is 0.399 ns (release-4 record). On release 1.1,
+1.3 the largest distance is 0.471 ns (release-5 record), and on release
+1.2 it was 0.399 ns (release-4 record). On release 1.1,
 for ``core_clk`` the largest distance was 0.445 ns at the slow corner,
 0.296 ns at the typical and 0.231 ns at the fast corner (release-3),
 for the write registers of ``store_a``. For ``pass_clk``, whose two
@@ -310,20 +314,23 @@ Sign-off simulates the workload run of the testbench on the final
 netlist at the signed-off period and computes its power with the
 extracted parasitics at the typical corner.
 
-==========================  ==========  ==========  ===============
-figure                      release-4   release-3   run
-==========================  ==========  ==========  ===============
-power on the workload       54.7 mW     68.2 mW     release-4 record
-clock network               14.7 mW     23.2 mW     release-4 record
-registers                   20.1 mW     25.3 mW     release-4 record
-logic                       10.8 mW     10.7 mW     release-4 record
-macros                      9.1 mW      9.1 mW      release-4 record
-internal, switching         40.4,       51.2,       release-4 record
-                            14.3 mW     17.1 mW
-leakage                     0.03 mW     0.03 mW     release-4 record
-==========================  ==========  ==========  ===============
+==========================  ==========  ==========  ==========
+figure                      release-5   release-4   release-3
+==========================  ==========  ==========  ==========
+power on the workload       55.7 mW     54.7 mW     68.2 mW
+clock network               15.7 mW     14.7 mW     23.2 mW
+registers                   20.1 mW     20.1 mW     25.3 mW
+logic                       10.8 mW     10.8 mW     10.7 mW
+macros                      9.1 mW      9.1 mW      9.1 mW
+internal, switching         41.1,       40.4,       51.2,
+                            14.6 mW     14.3 mW     17.1 mW
+leakage                     0.03 mW     0.03 mW     0.03 mW
+==========================  ==========  ==========  ==========
 
-That is about 46 mA from the 1.20 V supply. Release 1.2 saves 13.5 mW,
+The columns are the record runs of releases 1.3, 1.2 and 1.1. Release
+1.3 draws about 46 mA from the 1.20 V supply. Its clock network takes
+1.0 mW more than release 1.2's on a new layout of the same tree
+settings. Release 1.2 saves 13.5 mW,
 19.8%, in the clock network (8.5 mW, from smaller tree buffers without
 dummy loads and from the leaves of the newly gated registers) and in
 the register clock pins (5.2 mW). No figure is available at the slow
@@ -458,21 +465,22 @@ Open items
 =============================  ==============================================  ================
 item                           figure                                          run
 =============================  ==============================================  ================
-``core_clk`` skew over the     0.714 ns at the slow corner against 0.35 ns,    release-4 checks
-plan's target                  0.341 ns at the fast corner, with extracted
-                               parasitics (0.652 ns on release 1.1)
+``core_clk`` skew over the     0.880 ns at the slow corner against 0.35 ns,    release-5 checks
+plan's target                  0.354 ns at the fast corner, with extracted
+                               parasitics (0.714 ns on release 1.2)
+strict antenna deck            16 markers at two gates (Ant.b, Metal4 to       release-5 checks
+                               TopMetal2), none in the kit's deck
 power by unit                  made for release-3 only                         power-1
 DRC scope                      additional rules and density rules not run      release-3
 rtl comparison                 105 multiplier compare points rest on random    release-3
                                cycles, not a full proof
-size                           80,269 logic cells against the plan's           release-4 record
+size                           80,169 logic cells against the plan's           release-5 record
                                estimate of about 32,000
 =============================  ==============================================  ================
 
 The skew does not change your budgets, which count from the mean
-arrival, and sign-off's port skew of 0.5 ns holds (0.399 ns, release-4).
-Release 1.2 closes three items of release 1.1. Every buffer macro clock
-pin now leads its unit's registers by at most 0.183 ns at the slow
-corner (0.398 ns at the map's read port, whose limit is 0.5 ns), the
-``pass_clk`` port net is buffered, with a ``pass_clk`` skew of 0.057 ns,
-and setup at the slow corner is +0.077 ns (release-4).
+arrival, and sign-off's port skew of 0.5 ns holds (0.471 ns, release-5).
+On release 1.3 every buffer macro clock pin leads its unit's registers
+by at most 0.209 ns at the slow corner (0.373 ns at the map's read
+port, whose limit is 0.5 ns), the ``pass_clk`` skew is 0.096 ns, and
+setup at the slow corner is +0.060 ns (release-5).

@@ -744,3 +744,129 @@ passed every check with the release bars::
 Release 1.2 is signed off by it. The clone's commit of the views and
 the record has the same flow, views and record as commit 6f7231a of the
 working copy.
+
+release-5: release 1.3 from a fresh clone
+-----------------------------------------
+
+Release 1.3 mends kernel row 11, ``STATUS.BUSY`` after ``hresetn`` and
+the status handshake against the core reset (review rows R29 to R31).
+It was built in a fresh clone beside the working copy, with an empty
+build folder and 8 threads.
+
+The first start, from commit bd902d2, was stopped in detailed routing.
+The four-state reset simulation of its synthesized netlist failed::
+
+    reset_xsim: 84833.214 ns, record word 0 is 0xxxxxxxxx, expected 0xf3dc85d3
+    reset_xsim: res_valid is x at 106463.099 ns
+    reset_xsim: FAIL 1 of 6 control outputs unknown during the patch
+
+Probes in the simulation showed the correlator's mean ``OX`` unknown
+because the subpixel fit's ``den`` and ``work`` stayed unknown from
+power-up through every fit, while the RTL selects only known operands
+in each step. The netlist of release 1.2 passes the same check. Commit
+97415e4 resets the fit's four data registers (R32), and the check then
+passed on a new synthesis.
+
+The second start built commit 97415e4 with ``make finish views``. The
+first ECO round reported 22 failing paths::
+
+    eco: routed
+    worst slack max -2.937
+    tns max -64.244
+
+They run from ``hresetn`` into the new status reset synchronizer and,
+through its test bypass, into the core side of the handshake. The SDC of
+bd902d2 bounded them by one core period from the port, but the path
+starts at the port's input delay (the AHB budget, 10 ns). Commit 06e41c5
+adds the budget to the bound. With it, the 20 worst setup paths of the
+first round's database start at +0.100 ns (``flow/worst_paths.tcl``, no
+derate), all on other paths.
+
+The record run (commit 92a46b8) failed one check::
+
+    FAIL  clocks       20 of 22 items passed, 743 s
+            fail slew/func/typ_1p20V_25C: 165.19 ps (at most 150), store_b.write_data[28]$_DFF_P_/CLK; 4 of 14878 pins over
+
+The four registers hang on the leaf buffer ``clock_leaf_152``
+(``sg13g2_buf_2``), 250 um from the farthest of them, with 0.252 ns at
+the slow corner, while every other register clock pin stays under
+0.16 ns. Commit 5ad4725 adds a step to the second ECO round that
+upsizes the driver of any register clock pin over 0.22 ns at the slow
+corner. The clone ran that round again on the same routed database, on
+a branch of 97415e4 with only that commit, so no earlier stage was
+redone (26 min)::
+
+    eco_pins: store_b.write_data[26]$_DFF_P_/CLK slew 0.276 ns over 0.22, clock_leaf_152 sg13g2_buf_2 to sg13g2_buf_4
+    eco_pins: 1 clock drivers upsized
+
+The clone then took the working copy's main branch. Its RTL adds only
+the simulation assertion in ``ahb_regs`` and its SDC the corrected bound,
+so ``make -o finish -o platform views`` wrote the views from the final
+layout without touching it. The record run at d4d9e83 passed all 16 of
+its checks, and ``signoff run --release`` judged the layout at 74b33ea.
+
+===============================  ===============  ===============
+figure                           release-4        release-5
+===============================  ===============  ===============
+power on the workload            54.72 mW         55.69 mW
+clock network                    14.72 mW         15.72 mW
+registers, logic, macros         20.08, 10.82,    20.10, 10.76,
+                                 9.11 mW          9.11 mW
+setup slack, slow/typ/fast       +0.077/+2.220/   +0.060/+2.212/
+                                 +3.196 ns        +3.172 ns
+hold slack, slow/typ/fast        +0.171/+0.103/   +0.136/+0.097/
+                                 +0.050 ns        +0.050 ns
+shift setup, slow                +24.83 ns        +25.00 ns
+port skew                        0.399 ns         0.471 ns
+core_clk mean insertion, slow    2.956 ns         3.188 ns
+core_clk skew (sign-off)         0.714 ns         0.880 ns
+clock slew, typical              passed           103.5 ps
+placed cells, cell area          102,539,         102,367,
+                                 1.850 mm2        1.848 mm2
+wire length                      5.13 m           5.18 m
+router violations                0                0
+===============================  ===============  ===============
+
+The own clock report on the extracted wires gives a ``core_clk`` skew
+of 0.880 ns at the slow corner and 0.354 ns at the fast corner, from
+``store_b.write_data[41]`` to ``regs.enable_sync.out``, which stays in
+``signoff/pending``::
+
+    clock core_clk  slow registers  14538 insertion min 2.778 mean 3.188 max 3.658 ns skew 0.880 ns over 0.35
+    clock core_clk  fast registers  14538 insertion min 1.193 mean 1.335 max 1.547 ns skew 0.354 ns over 0.35
+    clock pass_clk  slow registers    258 insertion min 1.620 mean 1.667 max 1.716 ns skew 0.096 ns ok
+
+The strict antenna deck (``checks/antenna_strict.sh`` on the final
+GDS, 33 min) found 16 markers, Ant.b on Metal4 to TopMetal2 at the
+inputs of two cells near the A buffer column: the repeater
+``place39616`` (net ``_027125_``) and the hold delay cell ``hold47065``
+on the input port net ``img_a_data[15]``. Neither net has a diode, and
+the kit's deck in sign-off passes both. Release-4 had 32 markers at four
+places. The row ``antenna_strict`` of ``signoff/pending`` keeps them::
+
+    antenna: Ant.b_Metal4 4 markers
+    FAIL antenna strict: 16 markers in 4 rules (1950 s)
+
+The first release run, at 74b33ea, failed ``crossings``. With its bound
+into ``core_clk``, ``hresetn`` counts as an asynchronous input, and its
+entry of scheme reset then required every load of ``hresetn``, the hclk
+registers too, to be a synchronizer chain::
+
+    FAIL  crossings    10 of 11 items passed, 164 s
+            fail reset/hresetn: hresetn to regs.cfg_cut_cap[0]: stage 1 of 2 (regs.cfg_cut_cap[0]) must feed one flip-flop of its own clock and nothing else, ...
+
+That run was stopped. Commit f1f3a2d names ``regs.status_reset`` in the
+reset entry and puts the hclk registers under an entry of scheme other,
+with the reason of review row R3 (``--only crossings``: 12 of 12). The
+second release run, at f1f3a2d, passed every check with the release
+bars::
+
+    PASS  crossings    12 of 12 items passed, 180 s
+    PASS  lvs          11 of 11 items passed, 1440 s
+    PASS  drc          3 of 3 items passed, 1652 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS icb_engine: 31 passed; not applicable: frozen, levels, faults
+
+Its other figures: static IR drop 0.070% (0.84 mV) on the worse rail,
+coverage 98.1% of lines and 96.6% of branches, mutants 26 of 30 and
+18 of 20, gatesim 24 of 24. Release 1.3 is signed off by it.

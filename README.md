@@ -11,116 +11,111 @@ single-port buffers and two 512x16 two-port memories). The withdrawn
 
 ![Placement by unit](runs/placement.png)
 
-The picture shows the final placement of release 1.2 (run release-4)
+The picture shows the final placement of release 1.3 (run release-5)
 by unit (`flow/unit_png.py`): the A buffer column in the west and the B
 column in the east with each buffer's banks facing across a pin
 channel, the phase map and fill queue in the south, the pass-through
 stages in two dark strips along the west and east edges of the south
 band, and the pins as ticks on their edges.
 
-**Status: release 1.2 signed off (run release-4, SIGNOFF PASS with the
-release bars, 31 passed; commit 6f7231a holds its flow, views and
-record); release 1.1 signed off (run release-3, commit 58986b5).** The
-strict antenna deck, an own check, finds 32 markers on its GDS (see What
-is open). Release 1.2 cuts the
-workload power at its causes, which the power record power-1 of
-release-3 names (runs/power.rst): clock gates on about 1,240 registers
-that were clocked at every edge, smaller clock tree buffers without
-dummy loads, the `pass_clk` port net buffered, the buffer macro clock
-leads checked again on the extracted wires in the first ECO round, and
-35 spare cell clusters (doc/plan.rst, Power and Spare cells). Run
-release-4 built it from a clean checkout with 8 threads, and its
-sign-off run with `--record` measured 54.7 mW on the workload, 19.8%
-below release-3's 68.2 mW and within the goal of 58.0 mW, with setup
-+0.077 ns at the slow corner and hold +0.050 ns at the fast corner
-(runs/signoff.rst, release-4). The figures of the table below are still
-release 1.1's unless a row names release-4.
+**Status: release 1.3 signed off (run release-5, SIGNOFF PASS with the
+release bars, 31 passed, at commit f1f3a2d).** Release 1.3 mends three
+defects of release 1.2: kernel row 11 of the resampler, `STATUS.BUSY`
+after `hresetn`, and the status handshake against a core reset (see
+RTL freeze, and review rows R29 to R32). The strict antenna deck and the
+plan's own clock skew target, both own checks, are still missed (see
+What is open).
 
-**Release 1.1.**
-The pass-through pins and both stages are placed by script ahead of
-global placement and after the row cut, stage 1 by the west pins and
-stage 2 by the east pins, each register in the row of its own pin,
-FIRM through placement, the tree and routing (doc/plan.rst,
-Pass-through stages; runs/place.rst, place-7 and place-8). The clock
-tree is built from the placement: the clock port beside the map
-macros, buffers every 300 um with `sg13g2_buf_16` trunks and
-`sg13g2_buf_8` leaves, gated branches raised or delayed to the clock's
-mean, clock nets split to at most eight loads, and the read ports of
-the map and the fill queue leading their unit (runs/clock.rst). Two ECO
-rounds on the extracted layout repair slew, capacitance, hold and
-setup, then the macro pins (`flow/eco.tcl`, `flow/eco_pins.tcl`).
+Run release-5 built the layout from a clean checkout of commit 97415e4
+with an empty build folder and 8 threads. Its record run failed
+sign-off's clock slew on four registers of one leaf buffer, so the
+second ECO round was run again on the same routed database with the
+clock buffer step of commit 5ad4725, on a branch of 97415e4 that adds
+only that commit (`flow/eco_pins.tcl`, which upsized that buffer).
+Sign-off then judged that layout at commit f1f3a2d, whose RTL
+differs from 97415e4 only by the simulation assertion in `ahb_regs`
+(Yosys removes it, and sign-off's rtl check compares the RTL with the
+layout's netlist), whose SDC has the corrected `hresetn` bound of
+commit 06e41c5, and whose sign-off configuration has the `hresetn`
+crossing entries of commit f1f3a2d (runs/signoff.rst, release-5). A rebuild from
+a clean checkout of that commit synthesizes an equivalent netlist with
+other internal names, so its layout differs in detail from release-5's.
+That rebuild was not run. No script or patch of an earlier ECO or metal
+change stands outside the flow.
 
-**Release 1.1: commit 58986b5, SIGNOFF PASS with the release bars.**
-Run release-3 made `make signoff SIGNOFF_ARGS=--record`, `make views`,
-`make views-commit` and `signoff run --release` in a fresh clone beside
-the working copy, with an empty build folder and 8 threads, in 3 h 45
-min. The release run passed 31 checks with the lock, the committed
-views and the recorded figures compared; DRC and LVS are clean
-(runs/signoff.rst, release-3). `make signoff` exited with an error:
-its sign-off run compared the new views with the previously committed
-ones, because the views were committed after it (`rebuilt`, the only
-sign-off failure of that run), and the own clock report misses the
-plan's skew target and one macro clock lead (the two rows of
-`signoff/pending`). The views in `views/` and the record in
-`runs/signoff.csv` are those of release-3. The commits after 58986b5
-commit those views and that record, add the strict antenna check
-(`make checks-antenna`), and change records and documents; the flow is
-unchanged.
-
-**Release 1.0: commit c882e50**, signed off by run release-1 on the
-layout of route-8, with both pass-through stages in the south-west
-corner. Release-2, the first attempt at 1.1, failed DRC and LVS
-because the stage rows were left uncut at the map macros
-(runs/signoff.rst, release-2).
+| release | commit | run | verdict | main change |
+|---|---|---|---|---|
+| 1.3 | f1f3a2d | release-5 | SIGNOFF PASS, 31 passed | kernel row 11, `BUSY` after `hresetn`, status handshake reset, subpixel fit reset |
+| 1.2 | 6f7231a | release-4 | SIGNOFF PASS, 31 passed | workload power 68.2 to 54.7 mW: clock gates, smaller clock buffers, spare cells |
+| 1.1 | 58986b5 | release-3 | SIGNOFF PASS, 31 passed | pass-through stages by the west and east pins |
+| 1.0 | c882e50 | release-1 | SIGNOFF PASS | first release, both stages in the south-west corner |
 
 ## Targets and results
 
 Figures of routed runs come from the sign-off run named, on the database
-of that run. release-3 is the release run of release 1.1 at commit
-58986b5 (`make signoff SIGNOFF_ARGS=--record`, then `signoff run
---release`, with the same figures). The release-1 column gives release
-1.0 (commit c882e50, the figures of closure-2) for comparison.
+of that run. release-5 is run release-5's record and release runs of
+release 1.3 (runs/signoff.rst, release-5), and release-4 the record run
+of release 1.2 at commit 6f7231a.
 
-| target | specification | measured (release-3) | release-1 | run |
+| target | specification | release 1.3 | release 1.2 | run |
 |---|---|---|---|---|
-| throughput | at most 12,288 cycles per patch | 8,751 (`LANES` = 3) | 8,751 | release-3 |
-| per-patch latency | equal to the reference model | equal for every patch of all twelve runs | equal | release-3 (bench) |
-| testbench | every run passes | 12 of 12, also on the synthesized and final netlists from four start states (gatesim 24 of 24) | the same | release-3 |
-| mutants | 85% of all, 70% in control | 26 of 30 (86.7%), 18 of 20 in control (90%); the surviving ones proved equivalent at module level (`make prove-mutants`) | the same | release-3, proofs-3 |
-| coverage | 90% lines and branches | 98.1% lines, 97.1% branches | the same | release-3 |
-| cells | about 32,000 (limit 64,000, synthesis at most 1.5 times) | 81,625 logic cells, 163,529 with buffers and ties (size check passed); 103,789 placed cells without fill, 14,872 registers | 103,636 placed | release-3 |
-| core_clk | 118 MHz, no setup or hold violation (slow corner, OCV) | func setup +0.049 ns (slow), +2.249 (typical), +3.218 (fast); hold +0.202 (slow), +0.118 (typical), +0.048 ns (fast); TNS 0 in both modes at all three corners; shift setup +25.30 ns (slow) | setup +0.138 / +2.297 / +3.255, hold +0.080 / +0.104 / +0.051 ns | release-3 |
-| utilization | 52% at the floorplan | 52.0% at the floorplan, 55.0% in the final layout | 52.0%, 55.0% | release-3, `checks/outline.py` |
-| outline | width to height 1.4, die at most 6,020,452 um2 | 2,875.68 x 2,056.32 um core (1.398), die 2,895.84 x 2,079.00 um (6,020,451 um2) | the same | release-3 |
-| patch-buffer read | exactly 3 cycles | 3 register stages for each of the eight buffer macros (`checks/buffer_read.py`) | the same | release-3 synthesized netlist |
-| withdrawn 1024x64 macro | none in netlist, DEF, GDS | none in any (`checks/withdrawn.py`) | none | release-3 |
-| no unknown control output after reset | four-state simulation | all six control outputs known and idle after reset, and known through one whole patch after enable, record equal to the model (`checks/reset_xsim.sh`) | the same | release-3 synthesized netlist |
-| scan | ten chains, shifted end to end | chains of 1,816 or 1,817, 82 and 258 flops, all shift (`checks/scan_shift.sh`) | the same | release-3 final database |
-| static IR drop | 3% per rail | 0.068% on VDD (0.81 mV), 0.083% on VSS (0.99 mV), fed at the assumed chip grid of *Integration notes* | 0.135%, 0.090% | release-3 |
-| power | reported | 68.2 mW on the workload, 23.2 mW of it in the clock network | 68.3 (22.8) mW | release-3 |
-| power, release 1.2 (goal) | at most 58.0 mW, 15% below release-3 | 54.7 mW on the workload (19.8% below release-3): clock network 14.7 mW (26.9%), registers 20.1 mW, logic 10.8 mW, macros 9.1 mW, leakage 0.03 mW; internal 40.4 mW, switching 14.3 mW | release-3: 68.2 mW, clock 23.2, registers 25.3, logic 10.7, macros 9.1 | release-4 (record run) |
-| core_clk, release 1.2 | no lower than release-3's +0.049 ns setup at the slow corner | setup +0.077 (slow), +2.220 (typical), +3.196 ns (fast); hold +0.171 / +0.103 / +0.050 ns; shift setup +24.83 ns | release-3 figures above | release-4 (record run) |
-| port skew, release 1.2 | at most 0.5 ns | 0.399 ns; core_clk insertion mean 2.956 ns slow, 1.231 ns fast; pass_clk 1.639 ns slow | 0.445 ns | release-4 (record run) |
-| cells, release 1.2 | the size check of release 1.1 | 80,269 logic cells, 159,964 with buffers and ties; 102,539 placed cells, 1.850 mm2, 54.6% utilization, 420 spare logic cells among them | 81,625; 103,789 | release-4 (record run) |
-| DRC, LVS | clean | 0 markers of the kit's main rules (590 rules), LVS clean (0 opens, 0 shorts), 0 router violations, 0 antenna violations; strict antenna deck 0 markers (antenna-2) | clean | release-3 |
-| port skew | at most 0.5 ns from the clock's mean | core_clk 0.445 ns (slow), pass_clk 0.141 ns, hclk 0.006 ns | 0.417, 0.048, 0.006 ns | release-3 |
-| clock skew and insertion (own target) | 0.35 ns skew | core_clk 0.652 ns skew, 2.33 to 2.98 ns insertion at the slow corner, 0.325 ns at the fast corner; hclk 0.010 ns; pass_clk 0.161 ns, 1.62 to 1.78 ns (extracted wires) | 0.742 ns, 0.011, 0.059 | clock-6, `flow/clock_report.tcl` |
-| pass-through stages | *Plan*, floorplan: stage 1 by the west pins, stage 2 by the east pins | stage 1 from x 29.28 um, stage 2 up to x 2,866.56 um, every register within 40 um of its edge in the row of its pin (placed check); stage 1 to stage 2 +7.172 ns setup (slow), +0.458 ns hold (fast) | both stages at x 96 to 336 um | release-3, paths-3 |
+| throughput | at most 12,288 cycles per patch | 8,752 cycles (`T_C` + 3 with `LANES` = 3): stage R starts every 8,752 cycles while the correlator binds. The bench figure `bench_cycles_per_patch` is 8,751, the mean spacing of the last words of the workload's four records, which moves with `T_U` | the same | release-5 (bench) |
+| per-patch latency | equal to the reference model | equal for every patch of all twelve runs | equal | release-5 (bench) |
+| testbench | every run passes | 12 of 12 runs, with the new tests `kernel11`, `busy_hresetn` and `status_reset` inside `offsets`, `reset_ahb` and `reset_core`; also on the synthesized and final netlists (gatesim 24 of 24) | 12 of 12 | release-5 |
+| mutants | 85% of all, 70% in control | 26 of 30 (86.7%), 18 of 20 in control (90%); the six survivors proved equivalent at module level (`make prove-mutants`) | 26 of 30, 18 of 20 | release-5 |
+| coverage | 90% lines and branches | 98.1% lines, 96.6% branches | 98.1%, 96.6% | release-5 |
+| cells | about 32,000 (limit 64,000, synthesis at most 1.5 times) | 80,169 logic cells, 159,738 with buffers and ties (size check passed); 102,367 placed cells, 14,878 registers | 80,269; 159,964; 102,539 | release-5 |
+| core_clk | 118 MHz, no setup or hold violation (slow corner, OCV) | setup +0.060 ns (slow), +2.212 (typical), +3.172 (fast); hold +0.136 / +0.097 / +0.050 ns; shift setup +25.00 ns (slow) | setup +0.077 / +2.220 / +3.196, hold +0.171 / +0.103 / +0.050 ns | release-5 |
+| power (goal of release 1.2) | at most 58.0 mW on the workload | 55.7 mW: clock network 15.7 mW (28.2%), registers 20.1, logic 10.8, macros 9.1, leakage 0.03 mW; internal 41.1, switching 14.6 mW | 54.7 mW, clock 14.7 mW (26.9%) | release-5 |
+| utilization | 52% at the floorplan | 51.8% at the floorplan, 54.6% in the final layout (`checks/outline.py`) | 52.0%, 54.6% | release-5 |
+| outline | width to height 1.4, die at most 6,020,452 um2 | 2,875.68 x 2,056.32 um core (1.398), die 2,895.84 x 2,079.00 um (6,020,451 um2) | the same | release-5 |
+| patch-buffer read | exactly 3 cycles | 3 register stages for each of the eight buffer macros (`checks/buffer_read.py`) | the same | release-5 synthesized netlist |
+| withdrawn 1024x64 macro | none in netlist, DEF, GDS | none in any (`checks/withdrawn.py`) | none | release-5 |
+| no unknown control output after reset | four-state simulation | all six control outputs known and idle after reset and through one whole patch, record equal to the model (`checks/reset_xsim.sh`) | the same | release-5 synthesized netlist |
+| scan | ten chains, shifted end to end | chains of 1,817 or 1,818, 82 and 258 flops, all shift (`checks/scan_shift.sh`) | the same | release-5 final database |
+| static IR drop | 3% per rail | 0.070% (0.84 mV) on the worse rail, fed at the assumed chip grid of *Integration notes* | 0.061% | release-5 |
+| DRC, LVS | clean | 0 markers of the kit's main rules, LVS clean, 0 router violations, sign-off antenna passed; strict antenna deck 16 markers (What is open) | clean | release-5 |
+| port skew | at most 0.5 ns from the clock's mean | 0.471 ns; `core_clk` mean insertion 3.188 ns slow, 1.335 ns fast; `pass_clk` 1.667 ns slow | 0.399 ns | release-5 |
+| clock slew | 150 ps at the typical corner | 103.5 ps after the second ECO round upsized one leaf buffer (165.2 ps before) | passed | release-5 |
+| clock skew and insertion (own target) | 0.35 ns skew | `core_clk` 0.880 ns skew, 2.78 to 3.66 ns insertion at the slow corner, 0.354 ns at the fast corner; `hclk` 0.012 ns; `pass_clk` 0.096 ns (extracted wires) | 0.714, 0.341 ns | release-5, `flow/clock_report.tcl` |
+| pass-through stages | *Plan*, floorplan: stage 1 by the west pins, stage 2 by the east pins | placed by the script of release 1.1, unchanged; the distances of release-3 (every register within 40 um of its edge) were not measured again | the same | release-3, paths-3 |
 
 ## What is open
 
-- **Clock skew.** `core_clk` skew is 0.714 ns at the slow corner on
-  release-4 against the plan's own target of 0.35 ns, and
-  `flow/clock_report.tcl` fails on it (row `clock_skew` of
-  `signoff/pending`). At the fast corner it is 0.341 ns, within the
-  target. Release 1.1 had 0.652 ns. The smaller clock buffers that took
-  8.5 mW off the clock network lengthen the insertion to 2.70 to
-  3.42 ns, and the spread with it. Sign-off's port skew (0.399 ns
-  against 0.5 ns), clock slew and all slacks pass.
+- **Clock skew.** `core_clk` skew is 0.880 ns at the slow corner and
+  0.354 ns at the fast corner on release-5, against the plan's own
+  target of 0.35 ns, and `flow/clock_report.tcl` fails on it (row
+  `clock_skew` of `signoff/pending`). Release 1.2 had 0.714 and
+  0.341 ns. The small clock buffers that took 8.5 mW off the clock
+  network lengthen the insertion to 2.78 to 3.66 ns, and the spread
+  with it. Sign-off's port skew (0.471 ns against 0.5 ns), clock slew
+  and all slacks pass.
+- **Strict antenna check.** `make checks-antenna` finds 16 markers in 4 rules on the
+  release-5 GDS, Ant.b on Metal4 to TopMetal2 at the inputs of two
+  cells near the A buffer column: a repeater on net `_027125_` and a
+  hold delay cell on the input port net `img_a_data[15]`. Neither net
+  has a diode, and the kit's deck in sign-off passes both. Release-4
+  had 32 markers at four places. They were not repaired in this release
+  (row `antenna_strict` of `signoff/pending`).
+- **Layout and final commit.** The layout of release-5 was synthesized
+  from commit 97415e4. The signed commit adds the simulation assertion
+  in `ahb_regs`, which synthesis removes, and the corrected `hresetn`
+  bound in the SDC. A rebuild from a clean checkout of the signed commit
+  gives an equivalent netlist with other internal names and was not
+  run, so the committed views and `runs/signoff.csv` have not been
+  compared with such a rebuild.
+- **Status tests.** `busy_hresetn` catches the status receiver of
+  release 1.2 in about 65 to 90% of its attempts, four a run, and
+  `status_reset` relies on the RTL assertion, since a two-state
+  simulation samples the crossing cleanly (doc/verification.rst, Limits
+  of the status tests). A core reset placed exactly on the falling
+  `core_clk` edge can give a false failure of the port monitor, about
+  once in 1,000 resets.
 - **Power by unit.** The split by unit and class of power-1 was made
-  for release-3. On release-4 `flow/power_record.py` stops, because no
+  for release-3. On release-4 `flow/power_record.py` stopped, because no
   `sg13g2_sdfrbpq_2` register is quiet enough to fit its clock pin
-  energy, so only sign-off's classes are given for release 1.2.
+  energy, and it was not run on release-5. Only sign-off's classes are
+  given for releases 1.2 and 1.3.
 - **Correlator gates.** The correlator and the subpixel fit run on the
   free clock as in release 1.1 (review row R25), which leaves about
   1.2 mW of the plan's saving.
@@ -131,23 +126,17 @@ of that run. release-3 is the release run of release 1.1 at commit
   not run, because metal fill is left to the chip (*Integration notes*,
   Fill). The rtl comparison rests on random cycles for 105 multiplier
   points, as its note says.
-- **Setup margin.** +0.077 ns at the slow corner on release-4, against
-  +0.049 ns on release-3. The B read ports of the phase map and the fill
-  queue are still not led.
+- **Setup margin.** +0.060 ns at the slow corner on release-5, against
+  +0.077 ns on release-4. The worst paths start at the phase map's read
+  ports.
 - **Clock report estimate at the tree stage.** `make clock-report` on
   the tree stage's database estimates wires from the placement. On the
   final layout `make checks-final` gives it the extracted SPEF of the
   views.
-- **Views.** The committed abstract and models are those that run
-  release-4 built, once they have landed with its record; until then
-  they are release-3's. The abstract was read back in OpenROAD only, not
-  in a chip-level router.
-- **Strict antenna check.** `make checks-antenna` finds 32 markers on
-  the release-4 GDS (Ant.b on Metal4 to TopMetal2, at four places),
-  against none on release-3; the kit's deck in sign-off passes. The
-  cause is not diagnosed (row `antenna_strict` of `signoff/pending`).
-- **CI time.** CI on a clean checkout of commit 1359127 passed in 17
-  minutes (run ci-17) beside run release-4, with the flow at 6 threads.
+- **Views.** The abstract was read back in OpenROAD only, not in a
+  chip-level router.
+- **CI time.** CI on a clean checkout of commit 92a46b8 passed in 26
+  minutes (run ci-18) beside run release-5, against the aim of 20.
 
 ## RTL freeze
 

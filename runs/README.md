@@ -85,3 +85,7 @@ wire estimates and ideal clocks until a clock tree exists.
 | ci-17 | 1359127 | CI on a clean checkout with an empty HOME beside run release-4, passed (7 steps) in 17 minutes: bench, mutants 26 of 30 and 18 of 20 with the six known survivors, coverage 98.1% lines and 96.6% branches, proofs, flow through placement with the spare cells, own checks and their 15 bad inputs, early sign-off | | | | | | | |
 | release-4 | 1359127, then 47e46cf (views read-back) | release 1.2 in a fresh clone, 8 threads: `make signoff` built the layout in 2 h 41 min and stopped at the views' SDC read-back on the spare flip-flops; after the fix, `make views`, `make views-commit`, `make checks`, a `--record` run of 15 checks (all passed: 54.72 mW, clock 14.72 mW), then `signoff run --release` | +0.077 | 0 | +0.050 | | 0 router | 1.850 mm2, 102,539 cells | signoff.rst |
 | release-4 (release run 2) | 6f7231a (flow, views and record) | second record run with `goals`, then `signoff run --release`: SIGNOFF PASS with the release bars, 31 passed, 54.72 mW on the workload; the strict antenna deck found 32 markers (own check, pending) | +0.077 | 0 | +0.050 | | 0 DRC, LVS clean | 1.850 mm2, 102,539 cells | signoff.rst |
+| release-5 (first start) | bd902d2 | stopped by hand in detailed routing: the four-state reset simulation of its synthesized netlist left the mean `OX`, every record word and then `res_valid` unknown (pessimism of the fit's mapped adder, review row R32); commit 97415e4 resets the fit's data registers | | | | 0 | | | signoff.rst |
+| ci-18 | 92a46b8 | CI on a clean checkout with an empty HOME beside run release-5, passed (7 steps) in 26 minutes: bench with the three new tests, mutants 26 of 30 and 18 of 20 with the six known survivors renumbered, proofs, flow through placement, own checks and their bad inputs, early sign-off | | | | | | | |
+| release-5 | 97415e4 | release 1.3 in a fresh clone, 8 threads: `make finish views` in 3 h 29 min beside other jobs; the first ECO round reported -2.937 ns on 22 `hresetn` paths under the SDC bound of bd902d2 (corrected in 06e41c5); record run at 92a46b8: 15 of 16 passed, `clocks` failed on clock slew, 165.19 ps at the typical corner on four registers of one leaf buffer | +0.060 | 0 | +0.050 | 0 | 0 router | 1.848 mm2, 102,367 cells | signoff.rst |
+| release-5 (second ECO round again) | 5e55142 (97415e4 with 5ad4725) | the second ECO round run again on the same routed database with the clock buffer step (`clock_leaf_152` to `sg13g2_buf_4`), then finish, in 26 min; views at 5ad4725; record run at d4d9e83: all 16 checks passed, 55.69 mW, clock slew 103.5 ps; then `signoff run --release` at 74b33ea: the first, at 74b33ea, failed `crossings` on the `hresetn` entry and was stopped; after f1f3a2d the release run gave SIGNOFF PASS with the release bars, 31 passed | +0.060 | 0 | +0.050 | 0 | 0 DRC, LVS clean | 1.848 mm2, 102,367 cells | signoff.rst |
