@@ -20,6 +20,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 export HOLD_SLACK_MARGIN = 0.1
 # Port budgets follow the built tree, so timing is repaired after the SDC is read again
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(ICB_FLOW)/cts_wires.tcl
 export POST_CTS_TCL = $(ICB_FLOW)/cts_repair.tcl
 
 # Routing

@@ -47,7 +47,7 @@ ICB_SYNTH_INPUTS = $(addprefix $(ICB_ROOT)/flow/,setup_platform.sh config.mk)
 ICB_FLOORPLAN_INPUTS = $(addprefix $(ICB_ROOT)/flow/,config.mk outline.tcl floorplan.tcl scan_swap.tcl \
 	macros.tcl make_tracks.tcl fastroute.tcl pdn.tcl pdn_check.tcl)
 ICB_PLACE_INPUTS = $(addprefix $(ICB_ROOT)/flow/,scan_stitch.tcl io_pins.tcl connect.tcl tie_share.tcl pass_kept.tcl pass_stages.tcl pass_common.tcl spare_cells.tcl)
-ICB_CTS_INPUTS = $(addprefix $(ICB_ROOT)/flow/,backend.mk cts_repair.tcl cts_balance.tcl clock_arrival.tcl)
+ICB_CTS_INPUTS = $(addprefix $(ICB_ROOT)/flow/,backend.mk cts_wires.tcl cts_repair.tcl cts_balance.tcl clock_arrival.tcl)
 ICB_ROUTE_INPUTS = $(addprefix $(ICB_ROOT)/flow/,backend.mk macro_diodes.tcl fastroute.tcl)
 
 synth: platform icb-sources

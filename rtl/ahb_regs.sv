@@ -47,6 +47,9 @@ module ahb_regs (
   logic        status_clk;
   logic        held_busy;
   logic [15:0] held_records;
+  logic [15:0] records_first;
+  logic [15:0] records_second;
+  logic        records_agree;
 
   // Registers as the next transfer sees them, with the write in its data phase
   logic        enable_now;
@@ -185,7 +188,21 @@ module ahb_regs (
     .out   (core_acknowledge)
   );
 
-  assign status_load = (core_acknowledge == core_request);
+  // Two samples of the record count at successive core_clk edges. The core
+  // reset clears the count between edges, so a sample taken as it clears
+  // can hold bits of the count before and after it. The held count is
+  // loaded from the second sample, and only while both agree, so it is
+  // always a count that the core had.
+  always_ff @(posedge core_clk or negedge status_rst_n) begin
+    if (!status_rst_n) begin
+      {records_second, records_first} <= '0;
+    end else begin
+      {records_second, records_first} <= {records_first, core_records};
+    end
+  end
+
+  assign records_agree = (records_first == records_second);
+  assign status_load   = (core_acknowledge == core_request) && records_agree;
 
   clock_gate status_gate (
     .clk         (core_clk),
@@ -202,7 +219,7 @@ module ahb_regs (
     end else if (status_load) begin
       core_request <= !core_request;
       held_busy    <= core_busy;
-      held_records <= core_records;
+      held_records <= records_second;
     end
   end
 
@@ -241,6 +258,14 @@ module ahb_regs (
   always @(core_request, held_busy, held_records) begin
     if (hresetn) begin
       assert (request_seen == acknowledge);
+    end
+  end
+
+  // Check that the count a status load takes has stayed still since the
+  // last falling edge of core_clk, so that no load samples it as it changes
+  always @(records_second) begin
+    if (status_rst_n && !core_clk) begin
+      assert (!status_load);
     end
   end
 

@@ -105,7 +105,7 @@ reason = "the acknowledge toggle returns to core_clk through a two-stage synchro
 scheme = "qualified"
 from = ["regs.held_*"]
 gated_by = ["regs.request_sync.out*"]
-reason = "busy and the record count change only at a status load, when the acknowledge has returned and no transfer is pending, and stay held from the request toggle until the acknowledge returns; hclk captures them only when the synchronized request differs from the acknowledge; the core side of the handshake is reset only with the hclk side, by hresetn, so a core reset leaves a pending transfer untouched"
+reason = "busy and the record count change only at a status load, when the acknowledge has returned and no transfer is pending, and stay held from the request toggle until the acknowledge returns; hclk captures them only when the synchronized request differs from the acknowledge; the core side of the handshake is reset only with the hclk side, by hresetn, so a core reset leaves a pending transfer untouched; the load takes the count from the second of two samples of the core's count at successive core_clk edges, and only while both agree, because the core reset clears the count between edges"
 
 [[crossing]]
 scheme = "qualified"
