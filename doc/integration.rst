@@ -385,8 +385,8 @@ Scan
 
 The block has ten scan chains, stitched by the flow after placement.
 In the functional mode hold ``scan_en`` and ``test_mode`` at 0. With
-``test_mode`` high, the core reset bypasses its synchronizer and every
-clock gate is enabled. With ``scan_en`` high as well, the flip-flops
+``test_mode`` high, the core reset and the status reset bypass their
+synchronizers and every clock gate is enabled. With ``scan_en`` high as well, the flip-flops
 shift from ``scan_in[i]`` to ``scan_out[i]``. Every clock runs at
 25 MHz from its own port in the shift mode.
 
@@ -407,7 +407,8 @@ its reports.
 ``scan_en`` and ``test_mode`` are timed only at the shift period of
 40 ns, so change them only while the clocks run at the shift rate or
 are stopped. In test mode ``core_rst_n`` reaches every core register
-directly, and the tester must release it with the clocks stopped.
+directly, and ``hresetn`` the ``core_clk`` registers of the status
+handshake. The tester must release both with the clocks stopped.
 
 Fill
 ----
