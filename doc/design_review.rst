@@ -12,10 +12,10 @@ release 1.2 against the schedule and the modes, whose reason is the
 power record power-1 (runs/power.rst). Rows R29 to R31 are defects of
 release 1.2 found by reading the kernel table and the status crossing
 against the rules, each with a test that failed before its fix, and R32
-came from the four-state check of their synthesis. The
-last column names what is
-meant to cover the case; the README says which of those runs have
-passed.
+came from the four-state check of their synthesis. R33 is a defect of
+release 1.3 in the status crossing against the core reset, with a test
+that failed before its fix. The last column names what is meant to
+cover the case; the README says which of those runs have passed.
 
 .. list-table::
    :header-rows: 1
@@ -354,3 +354,17 @@ passed.
      - ``den``, ``work``, ``negative`` and ``quotient`` are reset with
        the core.
      - ``checks/reset_xsim.sh`` on the synthesized netlist.
+   * - R33
+     - The held record count, reset only with the status handshake,
+       loaded the core's count at a ``core_clk`` edge, while the core
+       reset clears that count between edges. A core reset just before
+       a status load could leave some bits of the count before the
+       reset and some of 0 in the held count, and ``STATUS`` then showed
+       a count that the core never had.
+     - high
+     - The count passes two registers of the handshake's reset domain
+       at successive edges, and a load takes the second only while both
+       agree. An assertion in the RTL checks that the count a load
+       takes has not changed in the low phase of ``core_clk`` before it.
+     - ``reset_core`` run, ``count_reset``: a record counted before each
+       of 24 core resets at half-cycle points over a status load period.

@@ -163,8 +163,12 @@ its last trailer word enters the result FIFO.
 
 The core sends its status to the hclk domain whenever the previous
 transfer has been acknowledged, so a new value arrives within about
-90 ns. A ``STATUS`` read shows the core as it was at most two status
-transfers earlier (about 180 ns). ``STATUS.BUSY`` reads 1:
+90 ns. The record count is first sampled at two successive ``core_clk``
+edges, and a transfer starts only while both samples agree, so a count
+that has just changed waits two cycles. A ``STATUS`` read shows the
+core as it was at most two status transfers earlier (about 180 ns),
+and the record count up to two cycles before that. ``STATUS.BUSY``
+reads 1:
 
 * from ``hresetn`` until the second status transfer after the release
   completes;
@@ -211,7 +215,8 @@ Status transfer and ``hresetn``                   both sides of the transfer res
                                                   release
 Status transfer and ``core_rst_n``                the transfer completes with the status held
                                                   before the reset; a later transfer carries
-                                                  the core after it
+                                                  the core after it; a count sampled as the
+                                                  reset clears it is never sent
 ================================================  ==============================================
 
 Resets
@@ -230,7 +235,9 @@ abandoned. After a core reset both image sources must restart at beat
 whatever was in flight, because no port marks the start of a patch or
 record. The hclk registers and the core side of the status transfer
 keep their values, so a transfer in progress completes with the status
-held before the reset. The minimum length is two ``core_clk`` cycles.
+held before the reset, and the next transfers carry the count before
+the reset or 0, never a mix of the two. The minimum length is two
+``core_clk`` cycles.
 
 ``hresetn`` returns ``CTRL`` and the configuration registers to their
 reset values and restarts the status transfer on both sides, the core

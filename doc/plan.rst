@@ -344,7 +344,11 @@ busy and record count, and the acknowledge synchronizer) is reset by
 ``hresetn`` through a second ``reset_sync`` in ``core_clk``, together
 with its hclk side, and never by the core reset. It loads new held data
 only when the acknowledge has returned, so the held data never change
-while the hclk side may capture them.
+while the hclk side may capture them. The core reset clears the record
+count between edges, so a register that sampled the count as it
+cleared could hold bits of the count before and after. The count
+therefore passes two registers of the handshake's reset domain at
+successive edges, and a load takes the second only while both agree.
 
 In ``shift`` mode every clock runs at 25 MHz from its own port. Chains
 0 to 7 are on ``core_clk``, chain 8 on ``hclk`` and chain 9 on
@@ -363,14 +367,18 @@ The macro clock pins may lead the mean arrival at the registers of
 their unit by at most 0.3 ns (0.5 ns at the map's read port), which
 gives the read path from the macro into the capture register that much
 more time. The address and write paths into the macros have several
-nanoseconds to spare, so they pay for it. The tree builder balances
-each gated branch on its own, so after it has run the flow
-(``flow/cts_balance.tcl``) puts buffers ahead of every clock gate whose
-registers arrive more than 0.1 ns before the mean, and moves each
+nanoseconds to spare, so they pay for it. The tree stage estimates
+clock wires at 0.5 ohm/um and 0.14 fF/um, the values that fit the
+extracted arrivals of routed clock nets. The platform's estimate has
+five times the resistance, and a tree balanced on it came out with the
+branches of long wires early and the ungated registers late. The tree
+builder balances each gated branch on its own, so after it has run the
+flow (``flow/cts_balance.tcl``) puts buffers ahead of every clock gate
+whose registers arrive more than 0.1 ns before the mean, and moves each
 buffer macro's clock pin up its branch to lead its unit's registers by
 about 0.15 ns, and the map's read port by about 0.35 ns. Timing repair
-follows. The skew of the registers of one clock
-(latest minus earliest arrival) should stay within 0.35 ns at each
+follows. The skew of the registers of one clock (latest minus earliest
+arrival) should stay within 0.35 ns at each
 corner, about 4% of the period. Sign-off holds the registers on port
 paths within 0.5 ns of their clock's mean (0.6 ns on ``hclk``, 3% of
 its period), the bar for a block with macros. ``make cts`` measures both with

@@ -53,9 +53,9 @@ Test runs
 
 The testbench selects a run with ``+test=NAME``. A pass-through
 scoreboard runs in every run. Sign-off runs at most twelve runs of a
-testbench, so ``kernel11``, ``busy_hresetn`` and ``status_reset``, which
-can each be run alone, also run at the end of ``offsets``,
-``reset_ahb`` and ``reset_core``.
+testbench, so ``kernel11``, ``busy_hresetn``, ``status_reset`` and
+``count_reset``, which can each be run alone, also run at the end of
+``offsets``, ``reset_ahb`` and ``reset_core``.
 
 ===============  ===============================================================  ======================
 run              what it shows                                                    review rows
@@ -77,11 +77,13 @@ run              what it shows                                                  
                  within three cycles of staging; status right after an enable
                  change
 ``reset_core``   ``core_rst_n`` alone in mid-traffic with A and B at different    R3, misframing,
-                 beats, sources restarted, a beat in the first cycle after        R31
+                 beats, sources restarted, a beat in the first cycle after        R31, R33
                  release; then ``status_reset``: after records are counted,
                  ``STATUS`` read back to back while ``core_rst_n`` falls at 48
                  points in half cycles over two status transfers, for 2 and
-                 for 36 cycles, each read the count before the reset or 0
+                 for 36 cycles, each read the count before the reset or 0;
+                 then ``count_reset``: a record counted before each of 24
+                 core resets at half-cycle points over a status load period
 ``reset_ahb``    ``hresetn`` alone during loading, correlation, the               R3, R4, R30
                  interferogram and the fill; in-flight records against the
                  model; a write and read-back in the first cycle after
@@ -116,6 +118,19 @@ depths, so a different status crossing needs them measured again.
 so it relies on the assertion in ``ahb_regs`` to see a held value that
 changes during a transfer. Its own value checks see a mix only at the
 first reset, since the count is 0 after it.
+
+``count_reset`` relies on the second assertion in ``ahb_regs``, which
+fires when the count that the next status load takes changes in the
+low phase of ``core_clk`` before it. The status loads after an
+``ENABLE`` write move by up to three core cycles with the point of the
+core cycle where the anchoring read ends, so each hit first repeats the
+write until that read ends within 0.2 ns of the middle of a core cycle.
+Then the load falls at the same edge in every hit, and one of the 24
+points (11 half cycles) lands in its low phase. On the RTL of release
+1.3 with the assertion on the count it loaded, that point fired in
+``count_reset`` and in ``reset_core``, with seeds 1, 2 and 3. The
+window is set for the rated clocks (8.474 and 20 ns), and at another
+period the firing point can move.
 
 ``core_reset`` with a phase of exactly one half drops ``core_rst_n`` on
 the falling ``core_clk`` edge at which the port monitor samples

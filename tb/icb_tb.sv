@@ -33,6 +33,9 @@ module icb_tb;
 
   localparam int STATUS_READS = 64;
   localparam int SWEEP_HALVES = 48;
+  localparam int COUNT_HALVES = 24;
+  localparam real MIDDLE_SPAN = 0.025;
+  localparam int MIDDLE_TRIES = 200;
   localparam real STATUS_SETTLE = 300.0;
 
   // ports
@@ -288,6 +291,7 @@ module icb_tb;
   // core_edges counts rising edges of core_clk. Readers sample it only at
   // falling edges or 1 ps after a rising edge.
   int core_edges = 0;
+  real core_edge_time = 0.0;
   int core_epoch = 0;
   int core_release_edge = 0;
   bit core_acted = 1'b0;
@@ -298,6 +302,7 @@ module icb_tb;
 
   always @(posedge core_clk) begin
     core_edges = core_edges + 1;
+    core_edge_time = $realtime;
     if (en_watch && $realtime > en_change_time) begin
       en_first_edge = core_edges;
       en_watch = 1'b0;
@@ -1438,48 +1443,77 @@ module icb_tb;
   always @(negedge core_rst_n) core_fall_time = $realtime;
   always @(posedge core_rst_n) core_rise_time = $realtime;
 
+  // within MIDDLE_SPAN of a cycle from the middle of a core cycle
+  function automatic bit mid_cycle(real when);
+    real phase = when - core_edge_time;
+    if (phase < 0.0) phase += core_period;
+    return phase > (0.5 - MIDDLE_SPAN) * core_period && phase < (0.5 + MIDDLE_SPAN) * core_period;
+  endfunction
+
   // Toggle ENABLE and read STATUS back to back. The read at which BUSY
   // clears ends the second status transfer after the write, and core_rst_n
   // falls the given number of half core cycles after that read, for the
-  // given number of core cycles.
-  task automatic status_reset_hit(int halves, real length);
+  // given number of core cycles. With centred set, the toggle is repeated
+  // until that read ends near the middle of a core cycle.
+  task automatic status_reset_hit(int halves, real length, bit centred = 1'b0);
     int held = mon_records;
-    int anchor = -1;
+    int anchor;
     int count;
-    bit reads_done = 1'b0;
+    int tries = 0;
+    bit reads_done;
     bit cleared = 1'b0;
     real fall = -1.0;
     real last_read;
-    ahb_begin();
-    ahb_q.push_back(t_write(R_CTRL, {31'b0, !sh_enable}));
-    repeat (STATUS_READS) ahb_q.push_back(t_read(R_STATUS));
-    fork
-      begin
-        ahb_exec();
-        reads_done = 1'b1;
-      end
-      begin
-        // find the read at which BUSY clears
-        while (anchor < 0 && !reads_done) begin
-          @(negedge hclk);
-          #0.002;
-          anchor = first_idle_read();
-        end
 
-        // Place the reset from there. Keep it off the falling edge, where
-        // the port monitor samples ready in the same time step.
-        if (anchor >= 0) begin
-          core_cycles(halves / 2);
-          core_reset(length * core_period, 0.5 * (halves % 2) + 0.01 + 0.48 * random_phase());
-          fall = core_fall_time;
+    // toggle ENABLE and place the reset
+    do begin
+      anchor = -1;
+      reads_done = 1'b0;
+      ahb_begin();
+      ahb_q.push_back(t_write(R_CTRL, {31'b0, !sh_enable}));
+      repeat (STATUS_READS) ahb_q.push_back(t_read(R_STATUS));
+      fork
+        begin
+          ahb_exec();
+          reads_done = 1'b1;
         end
+        begin
+          // find the read at which BUSY clears
+          while (anchor < 0 && !reads_done) begin
+            @(negedge hclk);
+            #0.002;
+            anchor = first_idle_read();
+          end
+
+          // Place the reset from there, or drop the reads not yet issued to
+          // try again. Keep the reset off the falling edge, where the port
+          // monitor samples ready in the same time step.
+          if (anchor >= 0 && centred && !mid_cycle(ahb_q[anchor].done_time)) begin
+            while (ahb_q.size() > anchor + 2) void'(ahb_q.pop_back());
+          end else if (anchor >= 0) begin
+            core_cycles(halves / 2);
+            core_reset(length * core_period, 0.5 * (halves % 2) + 0.01 + 0.48 * random_phase());
+            fall = core_fall_time;
+          end
+        end
+      join
+      ahb_end();
+      if (anchor < 0) begin
+        fail($sformatf("STATUS.BUSY still 1 %0d reads after a write that changed ENABLE", STATUS_READS));
+        return;
       end
-    join
-    ahb_end();
-    if (anchor < 0) begin
-      fail($sformatf("STATUS.BUSY still 1 %0d reads after a write that changed ENABLE", STATUS_READS));
-      return;
-    end
+
+      // check the reads of a dropped try
+      if (fall < 0.0) begin
+        for (int k = 1; k < ahb_q.size(); k++)
+          if (ahb_q[k].got == OKAY && (int'(ahb_q[k].rdata[31:16]) != held || (k >= anchor && ahb_q[k].rdata[0])))
+            fail($sformatf("STATUS 0x%08h with the core idle and %0d records counted", ahb_q[k].rdata, held));
+        tries++;
+        if (tries >= MIDDLE_TRIES)
+          abort($sformatf("bench: no status transfer ended near the middle of a core cycle in %0d tries", tries));
+      end
+    end while (fall < 0.0);
+
     last_read = ahb_q[ahb_q.size() - 1].done_time;
     if (last_read < fall + STATUS_SETTLE || last_read < core_rise_time + 100.0)
       abort("bench: STATUS reads end too soon after the core reset");
@@ -1534,12 +1568,46 @@ module icb_tb;
     final_status(1);
   endtask
 
+  // Sweep core_rst_n over a status load period and more in half core
+  // cycles, so that one fall clears the count in the low phase of core_clk
+  // just before a status load takes it. Each core reset clears the count,
+  // so every hit delivers a record first. The status loads after a transfer
+  // shift by up to three core cycles with the point of the core cycle where
+  // it ends, so every hit starts from a transfer that ends near the middle
+  // of one, where they keep to the same edges.
+  task automatic count_under_core_reset();
+    watchdog_ns = $realtime + watch_for(COUNT_HALVES);
+    note($sformatf("core_rst_n from %0d points in half cycles, a record counted at each", COUNT_HALVES));
+    for (int halves = 0; halves < COUNT_HALVES; halves++) begin
+      // count a record
+      configure(0);
+      feed(0, 1, LAT_ALONE, LAT_ALONE, GAP_CASE, 1'b1);
+      wait_records(mon_records + 1);
+      core_cycles(40);
+
+      // reset the core under back-to-back STATUS reads
+      note($sformatf("core_rst_n %0d half cycles after a status transfer, count %0d", halves, mon_records));
+      status_reset_hit(halves, 2.0, 1'b1);
+    end
+    recover("core resets with a record counted", 0);
+    note($sformatf("STATUS count held or 0 across %0d core resets, cleared within %.1f ns", COUNT_HALVES,
+                   settle_worst));
+  endtask
+
   task automatic run_status_reset();
     load_case("workload");
     watchdog_ns = watch_for(4);
     reset_all();
     status_under_core_reset();
     finish_run("STATUS checked across core resets at every point of a status transfer");
+  endtask
+
+  task automatic run_count_reset();
+    load_case("workload");
+    watchdog_ns = watch_for(COUNT_HALVES);
+    reset_all();
+    count_under_core_reset();
+    finish_run("STATUS count checked across core resets with a record counted");
   endtask
 
   task automatic run_reset_core();
@@ -1574,6 +1642,7 @@ module icb_tb;
     wait_records(1);
     final_status(1);
     status_under_core_reset();
+    count_under_core_reset();
     finish_run("records after both core resets checked");
   endtask
 
@@ -1933,6 +2002,7 @@ module icb_tb;
       "config": run_config();
       "reset_core": run_reset_core();
       "status_reset": run_status_reset();
+      "count_reset": run_count_reset();
       "reset_ahb": run_reset_ahb();
       "busy_hresetn": run_busy_hresetn();
       "reset_pass": run_reset_pass();
