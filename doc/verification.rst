@@ -164,11 +164,11 @@ mutant          module                        what the harness assumes
 95              ``correlator``                start in reset, ``test_mode`` low,
                                               ``start`` only while ``free`` and ``take``
                                               only while ``done``
-103             ``patch_store``               beats written in order, a buffer read only
+104             ``patch_store``               beats written in order, a buffer read only
                                               while it holds a whole patch
 ==============  ============================  ===========================================
 
-The harness of mutant 103 replaces each buffer macro by a model that
+The harness of mutant 104 replaces each buffer macro by a model that
 keeps the word of one free address and gives a free value for any
 other read, so the proof holds for every address. It compares each
 capture register in the cycle after the third edge that follows a read

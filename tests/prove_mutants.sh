@@ -30,7 +30,7 @@ esac
 for tool in yosys sby yosys-smtbmc yices-smt2 yosys-abc timeout patch; do
     command -v "$tool" >/dev/null || fail "$tool is not on PATH"
 done
-proofs=(cordic_vector_m6 subpixel_fit_m7 cdc_sync_m15 unwrapper_m21 correlator_m95 patch_store_m103)
+proofs=(cordic_vector_m6 subpixel_fit_m7 cdc_sync_m15 unwrapper_m21 correlator_m95 patch_store_m104)
 for proof in "${proofs[@]}"; do
     [ -f "$cases/$proof.sby" ] || fail "proof $cases/$proof.sby does not exist"
 done

@@ -1,4 +1,4 @@
-// Patch store mutant 103 equivalence
+// Patch store mutant 104 equivalence
 
 // Buffer macro that keeps one word
 // Only the word at the watched address is stored. A read of any other
@@ -45,7 +45,7 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
 
 endmodule
 
-module patch_store_m103_check (
+module patch_store_m104_check (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
