@@ -297,3 +297,89 @@ the tree builder alone, run on the same placement, used 1,328
 ``sg13g2_buf_8`` in their place. That would take about 2 mW more, but
 was not run through global route, because the skew and the port skew
 (0.445 ns against 0.5 ns on release-3) would grow again.
+clock-10: the tree stage's clock wire estimate
+----------------------------------------------
+
+Release 1.3 (run release-5) came out at 0.880 ns of ``core_clk`` skew
+at the slow corner and 0.354 ns at the fast corner on the extracted
+wires, against 0.714 and 0.341 ns for release 1.2. The latest register
+was ``regs.enable_sync.out`` at 3.658 ns and the earliest
+``store_b.write_data[41]`` at 2.778 ns. The branch report of that run
+shows whole branches apart, not single registers::
+
+    branch core_clk  slow root                      registers    313 insertion min 3.422 mean 3.475 max 3.658 ns, mean +0.287 ns on the clock's
+    branch core_clk  slow store_b.write_gate.icg    registers     64 insertion min 2.778 mean 2.895 max 2.974 ns, mean -0.293 ns on the clock's
+
+The root branch is the 313 ungated registers, whose tree hangs below a
+chain of 20 ``sg13g2_buf_16`` delay buffers (2.15 ns) that the tree
+builder adds to match the gated trees. ``enable_sync.out`` sits on a
+leaf of two registers 230 um apart with two ``sg13g2_buf_2`` that the
+leaf evening added, 0.47 ns after the mean.
+
+The same final database read with the placement estimate of the wires,
+as the tree stage sees it, gives a skew of 0.661 ns, with the root
+branch at -0.064 ns and the ``store_b`` write branch at -0.015 ns on
+the mean. The tree stage balanced the branches on its own estimate, and
+the estimate was wrong by branch: the delay chain is buffer delay, which
+routing keeps, and the gated trees have long wires, whose delay routing
+took away. The platform estimates clock wires at 2.49 ohm/um and 0.145
+fF/um. Per-register arrivals at the slow corner on that database,
+estimated with other clock wire values and compared with the extracted
+ones (``flow/clock_arrival.tcl``, all 14,538 ``core_clk`` registers):
+
+==================  =======  ========  ======  ============================
+clock wire R, C     mean     skew      error   ``enable_sync.out``,
+(ohm/um, fF/um)     (ns)     (ns)      sd      ``write_data[41]`` on mean
+==================  =======  ========  ======  ============================
+extracted           3.188    0.880     0       +0.471, -0.409
+2.49, 0.145         3.596    0.661     0.093   +0.116, -0.142
+1.0, 0.17           3.449    0.707     0.053   +0.310, -0.291
+0.6, 0.17           3.370    0.766     0.042   +0.380, -0.341
+0.5, 0.14           3.157    0.802     0.028   +0.461, -0.339
+0.3, 0.14           3.125    0.844     0.030   +0.489, -0.355
+==================  =======  ========  ======  ============================
+
+0.5 ohm/um and 0.14 fF/um fit best, which is about the resistance of a
+minimum-width Metal2 or Metal3 wire of the kit. ``flow/cts_wires.tcl``
+now sets these values before the tree is built (``PRE_CTS_TCL``), so
+the tree builder, the branch and leaf balancing and the timing repair of
+the tree stage all see them. The later stages read the platform's values
+again.
+
+A trial rebuilt only the tree stage on release-5's placement with the
+new estimate. Read with the same estimate, its tree has 0.562 ns of
+skew at the slow corner and 0.253 ns at the fast corner, against 0.800
+and 0.295 ns for release-5's tree read the same way (release-5's
+extracted figures were 0.080 and 0.059 ns higher than that reading).
+The tree stage inserted 1,872 hold buffers against 2,595. A second
+trial let the branch raising run three passes, with each net taking one
+gate a pass, because 13 late branches had found every net up their
+branch taken by another gate. It gave 0.515 and 0.262 ns, 0.047 ns
+less at the slow corner and 0.009 ns more at the fast corner, and was
+not taken.
+
+Run release-6 built release 1.4 from synthesis with this estimate
+(commit d959efe). Read with the same estimate, its tree stage's
+database had 0.560 ns of skew at the slow corner and 0.261 ns at the
+fast corner. ``make checks-final`` on the final layout with the
+extracted wires gives:
+
+==========================  ==================  ==================
+``core_clk``, extracted     release-5           release-6
+==========================  ==================  ==================
+insertion, slow             2.778 to 3.658 ns   2.788 to 3.420 ns
+mean, slow                  3.188 ns            2.966 ns
+skew, slow                  0.880 ns            0.632 ns
+skew, fast                  0.354 ns            0.333 ns
+sign-off port skew          0.471 ns            0.244 ns
+tree buffers                3,930               3,787
+==========================  ==================  ==================
+
+The root branch now arrives 0.04 ns after the mean. The latest
+registers are the capture registers of ``store_a`` buffer 1, 0.446 ns
+after the mean: their clock gate stands 477 um from its leaf buffer
+``clkbuf_leaf_1_core_clk`` (``sg13g2_buf_4``), and that wire takes
+0.54 ns to the gate's clock pin. The result FIFO's word 6 follows at
++0.432 ns, one of the 13 late branches that found no earlier net with
+room when they were hung higher. Both are what the slow corner still
+misses the plan's 0.35 ns by.
