@@ -11,40 +11,34 @@ single-port buffers and two 512x16 two-port memories). The withdrawn
 
 ![Placement by unit](runs/placement.png)
 
-The picture shows the final placement of release 1.3 (run release-5)
+The picture shows the final placement of release 1.4 (run release-6)
 by unit (`flow/unit_png.py`): the A buffer column in the west and the B
 column in the east with each buffer's banks facing across a pin
 channel, the phase map and fill queue in the south, the pass-through
 stages in two dark strips along the west and east edges of the south
 band, and the pins as ticks on their edges.
 
-**Status: release 1.3 signed off (run release-5, SIGNOFF PASS with the
-release bars, 31 passed, at commit f1f3a2d).** Release 1.3 mends three
-defects of release 1.2: kernel row 11 of the resampler, `STATUS.BUSY`
-after `hresetn`, and the status handshake against a core reset (see
-RTL freeze, and review rows R29 to R32). The strict antenna deck and the
-plan's own clock skew target, both own checks, are still missed (see
-What is open).
+**Status: release 1.4 signed off (run release-6, SIGNOFF PASS with the
+release bars, 31 passed, at commit 47cd42f).** Release 1.4 mends the
+status record count across a core reset (review row R33) and builds the
+clock tree on a clock wire estimate that fits the routed clock nets
+(runs/clock.rst, clock-10), which takes the `core_clk` skew from 0.880
+to 0.632 ns at the slow corner and from 0.354 to 0.333 ns at the fast
+corner. The strict antenna deck and the plan's own clock skew target at
+the slow corner, both own checks, are still missed (see What is open).
 
-Run release-5 built the layout from a clean checkout of commit 97415e4
-with an empty build folder and 8 threads. Its record run failed
-sign-off's clock slew on four registers of one leaf buffer, so the
-second ECO round was run again on the same routed database with the
-clock buffer step of commit 5ad4725, on a branch of 97415e4 that adds
-only that commit (`flow/eco_pins.tcl`, which upsized that buffer).
-Sign-off then judged that layout at commit f1f3a2d, whose RTL
-differs from 97415e4 only by the simulation assertion in `ahb_regs`
-(Yosys removes it, and sign-off's rtl check compares the RTL with the
-layout's netlist), whose SDC has the corrected `hresetn` bound of
-commit 06e41c5, and whose sign-off configuration has the `hresetn`
-crossing entries of commit f1f3a2d (runs/signoff.rst, release-5). A rebuild from
-a clean checkout of that commit synthesizes an equivalent netlist with
-other internal names, so its layout differs in detail from release-5's.
-That rebuild was not run. No script or patch of an earlier ECO or metal
-change stands outside the flow.
+Run release-6 built the layout from a clean checkout of commit d959efe
+with an empty build folder and 8 threads, through both ECO rounds and
+the views. The signed commit differs from d959efe only in the
+testbench, the documents, the renamed mutant proof, the committed views
+and the records, none of which the flow reads (runs/signoff.rst,
+release-6). The commit after it adds this README, the strict antenna
+figures of `signoff/pending` and the run records. No script or patch of an earlier ECO or metal change stands
+outside the flow.
 
 | release | commit | run | verdict | main change |
 |---|---|---|---|---|
+| 1.4 | 47cd42f | release-6 | SIGNOFF PASS, 31 passed | status record count across a core reset, clock wire estimate of the tree stage |
 | 1.3 | f1f3a2d | release-5 | SIGNOFF PASS, 31 passed | kernel row 11, `BUSY` after `hresetn`, status handshake reset, subpixel fit reset |
 | 1.2 | 6f7231a | release-4 | SIGNOFF PASS, 31 passed | workload power 68.2 to 54.7 mW: clock gates, smaller clock buffers, spare cells |
 | 1.1 | 58986b5 | release-3 | SIGNOFF PASS, 31 passed | pass-through stages by the west and east pins |
@@ -53,69 +47,67 @@ change stands outside the flow.
 ## Targets and results
 
 Figures of routed runs come from the sign-off run named, on the database
-of that run. release-5 is run release-5's record and release runs of
-release 1.3 (runs/signoff.rst, release-5), and release-4 the record run
-of release 1.2 at commit 6f7231a.
+of that run. release-6 is run release-6's record and release runs of
+release 1.4 (runs/signoff.rst, release-6), and release-5 those of
+release 1.3.
 
-| target | specification | release 1.3 | release 1.2 | run |
+| target | specification | release 1.4 | release 1.3 | run |
 |---|---|---|---|---|
-| throughput | at most 12,288 cycles per patch | 8,752 cycles (`T_C` + 3 with `LANES` = 3): stage R starts every 8,752 cycles while the correlator binds. The bench figure `bench_cycles_per_patch` is 8,751, the mean spacing of the last words of the workload's four records, which moves with `T_U` | the same | release-5 (bench) |
-| per-patch latency | equal to the reference model | equal for every patch of all twelve runs | equal | release-5 (bench) |
-| testbench | every run passes | 12 of 12 runs, with the new tests `kernel11`, `busy_hresetn` and `status_reset` inside `offsets`, `reset_ahb` and `reset_core`; also on the synthesized and final netlists (gatesim 24 of 24) | 12 of 12 | release-5 |
-| mutants | 85% of all, 70% in control | 26 of 30 (86.7%), 18 of 20 in control (90%); the six survivors proved equivalent at module level (`make prove-mutants`) | 26 of 30, 18 of 20 | release-5 |
-| coverage | 90% lines and branches | 98.1% lines, 96.6% branches | 98.1%, 96.6% | release-5 |
-| cells | about 32,000 (limit 64,000, synthesis at most 1.5 times) | 80,169 logic cells, 159,738 with buffers and ties (size check passed); 102,367 placed cells, 14,878 registers | 80,269; 159,964; 102,539 | release-5 |
-| core_clk | 118 MHz, no setup or hold violation (slow corner, OCV) | setup +0.060 ns (slow), +2.212 (typical), +3.172 (fast); hold +0.136 / +0.097 / +0.050 ns; shift setup +25.00 ns (slow) | setup +0.077 / +2.220 / +3.196, hold +0.171 / +0.103 / +0.050 ns | release-5 |
-| power (goal of release 1.2) | at most 58.0 mW on the workload | 55.7 mW: clock network 15.7 mW (28.2%), registers 20.1, logic 10.8, macros 9.1, leakage 0.03 mW; internal 41.1, switching 14.6 mW | 54.7 mW, clock 14.7 mW (26.9%) | release-5 |
-| utilization | 52% at the floorplan | 51.8% at the floorplan, 54.6% in the final layout (`checks/outline.py`) | 52.0%, 54.6% | release-5 |
-| outline | width to height 1.4, die at most 6,020,452 um2 | 2,875.68 x 2,056.32 um core (1.398), die 2,895.84 x 2,079.00 um (6,020,451 um2) | the same | release-5 |
-| patch-buffer read | exactly 3 cycles | 3 register stages for each of the eight buffer macros (`checks/buffer_read.py`) | the same | release-5 synthesized netlist |
-| withdrawn 1024x64 macro | none in netlist, DEF, GDS | none in any (`checks/withdrawn.py`) | none | release-5 |
-| no unknown control output after reset | four-state simulation | all six control outputs known and idle after reset and through one whole patch, record equal to the model (`checks/reset_xsim.sh`) | the same | release-5 synthesized netlist |
-| scan | ten chains, shifted end to end | chains of 1,817 or 1,818, 82 and 258 flops, all shift (`checks/scan_shift.sh`) | the same | release-5 final database |
-| static IR drop | 3% per rail | 0.070% (0.84 mV) on the worse rail, fed at the assumed chip grid of *Integration notes* | 0.061% | release-5 |
-| DRC, LVS | clean | 0 markers of the kit's main rules, LVS clean, 0 router violations, sign-off antenna passed; strict antenna deck 16 markers (What is open) | clean | release-5 |
-| port skew | at most 0.5 ns from the clock's mean | 0.471 ns; `core_clk` mean insertion 3.188 ns slow, 1.335 ns fast; `pass_clk` 1.667 ns slow | 0.399 ns | release-5 |
-| clock slew | 150 ps at the typical corner | 103.5 ps after the second ECO round upsized one leaf buffer (165.2 ps before) | passed | release-5 |
-| clock skew and insertion (own target) | 0.35 ns skew | `core_clk` 0.880 ns skew, 2.78 to 3.66 ns insertion at the slow corner, 0.354 ns at the fast corner; `hclk` 0.012 ns; `pass_clk` 0.096 ns (extracted wires) | 0.714, 0.341 ns | release-5, `flow/clock_report.tcl` |
+| throughput | at most 12,288 cycles per patch | 8,752 cycles (`T_C` + 3 with `LANES` = 3): stage R starts every 8,752 cycles while the correlator binds. The bench figure `bench_cycles_per_patch` is 8,751, the mean spacing of the last words of the workload's four records, which moves with `T_U` | the same | release-6 (bench) |
+| per-patch latency | equal to the reference model | equal for every patch of all twelve runs | equal | release-6 (bench) |
+| testbench | every run passes | 12 of 12 runs, with the new test `count_reset` inside `reset_core`; also on the synthesized and final netlists (gatesim 24 of 24) | 12 of 12 | release-6 |
+| mutants | 85% of all, 70% in control | 26 of 30 (86.7%), 18 of 20 in control (90%); the six survivors proved equivalent at module level (`make prove-mutants`) | 26 of 30, 18 of 20 | release-6 |
+| coverage | 90% lines and branches | 97.99% lines, 96.44% branches; the body of the new count assertion is never reached on the mended RTL | 98.1%, 96.6% | release-6 |
+| cells | about 32,000 (limit 64,000, synthesis at most 1.5 times) | 80,446 logic cells, 160,350 with buffers and ties (size check passed); 102,604 placed cells, 14,910 registers | 80,169; 159,738; 102,367 | release-6 |
+| core_clk | 118 MHz, no setup or hold violation (slow corner, OCV) | setup +0.055 ns (slow), +2.262 (typical), +3.228 (fast); hold +0.129 / +0.096 / +0.051 ns; shift setup +24.56 ns (slow) | setup +0.060 / +2.212 / +3.172, hold +0.136 / +0.097 / +0.050 ns | release-6 |
+| power (goal of release 1.2) | at most 58.0 mW on the workload | 55.1 mW: clock network 14.9 mW (27.0%), registers 20.2, logic 10.8, macros 9.1, leakage 0.03 mW; internal 40.6, switching 14.4 mW | 55.7 mW, clock 15.7 mW (28.2%) | release-6 |
+| utilization | 52% at the floorplan | 51.8% at the floorplan, 54.5% in the final layout (`checks/outline.py`) | 51.8%, 54.6% | release-6 |
+| outline | width to height 1.4, die at most 6,020,452 um2 | 2,875.68 x 2,056.32 um core (1.398), die 2,895.84 x 2,079.00 um (6,020,451 um2) | the same | release-6 |
+| patch-buffer read | exactly 3 cycles | 3 register stages for each of the eight buffer macros (`checks/buffer_read.py`) | the same | release-6 synthesized netlist |
+| withdrawn 1024x64 macro | none in netlist, DEF, GDS | none in any (`checks/withdrawn.py`) | none | release-6 |
+| no unknown control output after reset | four-state simulation | all six control outputs known and idle after reset and through one whole patch, record equal to the model (`checks/reset_xsim.sh`) | the same | release-6 synthesized netlist |
+| scan | ten chains, shifted end to end | chains of 1,821 or 1,822, 82 and 258 flops, all shift (`checks/scan_shift.sh`) | the same | release-6 final database |
+| static IR drop | 3% per rail | 0.076% (0.91 mV) on the worse rail, fed at the assumed chip grid of *Integration notes* | 0.070% | release-6 |
+| DRC, LVS | clean | 0 markers of the kit's main rules, LVS clean, 0 router violations, sign-off antenna passed; strict antenna deck 18 markers (What is open) | clean | release-6 |
+| port skew | at most 0.5 ns from the clock's mean | 0.244 ns; `core_clk` mean insertion 2.966 ns slow, 1.230 ns fast; `pass_clk` 1.652 ns slow | 0.471 ns | release-6 |
+| clock slew | 150 ps at the typical corner | 115.2 ps | 103.5 ps | release-6 |
+| clock skew and insertion (own target) | 0.35 ns skew | `core_clk` 0.632 ns skew, 2.79 to 3.42 ns insertion at the slow corner, 0.333 ns at the fast corner; `hclk` 0.009 ns; `pass_clk` 0.155 ns (extracted wires) | 0.880, 0.354 ns | release-6, `flow/clock_report.tcl` |
 | pass-through stages | *Plan*, floorplan: stage 1 by the west pins, stage 2 by the east pins | placed by the script of release 1.1, unchanged; the distances of release-3 (every register within 40 um of its edge) were not measured again | the same | release-3, paths-3 |
 
 ## What is open
 
-- **Clock skew.** `core_clk` skew is 0.880 ns at the slow corner and
-  0.354 ns at the fast corner on release-5, against the plan's own
-  target of 0.35 ns, and `flow/clock_report.tcl` fails on it (row
-  `clock_skew` of `signoff/pending`). Release 1.2 had 0.714 and
-  0.341 ns. The small clock buffers that took 8.5 mW off the clock
-  network lengthen the insertion to 2.78 to 3.66 ns, and the spread
-  with it. Sign-off's port skew (0.471 ns against 0.5 ns), clock slew
-  and all slacks pass.
-- **Strict antenna check.** `make checks-antenna` finds 16 markers in 4 rules on the
-  release-5 GDS, Ant.b on Metal4 to TopMetal2 at the inputs of two
-  cells near the A buffer column: a repeater on net `_027125_` and a
-  hold delay cell on the input port net `img_a_data[15]`. Neither net
-  has a diode, and the kit's deck in sign-off passes both. Release-4
-  had 32 markers at four places. They were not repaired in this release
-  (row `antenna_strict` of `signoff/pending`).
-- **Layout and final commit.** The layout of release-5 was synthesized
-  from commit 97415e4. The signed commit adds the simulation assertion
-  in `ahb_regs`, which synthesis removes, and the corrected `hresetn`
-  bound in the SDC. A rebuild from a clean checkout of the signed commit
-  gives an equivalent netlist with other internal names and was not
-  run, so the committed views and `runs/signoff.csv` have not been
-  compared with such a rebuild.
+- **Clock skew.** `core_clk` skew is 0.632 ns at the slow corner on
+  release-6, against the plan's own target of 0.35 ns, and
+  `flow/clock_report.tcl` fails on it (row `clock_skew` of
+  `signoff/pending`). The fast corner meets it at 0.333 ns. The latest
+  branches are gated branches whose clock gate stands far from its
+  driver: the gate of the `store_a` buffer 1 capture registers is 477 um
+  from its `sg13g2_buf_4` leaf buffer, a wire of 0.54 ns, and 13 late
+  branches found no earlier net with room when the tree stage hung them
+  higher (runs/clock.rst, clock-10). Sign-off's port skew (0.244 ns
+  against 0.5 ns), clock slew and all slacks pass.
+- **Strict antenna check.** `make checks-antenna` finds 18 markers in 5
+  rules on the release-6 GDS, Ant.b on Metal3 to TopMetal2 at two gates:
+  the scan data input of the register `unwrap.visited[214]` (a scan
+  stitch on Metal3) and a hold delay cell on the input port net
+  `img_a_data[42]`. Neither net has a diode, and the kit's deck in
+  sign-off passes both. Release-5 had 16 markers at two gates. They were
+  not repaired in this release (row `antenna_strict` of
+  `signoff/pending`).
 - **Status tests.** `busy_hresetn` catches the status receiver of
-  release 1.2 in about 65 to 90% of its attempts, four a run, and
-  `status_reset` relies on the RTL assertion, since a two-state
-  simulation samples the crossing cleanly (doc/verification.rst, Limits
+  release 1.2 in about 65 to 90% of its attempts, four a run.
+  `status_reset` and `count_reset` rely on the assertions in
+  `ahb_regs`, since a two-state simulation samples the crossing and the
+  count cleanly, and only one of the 24 points of `count_reset` can fire
+  the count assertion, at the rated clocks (doc/verification.rst, Limits
   of the status tests). A core reset placed exactly on the falling
   `core_clk` edge can give a false failure of the port monitor, about
   once in 1,000 resets.
 - **Power by unit.** The split by unit and class of power-1 was made
   for release-3. On release-4 `flow/power_record.py` stopped, because no
   `sg13g2_sdfrbpq_2` register is quiet enough to fit its clock pin
-  energy, and it was not run on release-5. Only sign-off's classes are
-  given for releases 1.2 and 1.3.
+  energy, and it was not run on release-5 or release-6. Only sign-off's
+  classes are given for releases 1.2 to 1.4.
 - **Correlator gates.** The correlator and the subpixel fit run on the
   free clock as in release 1.1 (review row R25), which leaves about
   1.2 mW of the plan's saving.
@@ -126,17 +118,20 @@ of release 1.2 at commit 6f7231a.
   not run, because metal fill is left to the chip (*Integration notes*,
   Fill). The rtl comparison rests on random cycles for 105 multiplier
   points, as its note says.
-- **Setup margin.** +0.060 ns at the slow corner on release-5, against
-  +0.077 ns on release-4. The worst paths start at the phase map's read
-  ports.
+- **Setup margin.** +0.055 ns at the slow corner on release-6, against
+  +0.060 ns on release-5. The worst path starts at a read port of the
+  phase map.
 - **Clock report estimate at the tree stage.** `make clock-report` on
   the tree stage's database estimates wires from the placement. On the
   final layout `make checks-final` gives it the extracted SPEF of the
   views.
 - **Views.** The abstract was read back in OpenROAD only, not in a
   chip-level router.
-- **CI time.** CI on a clean checkout of commit 92a46b8 passed in 26
-  minutes (run ci-18) beside run release-5, against the aim of 20.
+- **CI time.** CI on commit 92a46b8 passed in 26 minutes (run ci-18)
+  beside run release-5, and on commit f80e476 in 17.5 minutes, against
+  the aim of 20. `count_reset` takes the `reset_core`
+  run from 1.0 to about 5 s, which every mutant repeats, and CI on the
+  commits of release 1.4 has not been timed here.
 
 ## RTL freeze
 
@@ -175,7 +170,13 @@ synchronizer instead of by the core reset, with an assertion that its
 request and held data change only while no transfer is pending. The
 four-state reset simulation of the new synthesis then showed the
 subpixel fit's unreset data registers unknown through every fit, so
-those four registers are reset as well (R32). Later RTL changes need a
+those four registers are reset as well (R32).
+
+Release 1.4 mends one defect, with a test that fails on the RTL of
+release 1.3 (review row R33): the held record count of the status
+handshake is loaded from the second of two samples of the core's count
+at successive `core_clk` edges, and only while both agree, because the
+core reset clears the count between edges. Later RTL changes need a
 reason from a report, a review row or a failing test.
 
 ## Using the repository

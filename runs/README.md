@@ -89,3 +89,6 @@ wire estimates and ideal clocks until a clock tree exists.
 | ci-18 | 92a46b8 | CI on a clean checkout with an empty HOME beside run release-5, passed (7 steps) in 26 minutes: bench with the three new tests, mutants 26 of 30 and 18 of 20 with the six known survivors renumbered, proofs, flow through placement, own checks and their bad inputs, early sign-off | | | | | | | |
 | release-5 | 97415e4 | release 1.3 in a fresh clone, 8 threads: `make finish views` in 3 h 29 min beside other jobs; the first ECO round reported -2.937 ns on 22 `hresetn` paths under the SDC bound of bd902d2 (corrected in 06e41c5); record run at 92a46b8: 15 of 16 passed, `clocks` failed on clock slew, 165.19 ps at the typical corner on four registers of one leaf buffer | +0.060 | 0 | +0.050 | 0 | 0 router | 1.848 mm2, 102,367 cells | signoff.rst |
 | release-5 (second ECO round again) | 5e55142 (97415e4 with 5ad4725) | the second ECO round run again on the same routed database with the clock buffer step (`clock_leaf_152` to `sg13g2_buf_4`), then finish, in 26 min; views at 5ad4725; record run at d4d9e83: all 16 checks passed, 55.69 mW, clock slew 103.5 ps; then `signoff run --release` at 74b33ea: the first, at 74b33ea, failed `crossings` on the `hresetn` entry and was stopped; after f1f3a2d the release run gave SIGNOFF PASS with the release bars, 31 passed | +0.060 | 0 | +0.050 | 0 | 0 DRC, LVS clean | 1.848 mm2, 102,367 cells | signoff.rst |
+| clock-10 | d959efe on release-5's placement | tree stage only, twice: the clock wire estimate fitted to release-5's extracted arrivals (0.5 ohm/um, 0.14 fF/um), then with three passes of branch raising (not taken); skew 0.562 and 0.515 ns slow, 0.253 and 0.262 ns fast, read with the same estimate | | | 1,872 hold buffers | | | | clock.rst |
+| release-6 | d959efe | release 1.4 in a fresh clone, 8 threads: `make finish views` in 2 h 45 min; first ECO round from -0.080 ns setup and -0.273 ns hold to +0.042 and +0.050; own checks passed but the clock skew target (0.632 ns slow, 0.333 ns fast) and the strict antenna deck (18 markers); record run: all 16 checks passed, 55.08 mW, port skew 0.244 ns | +0.055 | 0 | +0.051 | 0 | 0 router | 1.843 mm2, 102,604 cells | signoff.rst |
+| release-6 (release run) | 47cd42f (flow of d959efe, views and record) | `signoff run --release`: SIGNOFF PASS with the release bars, 31 passed, 55.08 mW on the workload, IR drop 0.076%; the strict antenna deck found 18 markers (own check, pending) | +0.055 | 0 | +0.051 | | 0 DRC, LVS clean | 1.843 mm2, 102,604 cells | signoff.rst |
