@@ -127,11 +127,10 @@ release 1.3.
   views.
 - **Views.** The abstract was read back in OpenROAD only, not in a
   chip-level router.
-- **CI time.** CI on commit 92a46b8 passed in 26 minutes (run ci-18)
-  beside run release-5, and on commit f80e476 in 17.5 minutes, against
-  the aim of 20. `count_reset` takes the `reset_core`
-  run from 1.0 to about 5 s, which every mutant repeats, and CI on the
-  commits of release 1.4 has not been timed here.
+- **CI time.** CI on a clean checkout of commit 0005e4c with an empty
+  `HOME` passed all 7 steps in 18 minutes (run ci-19), against the aim
+  of 20. `count_reset` takes the `reset_core` run from 1.0 to about 5 s,
+  which every mutant repeats.
 
 ## RTL freeze
 
