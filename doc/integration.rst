@@ -3,7 +3,7 @@ Integration notes
 
 You receive the engine as one flat hard block of 2,895.84 by 2,079.00 um
 (core 2,875.68 by 2,056.32 um) on IHP SG13G2. It holds ten SRAM macros
-of the kit and 102,367 standard cells besides the filler cells, runs
+of the kit and 102,604 standard cells besides the filler cells, runs
 three asynchronous clocks and has 538 signal pins on its four edges. The
 block routes signals on Metal1 to TopMetal1 and ends its supply grid in
 TopMetal1 straps, which are its supply pins. TopMetal2 is left to you.
@@ -12,49 +12,55 @@ TopMetal1 straps, which are its supply pins. TopMetal2 is left to you.
 
    Final placement by unit, with the macros, the die outline and the
    pins on their edges (``flow/unit_png.py`` on the final DEF of
-   release-5). Filler cells are left out.
+   release-6). Filler cells are left out.
 
-Every figure below gives the run it comes from. The runs are listed in
-*Runs*. The Clocks, Power, Insertion delay, Port skew and Open items
-sections describe release 1.3, built by run release-5 from a clean
-checkout (commit 97415e4, with its second ECO round run again by commit
-5ad4725), whose sign-off run with ``--record`` gives the figures marked
-"release-5 record". The Spare cells section describes release 1.2,
-built by run release-4 (commit 47e46cf), whose spare cells release 1.3
-keeps. The other sections still
-describe the layout of run release-3, which built release 1.1 from a
-clean checkout (commit 58986b5) and was signed off with the release
-bars. Release 1.0 (commit c882e50, run release-1) had
-both pass-through stages by the west edge.
-Runs clock-6 and paths-3 are static timing runs on that layout with the
-parasitics that sign-off extracts from it for each corner (``make
-views``). Corners are named as in the kit: slow is 1.08 V and 125 C,
-typical 1.20 V and 25 C, fast 1.32 V and -40 C.
+These notes describe release 1.4, built by run release-6 from a clean
+checkout of commit d959efe and signed off at commit 47cd42f. Each
+figure names the run it comes from:
+
+* release-6: the sign-off record and release runs of that layout;
+* release-6 checks: ``make checks-final`` and ``make checks-antenna`` on
+  its final layout;
+* release-6 DEF: ``flow/def_figures.py`` on its final DEF, and the
+  placement log for the pass-through stages;
+* paths-4: ``flow/worst_paths.tcl``, ``flow/pass_report.tcl`` and
+  ``flow/clock_pins.tcl`` on its final database or netlist with the
+  parasitics of its views, one corner a session (runs/paths.rst).
+
+Two statements keep an earlier run, because they were not run again on
+release 1.4: the split of power by unit (power-1, on release 1.1) and
+the reason that the additional DRC rules are left out (signoff-1).
+Corners are named as in the kit: slow is 1.08 V and 125 C, typical
+1.20 V and 25 C, fast 1.32 V and -40 C.
 
 Pins
 ----
 
 Every signal pin is a 0.20 by 0.72 um rectangle at the die edge, on
 Metal2 on the north and south edges and on Metal3 on the west and east
-edges. Positions are in um from the lower left corner of the die.
+edges. Positions are in um from the lower left corner of the die
+(release-6 DEF).
 
-=====  ==========================================  =====  ======  ===============================  =========
-edge   ports                                       pins   layer   position                         run
-=====  ==========================================  =====  ======  ===============================  =========
-north  ``img_a_valid``, ``img_a_ready``,           66     Metal2  x 845.28 to 1,426.08             release-3
+=====  ==========================================  =====  ======  ===============================
+edge   ports                                       pins   layer   position
+=====  ==========================================  =====  ======  ===============================
+north  ``img_a_valid``, ``img_a_ready``,           66     Metal2  x 845.28 to 1,447.20
        ``img_a_data``
-north  ``img_b_valid``, ``img_b_ready``,           66     Metal2  x 1,452.00 to 2,050.08           release-3
+north  ``img_b_valid``, ``img_b_ready``,           66     Metal2  x 1,774.56 to 2,050.08
        ``img_b_data``
-south  ``core_clk``, ``core_rst_n``, ``res_*``,    146    Metal2  x 2.40 to 2,882.40, none from    release-3
+south  ``core_clk``, ``core_rst_n``, ``res_*``,    146    Metal2  x 2.40 to 2,882.40, none from
        AHB-Lite with ``hclk`` and ``hresetn``,                    1,246.56 to 1,649.76
        ``scan_en``, ``test_mode``, ``scan_in``,
        ``scan_out``
-west   ``pass_clk``, ``pass_rst_n``,               131    Metal3  y 51.24 to 542.64, one a row     release-3
+west   ``pass_clk``, ``pass_rst_n``,               131    Metal3  y 51.24 to 542.64, one a row
        ``pass_in_valid``, ``pass_in_data``
-east   ``pass_out_valid``, ``pass_out_data``       129    Metal3  y 51.24 to 542.64, one a row     release-3
-=====  ==========================================  =====  ======  ===============================  =========
+east   ``pass_out_valid``, ``pass_out_data``       129    Metal3  y 51.24 to 542.64, one a row
+=====  ==========================================  =====  ======  ===============================
 
-The image pins lie between the two columns of buffer macros. No pin is
+The image pins lie between the two columns of buffer macros, those of
+array A in x 844.56 to 1,447.92 um and those of array B in x 1,447.92 to
+2,050.96 um. Within its range the pin placer chooses each pin's place,
+so the pins are not in bit order and can move in another layout. No pin is
 placed above a column, because its net would have to cross the macros
 on Metal5 alone, and none under the phase map and fill queue macros in
 the south band. The pass-through pins take one row of 3.78 um each, in
@@ -92,27 +98,26 @@ delays are derated by 5% early and late. In the shift mode every port
 has 10 ns. ``core_rst_n`` is asynchronous and carries no budget.
 
 The worst slack on the ports at these budgets, from
-``flow/worst_paths.tcl`` with the project's constraints:
+``flow/worst_paths.tcl`` with the project's constraints (paths-4):
 
-=======================  ====================  ===================  =======
-ports                    setup, slow corner    hold, fast corner    run
-=======================  ====================  ===================  =======
-image streams in         +0.504 ns             +0.055 ns            paths-3
-results and ready out    +1.947 ns             +0.264 ns            paths-3
-AHB-Lite in              +5.695 ns             +0.137 ns            paths-3
-AHB-Lite out             +8.878 ns             +0.152 ns            paths-3
-pass-through in          +1.795 ns             +0.199 ns            paths-3
-pass-through out         +3.477 ns             +0.145 ns            paths-3
-scan in                  +3.116 ns             +0.101 ns            paths-3
-scan out                 +3.560 ns             +0.078 ns            paths-3
-=======================  ====================  ===================  =======
+=======================  ====================  ===================
+ports                    setup, slow corner    hold, fast corner
+=======================  ====================  ===================
+image streams in         +0.685 ns             +0.085 ns
+results and ready out    +1.616 ns             +0.144 ns
+AHB-Lite in              +4.958 ns             +0.139 ns
+AHB-Lite out             +8.909 ns             +0.159 ns
+pass-through in          +1.692 ns             +0.247 ns
+pass-through out         +3.791 ns             +0.145 ns
+scan in                  +3.257 ns             +0.268 ns
+scan out                 +3.168 ns             +0.072 ns
+=======================  ====================  ===================
 
-Sign-off met setup and hold in both modes at every corner, with a worst
-setup slack of +0.049 ns at the slow corner and a worst hold slack of
-+0.048 ns at the fast corner, both on register paths (release-3). Of
-the ports, the image inputs keep the least hold margin, because their
-registers' clock arrives after the clock's mean (the write registers
-of ``store_a`` are the latest of ``core_clk``, clock-6).
+Sign-off met setup and hold in both modes at every corner (release-6).
+The worst setup slack is +0.055 ns at the slow corner, on a path from
+the read port of the phase map, and the worst hold slack +0.051 ns at the
+fast corner, on a register path. Of the ports, the scan outputs and the
+image inputs keep the least hold margin.
 
 Pass-through bus
 ~~~~~~~~~~~~~~~~
@@ -127,15 +132,14 @@ of the 10 ns period ahead of the block and 5.0 ns after it.
 
 Stage 1 stands by the west pins and stage 2 by the east pins, each
 register in the row of its own pin, stage 1 from x 29.28 um and stage 2
-up to x 2,866.56 um (release-3). The 2.6 mm crossing lies between the
-stages, where the data take about 2.2 ns of the 10 ns period (stage 1 to
-stage 2 keeps +7.172 ns of setup at the slow corner and +0.458 ns of
-hold at the fast corner, paths-3). Your input paths end at stage 1
-beside the west pins and your output paths start at stage 2 beside the
-east pins. The worst input path is ``pass_rst_n`` into the reset of
-``pass.out_valid`` at the east edge (+1.795 ns), and the worst data
-paths keep more. Both stages are placed by script and kept FIRM
-(*Engine plan*, Pass-through stages).
+up to x 2,866.56 um (release-6 DEF). The 2.6 mm crossing lies between
+the stages. Stage 1 to stage 2 keeps +7.118 ns of setup slack at the
+slow corner and +0.491 ns of hold slack at the fast corner (paths-4).
+Your input paths end at stage 1 beside the west pins and your output
+paths start at stage 2 beside the east pins. The worst input path is
+``pass_rst_n`` into the reset of ``pass.out_valid`` at the east edge
+(+1.692 ns), and the worst data paths keep more. Both stages are placed
+by script and kept FIRM (*Engine plan*, Pass-through stages).
 
 Clocks
 ------
@@ -151,13 +155,16 @@ and every clear of ``ENABLE`` last at least two ``core_clk`` cycles.
 Both reach the core only through the enable synchronizer, which a
 shorter low can miss.
 
-============  ========  =====  ==================  =========  =======
-port          period    shift  edge, position      registers  run
-============  ========  =====  ==================  =========  =======
-``core_clk``  8.474 ns  40 ns  south, x 1,207.20   14,538     release-5
-``hclk``      20.0 ns   40 ns  south, x 2,133.60   82         release-5
-``pass_clk``  10.0 ns   40 ns  west, y 296.94      258        release-5
-============  ========  =====  ==================  =========  =======
+============  ========  =====  ==================  =========
+port          period    shift  edge, position      registers
+============  ========  =====  ==================  =========
+``core_clk``  8.474 ns  40 ns  south, x 1,207.20   14,570
+``hclk``      20.0 ns   40 ns  south, x 2,168.16   82
+``pass_clk``  10.0 ns   40 ns  west, y 296.94      258
+============  ========  =====  ==================  =========
+
+The positions come from the release-6 DEF and the register counts from
+the clock report of the release-6 checks.
 
 The ``core_clk`` port stands beside the phase map and fill queue macros,
 the point of the south edge nearest the middle of its registers, so that
@@ -168,51 +175,49 @@ Insertion delay
 
 Balance each clock port into your tree with the mean insertion delay
 below, which is the arrival at the block's registers counted from the
-port. The port budgets are referred to the register whose arrival is
-nearest this mean at every corner. Each register's arrival is taken
-midway between its early and late arrival, so the derates do not count
-as skew.
+port, with the port driven by an ``sg13g2_buf_4`` as in the project's
+constraints. The port budgets are referred to the register whose
+arrival is nearest this mean at every corner. Each register's arrival
+is taken midway between its early and late arrival, so the derates do
+not count as skew.
 
-============  ======  =========  ===============
-clock         corner  mean       run
-============  ======  =========  ===============
-``core_clk``  slow    3.188 ns   release-5 record
-``core_clk``  typ     1.999 ns   release-5 record
-``core_clk``  fast    1.335 ns   release-5 record
-``hclk``      slow    0.528 ns   release-5 record
-``hclk``      typ     0.336 ns   release-5 record
-``hclk``      fast    0.223 ns   release-5 record
-``pass_clk``  slow    1.667 ns   release-5 record
-``pass_clk``  typ     1.071 ns   release-5 record
-``pass_clk``  fast    0.730 ns   release-5 record
-============  ======  =========  ===============
+============  =========  =========  =========
+clock         slow       typical    fast
+============  =========  =========  =========
+``core_clk``  2.966 ns   1.855 ns   1.230 ns
+``hclk``      0.525 ns   0.334 ns   0.221 ns
+``pass_clk``  1.652 ns   1.057 ns   0.716 ns
+============  =========  =========  =========
 
-These are sign-off's means on the layout of release 1.3. The smaller
-clock buffers of release 1.2 make ``core_clk`` later at the slow corner
-than release 1.1 (2.532 ns, clock-6), and sign-off's spread of the
-``core_clk`` registers is 0.880 ns (0.714 ns on release 1.2, 0.652 ns
-on release 1.1). The ``pass_clk`` port net has a buffer beside its pin
-and another half way to the tree's root.
+These are sign-off's means (release-6). The ``core_clk`` registers
+arrive between 2.788 and 3.420 ns at the slow corner, a spread of
+0.632 ns, and between 1.133 and 1.466 ns at the fast corner, a spread
+of 0.333 ns (release-6 checks). The latest are the gated branches whose
+clock gate stands far from its leaf clock buffer, such as the capture
+registers of ``store_a`` buffer 1.
 
 The ``pass_clk`` tree spans the die, from the west pin to both stages.
-The tree builder roots it at the middle of its registers. On release 1.1
-the port's own net ran 1.45 mm to the root buffer unbuffered, with
-0.360 ns of slew there at the slow corner (paths-3).
+The tree builder roots it at the middle of its registers, and the port
+net has a buffer beside its pin and another half way to the root.
 
 Port skew
 ~~~~~~~~~
 
 Sign-off requires the registers on port paths to arrive within 0.5 ns
-of their clock's mean at every corner (0.6 ns on ``hclk``). On release
-1.3 the largest distance is 0.471 ns (release-5 record), and on release
-1.2 it was 0.399 ns (release-4 record). On release 1.1,
-for ``core_clk`` the largest distance was 0.445 ns at the slow corner,
-0.296 ns at the typical and 0.231 ns at the fast corner (release-3),
-for the write registers of ``store_a``. For ``pass_clk``, whose two
-stages stand 2.6 mm apart on one tree, it is 0.141 ns (for
-``pass.out_valid``), 0.068 ns and 0.050 ns (for ``pass.mid_valid``). The spread over all ``core_clk``
-registers is larger, as the table above shows. It is an open item of
-the block, but it does not change the port budgets.
+of their clock's mean at every corner (0.6 ns on ``hclk``). The largest
+distances are (release-6):
+
+============  =========  =========  =========  ====================================
+clock         slow       typical    fast       register
+============  =========  =========  =========  ====================================
+``core_clk``  0.244 ns   0.151 ns   0.113 ns   ``store_b`` buffer address
+``hclk``      0.005 ns   0.004 ns   0.004 ns   ``regs.write_fit``, ``regs.status_busy``
+``pass_clk``  0.135 ns   0.105 ns   0.070 ns   ``pass.mid_valid``, ``pass.out_valid``
+============  =========  =========  =========  ====================================
+
+The spread over all ``core_clk`` registers is larger, as given above.
+It is an open item of the block, but it does not change the port
+budgets.
 
 Resets
 ------
@@ -263,19 +268,19 @@ The block has one supply pair, ``VDD`` and ``VSS``. The SRAM supplies
 ``VDD!`` and ``VDDARRAY!`` are joined to ``VDD`` and ``VSS!`` to ``VSS``
 inside the block.
 
-==========  ============  =========================  ==============================  =========
-layer       width         pitch                      extent                          run
-==========  ============  =========================  ==============================  =========
-Metal1      0.44 um       every cell row             the rows                        release-3
-Metal5      2.0 um        15.12 um                   over the SRAM macros only       release-3
-TopMetal1   4.0 um        100.32 um for each net,    vertical, y = 11 to 2,068 um    release-3
+==========  ============  =========================  ==============================
+layer       width         pitch                      extent
+==========  ============  =========================  ==============================
+Metal1      0.44 um       every cell row             the rows
+Metal5      2.0 um        15.12 um                   over the SRAM macros only
+TopMetal1   4.0 um        100.32 um for each net,    vertical, y = 11 to 2,068 um
                           50.16 um between nets
 TopMetal2                                            free for your grid
-==========  ============  =========================  ==============================  =========
+==========  ============  =========================  ==============================
 
 The 29 ``VSS`` straps on TopMetal1 are centred at x = 35.08 um +
 n x 100.32 um, up to 2,844.04 um, and the 28 ``VDD`` straps at
-x = 85.24 um + n x 100.32 um, up to 2,793.88 um.
+x = 85.24 um + n x 100.32 um, up to 2,793.88 um (release-6 DEF).
 
 The TopMetal1 straps are the block's supply pins. Your TopMetal2 grid
 must cross them and join each of its straps to every TopMetal1 strap of
@@ -290,52 +295,47 @@ database). Keep at least that density. The drop inside the block grows
 with the square of the feed pitch along the straps, so a coarser grid
 raises the block's figures below.
 
-The specification allows a static drop of 3% per rail. The block's
-share, measured from the feed points at the power of the workload
-below, is:
+The specification allows a static drop of 3% per rail, which the block
+and your grid share, since their drops add. The block's share, measured
+from the feed points at the power of the workload below, is
+(release-6):
 
-======  ===================  =========
-net     static drop          run
-======  ===================  =========
-VSS     0.083% (0.99 mV)     release-3
-VDD     0.068% (0.81 mV)     release-3
-======  ===================  =========
+======  ===================  =====================
+net     block's drop         left to your grid
+======  ===================  =====================
+VDD     0.076% (0.914 mV)    2.92%
+VSS     0.052% (0.629 mV)    2.94%
+======  ===================  =====================
 
-The drop of your grid, from the pads to the crossings, adds to the
-block's share. With a 3% budget in all, your grid can take up to 2.91%
-on ``VSS`` and 2.93% on ``VDD``. Release 1.0 read 0.090% and 0.135%
-(release-1); the worst points of both layouts lie beside clock tree
-buffers.
+The drop of your grid, from the pads to the crossings, must stay within
+the share that is left. The worst points of both rails lie together in
+the north-west of the core, at x 402 to 411 um and y 1,803 to 1,806 um,
+beside a ``core_clk`` tree buffer.
 
 Power
 -----
 
 Sign-off simulates the workload run of the testbench on the final
 netlist at the signed-off period and computes its power with the
-extracted parasitics at the typical corner.
+extracted parasitics at the typical corner (release-6).
 
-==========================  ==========  ==========  ==========
-figure                      release-5   release-4   release-3
-==========================  ==========  ==========  ==========
-power on the workload       55.7 mW     54.7 mW     68.2 mW
-clock network               15.7 mW     14.7 mW     23.2 mW
-registers                   20.1 mW     20.1 mW     25.3 mW
-logic                       10.8 mW     10.8 mW     10.7 mW
-macros                      9.1 mW      9.1 mW      9.1 mW
-internal, switching         41.1,       40.4,       51.2,
-                            14.6 mW     14.3 mW     17.1 mW
-leakage                     0.03 mW     0.03 mW     0.03 mW
-==========================  ==========  ==========  ==========
+==========================  ==========
+figure                      power
+==========================  ==========
+power on the workload       55.08 mW
+clock network               14.90 mW
+registers                   20.23 mW
+logic                       10.84 mW
+macros                      9.11 mW
+internal                    40.64 mW
+switching                   14.41 mW
+leakage                     0.03 mW
+==========================  ==========
 
-The columns are the record runs of releases 1.3, 1.2 and 1.1. Release
-1.3 draws about 46 mA from the 1.20 V supply. Its clock network takes
-1.0 mW more than release 1.2's on a new layout of the same tree
-settings. Release 1.2 saves 13.5 mW,
-19.8%, in the clock network (8.5 mW, from smaller tree buffers without
-dummy loads and from the leaves of the newly gated registers) and in
-the register clock pins (5.2 mW). No figure is available at the slow
-or the fast corner, and the split by unit was made for release-3 only
-(runs/power.rst, power-1).
+The block draws about 46 mA from the 1.20 V supply. The activity comes
+from a simulation without cell delays, so glitch power is left out. No
+figure is available at the slow or the fast corner, and the split by
+unit was made for release 1.1 only (runs/power.rst, power-1).
 
 Spare cells
 -----------
@@ -363,7 +363,7 @@ on a scan chain. The cells are named ``spare_C_R_CELL``, with the
 cluster's column ``C`` from the west and row ``R`` from the south, for
 example ``spare_3_2_mux2`` or ``spare_0_4_flop_1``. The lower left
 corners of the clusters' first cells, in um from the lower left corner
-of the die:
+of the die (release-6 DEF):
 
 =======  ========  ========  ========  ========  ========  ========  ========
 row      column 0  column 1  column 2  column 3  column 4  column 5  column 6
@@ -390,19 +390,19 @@ synchronizers and every clock gate is enabled. With ``scan_en`` high as well, th
 shift from ``scan_in[i]`` to ``scan_out[i]``. Every clock runs at
 25 MHz from its own port in the shift mode.
 
-=======================  ============  ======  =========
-chains                   clock         flops   run
-=======================  ============  ======  =========
-0, 2, 4, 6               ``core_clk``  1,816   release-3
-1, 3, 5, 7               ``core_clk``  1,817   release-3
-8                        ``hclk``      82      release-3
-9                        ``pass_clk``  258     release-3
-=======================  ============  ======  =========
+=======================  ============  ======
+chains                   clock         flops
+=======================  ============  ======
+0, 1, 2, 4, 5, 6         ``core_clk``  1,821
+3, 7                     ``core_clk``  1,822
+8                        ``hclk``      82
+9                        ``pass_clk``  258
+=======================  ============  ======
 
-The chains hold all 14,872 registers of the block. Each chain shifted
-1,024 bits end to end in a simulation of the final netlist (release-3).
-The flow writes the order of every chain to ``scan_chains.txt`` among
-its reports.
+The chains hold all 14,910 registers of the block. Each chain shifted
+1,024 bits end to end in a simulation of the final netlist (release-6
+checks). The flow writes the order of every chain to
+``scan_chains.txt`` among its reports.
 
 ``scan_en`` and ``test_mode`` are timed only at the shift period of
 40 ns, so change them only while the clocks run at the shift rate or
@@ -418,18 +418,19 @@ active fill. You must run the kit's fill over the block as well before
 you check the density rules. The block's own DRC covered only part of
 the kit's rules:
 
-==========================  ======================================  ============
+==========================  ======================================  ================
 rules                       result                                  run
-==========================  ======================================  ============
-main rules (590)            0 markers                               release-3
+==========================  ======================================  ================
+main rules (590)            0 markers                               release-6
 additional rules            not run, two of their decks had not     signoff-1
                             ended after 2 h 15 min on this die
 density rules               not run, because the block has no fill
-LVS                         clean, 0 opens and 0 shorts             release-3
-antenna                     0 violations                            release-3
-antenna, strict deck        0 markers, no diffusion counted as a    antenna-2
-                            diode (``make checks-antenna``)
-==========================  ======================================  ============
+LVS                         clean, 0 opens and 0 shorts             release-6
+antenna                     0 violations                            release-6
+antenna, strict deck        18 markers at two gates, no diffusion   release-6 checks
+                            counted as a diode (``make
+                            checks-antenna``, see Open items)
+==========================  ======================================  ================
 
 Your chip-level DRC must therefore cover the additional rules and the
 density rules over the block.
@@ -457,8 +458,28 @@ file                                    content
 ======================================  ==============================================
 
 Each model is written in mode func with the block's clock trees
-propagated, so its clock arcs include the insertion delays above. The
-views' own notes are in ``views/README.md``.
+propagated. The ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
+of each clock port give the earliest and the latest arrival at the
+block's clock pins, macros included, counted from a port without a
+driving cell and without the derates. For a rising edge they are:
+
+============  ================  ================  ================
+clock         slow              typical           fast
+============  ================  ================  ================
+``core_clk``  2.172 to 3.112    1.392 to 1.991    0.950 to 1.377
+``hclk``      0.427 to 0.436    0.276 to 0.285    0.188 to 0.195
+``pass_clk``  1.460 to 1.615    0.918 to 1.033    0.625 to 0.702
+============  ================  ================  ================
+
+The earliest ``core_clk`` pin is the read-port clock of the phase map,
+which leads the registers by design, and the latest is a register
+(``flow/clock_pins.tcl``, paths-4). The means of Insertion delay count
+from a port driven by an ``sg13g2_buf_4``, which at the slow corner
+adds about 0.3 ns on ``core_clk``, 0.09 ns on ``hclk`` and 0.06 ns on
+``pass_clk``, and take each register midway between its derated early
+and late arrivals. They are therefore not the midpoints of these arcs.
+Balance your tree against the means. The views' own notes are in
+``views/README.md``.
 
 Open items
 ----------
@@ -466,22 +487,28 @@ Open items
 =============================  ==============================================  ================
 item                           figure                                          run
 =============================  ==============================================  ================
-``core_clk`` skew over the     0.880 ns at the slow corner against 0.35 ns,    release-5 checks
-plan's target                  0.354 ns at the fast corner, with extracted
-                               parasitics (0.714 ns on release 1.2)
-strict antenna deck            16 markers at two gates (Ant.b, Metal4 to       release-5 checks
+``core_clk`` skew over the     0.632 ns at the slow corner against 0.35 ns,    release-6 checks
+plan's target                  0.333 ns at the fast corner, with extracted
+                               parasitics
+strict antenna deck            18 markers at two gates (Ant.b, Metal3 to       release-6 checks
                                TopMetal2), none in the kit's deck
-power by unit                  made for release-3 only                         power-1
-DRC scope                      additional rules and density rules not run      release-3
-rtl comparison                 105 multiplier compare points rest on random    release-3
+power by unit                  made for release 1.1 only                       power-1
+DRC scope                      additional rules and density rules not run      release-6
+rtl comparison                 105 multiplier compare points rest on random    release-6
                                cycles, not a full proof
-size                           80,169 logic cells against the plan's           release-5 record
+size                           80,446 logic cells against the plan's           release-6
                                estimate of about 32,000
 =============================  ==============================================  ================
 
 The skew does not change your budgets, which count from the mean
-arrival, and sign-off's port skew of 0.5 ns holds (0.471 ns, release-5).
-On release 1.3 every buffer macro clock pin leads its unit's registers
-by at most 0.209 ns at the slow corner (0.373 ns at the map's read
-port, whose limit is 0.5 ns), the ``pass_clk`` skew is 0.096 ns, and
-setup at the slow corner is +0.060 ns (release-5).
+arrival, and sign-off's port skew of 0.5 ns holds with 0.244 ns
+(release-6). Every buffer macro clock pin leads its unit's registers by
+at most 0.219 ns at the slow corner, and the read port of the phase map
+by 0.379 ns, whose limit is 0.5 ns. The ``pass_clk`` skew is 0.155 ns
+(release-6 checks). Setup at the slow corner is met by +0.055 ns
+(release-6).
+
+The strict antenna markers lie at the scan data input of
+``unwrap.visited[214]`` and at a hold delay cell on the input port net
+``img_a_data[42]``. Your wire to that pin adds to the metal on that
+net, so run your antenna check over the block's layout as well.

@@ -44,6 +44,27 @@ proc read_netlist {} {
     link_design icb_engine
 }
 
+# Keep drivers off the clock ports
+# The SDC drives every input with a buffer, and write_timing_model would
+# count that buffer into every arc of the clock. Call before the SDC.
+proc keep_clock_ports_undriven {} {
+    rename ::set_driving_cell ::set_driving_cell_of_sdc
+    proc ::set_driving_cell {args} {
+        set clock_ports {}
+        foreach clock [all_clocks] {
+            lappend clock_ports {*}[get_full_name [get_property $clock sources]]
+        }
+        set ports {}
+        foreach port [lindex $args end] {
+            if {[get_full_name $port] ni $clock_ports} {
+                lappend ports $port
+            }
+        }
+        set_driving_cell_of_sdc {*}[lrange $args 0 end-1] $ports
+        puts "views: no driving cell on $clock_ports"
+    }
+}
+
 # Run a read-back and stop on an error or on a warning not listed above
 proc read_back {what script} {
     puts "views: reading back $what"

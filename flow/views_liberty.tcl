@@ -15,23 +15,7 @@ puts "views: reading $views/icb_engine_$corner.spef"
 read_spef $views/icb_engine_$corner.spef
 
 # Keep drivers off the clock ports
-# The SDC drives every input with a buffer, and write_timing_model would
-# count that buffer into every arc of the clock.
-rename set_driving_cell set_driving_cell_of_sdc
-proc set_driving_cell {args} {
-    set clock_ports {}
-    foreach clock [all_clocks] {
-        lappend clock_ports {*}[get_full_name [get_property $clock sources]]
-    }
-    set ports {}
-    foreach port [lindex $args end] {
-        if {[get_full_name $port] ni $clock_ports} {
-            lappend ports $port
-        }
-    }
-    set_driving_cell_of_sdc {*}[lrange $args 0 end-1] $ports
-    puts "views: no driving cell on $clock_ports"
-}
+keep_clock_ports_undriven
 
 # Constrain the func mode with the built tree
 set ::env(SIGNOFF_MODE) func

@@ -251,3 +251,74 @@ wires::
 The setup margin is +0.049 ns at the slow corner, against +0.015 ns on
 release-2 and +0.138 ns on release 1.0. Leading the B clock pins of the
 two 2P macros is still the lever that is left; it was not tried.
+
+paths-4: ports, stages and clock pins of the release-6 layout
+-------------------------------------------------------------
+
+Run paths-4 is ``flow/worst_paths.tcl`` and ``flow/pass_report.tcl`` at
+the slow and the fast corner on the final database of release-6 (commit
+d959efe) with the SPEF of its views, one corner a session, 2 threads
+each, and ``flow/clock_pins.tcl`` on the same views at each corner. It
+gives the *Integration notes* their port, stage and clock pin figures
+for release 1.4. The worst paths agree with sign-off's record
+(+0.055 ns setup, +0.051 ns hold)::
+
+    paths: slack +0.055 start arrival 9.791 capture clock 2.718 path 0.948 from unwrap.phase_map.macro/B_DOUT[2] to unwrap.head_residue$_DFFE_PP_/D
+    paths: slack +0.051 start arrival 1.258 capture clock 1.476 path 0.172 from unwrap.word_data[23]$_DFFE_PP_/Q to results.word[13].entry[23]$_DFF_P_/D
+
+The worst slack of each port group, setup at the slow corner and hold
+at the fast corner::
+
+    ports: image streams in ports max slack +0.685 ns from img_b_valid to loader.room[1]$_DFF_PN0_/D
+    ports: results and ready out ports max slack +1.616 ns from regs.enable_sync.out$_DFF_PN0_/Q to img_a_ready
+    ports: AHB-Lite in ports      max slack +4.958 ns from haddr[10] to regs.hrdata[31]$_DFFE_PN0P_/D
+    ports: AHB-Lite out ports     max slack +8.909 ns from regs.hrdata[8]$_DFFE_PN0P_/Q to hrdata[8]
+    ports: pass-through in ports  max slack +1.692 ns from pass_rst_n to pass.out_valid$_DFF_PN0_/RESET_B
+    ports: pass-through out ports max slack +3.791 ns from pass.out_valid$_DFF_PN0_/Q to pass_out_valid
+    ports: scan in ports          max slack +3.257 ns from scan_in[0] to resample.lines[1831]$_DFF_P_/SCD
+    ports: scan out ports         max slack +3.168 ns from unwrap.line[39]$_DFFE_PP_/Q to scan_out[3]
+    ports: image streams in ports min slack +0.085 ns from img_a_data[51] to store_a.write_data[51]$_DFF_P_/D
+    ports: results and ready out ports min slack +0.144 ns from results.res_data[23]$_DFF_P_/Q to res_data[23]
+    ports: AHB-Lite in ports      min slack +0.139 ns from hwdata[5] to regs.cfg_phase[5]$_DFF_PN0_/D
+    ports: AHB-Lite out ports     min slack +0.159 ns from regs.hrdata[25]$_DFFE_PN0P_/Q to hrdata[25]
+    ports: pass-through in ports  min slack +0.247 ns from pass_in_data[62] to pass.mid_data[62]$_DFF_P_/D
+    ports: pass-through out ports min slack +0.145 ns from pass.out_data[52]$_DFF_P_/Q to pass_out_data[52]
+    ports: scan in ports          min slack +0.268 ns from scan_in[7] to unwrap.visited[83]$_SDFFE_PP0P_/SCD
+    ports: scan out ports         min slack +0.072 ns from resample.lines[347]$_DFF_P_/Q to scan_out[2]
+
+The pass-through stages::
+
+    pass_report: stage 1 to stage 2     max slack +7.118 ns from pass.mid_data[73]$_DFF_P_/Q to pass.out_data[73]$_DFF_P_/D
+    pass_report: pass_clk insertion 1.652 ns (mean), port skew 0.135 ns from the mean, spread 0.155 ns
+    pass_report: stage 1 to stage 2     min slack +0.491 ns from pass.mid_data[10]$_DFF_P_/Q to pass.out_data[10]$_DFF_P_/D
+    pass_report: pass_clk insertion 0.716 ns (mean), port skew 0.070 ns from the mean, spread 0.077 ns
+
+``flow/clock_pins.tcl`` explains the clock tree arcs of the committed
+timing models. Read as the model session reads the design, with no
+driving cell on the clock ports, the earliest and latest arrivals are::
+
+    clock_pins: slow_1p08V_125C core_clk driver none 14570 register pins, earliest 2.356 ns at resample.range_taps[17]$_DFF_P_/CLK, latest 3.268 ns at store_a.cap_data1[47]$_DFF_P_/CLK
+    clock_pins: slow_1p08V_125C core_clk driver none    12 macro pins, earliest 2.063 ns at unwrap.phase_map.macro/A_CLK, latest 3.129 ns at store_a.buffer[0].bank_macro[1].ram.macro/A_CLK
+    clock_pins: slow_1p08V_125C core_clk driver sdc 14570 register pins, earliest 2.648 ns at resample.range_taps[17]$_DFF_P_/CLK, latest 3.591 ns at store_a.cap_data1[47]$_DFF_P_/CLK
+
+The slow model's ``min_clock_tree_path`` of ``core_clk`` (2.172 ns,
+rising) is the phase map's read clock with the 5% early derate taken
+out (2.063 / 0.95), and its ``max_clock_tree_path`` (3.112 ns) the
+latest register without the late derate (3.268 / 1.05). The typical and
+fast models and the other two clocks follow the same rule to within
+0.001 ns. With the constraints' ``sg13g2_buf_4`` on the port, every
+``core_clk`` arrival is about 0.3 ns later at the slow corner. Sign-off's
+mean of 2.966 ns includes that driver and takes each register midway
+between its derated arrivals, which places it off the midpoint of the
+model's arcs.
+
+Only the slow corner was read with the driving cell. The stage and pin
+positions of the *Integration notes* come from the final DEF
+(``flow/def_figures.py``) and the placement log of release-6, not from
+this run.
+
+``flow/clock_pins.tcl`` removes the clock port drivers with the same
+procedure as the model session, which moved into
+``flow/views_common.tcl`` for it. The slow model written again with the
+moved procedure from release-6's netlist and SPEF is byte for byte the
+committed one.

@@ -72,7 +72,7 @@ release 1.3.
 | port skew | at most 0.5 ns from the clock's mean | 0.244 ns; `core_clk` mean insertion 2.966 ns slow, 1.230 ns fast; `pass_clk` 1.652 ns slow | 0.471 ns | release-6 |
 | clock slew | 150 ps at the typical corner | 115.2 ps | 103.5 ps | release-6 |
 | clock skew and insertion (own target) | 0.35 ns skew | `core_clk` 0.632 ns skew, 2.79 to 3.42 ns insertion at the slow corner, 0.333 ns at the fast corner; `hclk` 0.009 ns; `pass_clk` 0.155 ns (extracted wires) | 0.880, 0.354 ns | release-6, `flow/clock_report.tcl` |
-| pass-through stages | *Plan*, floorplan: stage 1 by the west pins, stage 2 by the east pins | placed by the script of release 1.1, unchanged; the distances of release-3 (every register within 40 um of its edge) were not measured again | the same | release-3, paths-3 |
+| pass-through stages | *Plan*, floorplan: stage 1 by the west pins, stage 2 by the east pins | stage 1 at x 29.28 um and stage 2 at x 2,866.56 um, each register in the row of its pin (placement log); stage 1 to stage 2 +7.118 ns setup (slow), +0.491 ns hold (fast) | the same script | release-6, paths-4 |
 
 ## What is open
 
