@@ -94,3 +94,4 @@ wire estimates and ideal clocks until a clock tree exists.
 | release-6 (release run) | 47cd42f (flow of d959efe, views and record) | `signoff run --release`: SIGNOFF PASS with the release bars, 31 passed, 55.08 mW on the workload, IR drop 0.076%; the strict antenna deck found 18 markers (own check, pending) | +0.055 | 0 | +0.051 | | 0 DRC, LVS clean | 1.843 mm2, 102,604 cells | signoff.rst |
 | ci-19 | 0005e4c | CI on a clean checkout with an empty HOME, passed (7 steps) in 18 minutes: bench with `count_reset`, mutants 26 of 30 and 18 of 20, proofs with the renamed `patch_store_m104`, flow through placement, own checks and their bad inputs, early sign-off | | | | | | | |
 | paths-4 | d959efe on the release-6 layout | worst paths, port groups, pass-through stages and clock pin arrivals with the views' SPEF, for the *Integration notes*: setup +0.055 (phase map B read port), hold +0.051 (register path); image in +0.685 / +0.085, scan out +3.168 / +0.072, pass-through in +1.692 / +0.247, stage 1 to 2 +7.118 / +0.491; the models' clock tree arcs are the arrivals without port driver and derates | +0.055 | | +0.051 | | | | paths.rst |
+| ci-20 | 0830011 | CI on a clean checkout with an empty HOME, passed (7 steps) in 20 minutes: bench, mutants, proofs, flow through placement, own checks and their 15 bad inputs, early sign-off | | | | | | | |
