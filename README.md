@@ -127,9 +127,9 @@ release 1.3.
   views.
 - **Views.** The abstract was read back in OpenROAD only, not in a
   chip-level router.
-- **CI time.** CI on a clean checkout of commit 0005e4c with an empty
-  `HOME` passed all 7 steps in 18 minutes (run ci-19), against the aim
-  of 20. `count_reset` takes the `reset_core` run from 1.0 to about 5 s,
+- **CI time.** CI on a clean checkout of commit 0830011 with an empty
+  `HOME` passed all 7 steps in 20 minutes (run ci-20), at the aim of 20
+  (18 minutes on 0005e4c, ci-19). `count_reset` takes the `reset_core` run from 1.0 to about 5 s,
   which every mutant repeats.
 
 ## RTL freeze
